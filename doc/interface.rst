@@ -62,7 +62,9 @@ scan_out[7:0]                out   8     clk_scan   south  scan chain outputs (t
 Every port is registered at the block boundary, with no logic between the pin
 and the flip-flop beyond a buffer. The one exception is ``dec{n}_ready``,
 which drives the load enable of the decision output stage and the decision
-FIFO read directly, so that a word can move in every clk_port cycle.
+FIFO read directly, so that a word can move in every clk_port cycle. The AXI
+response readies ``cfg_bready`` and ``cfg_rready`` are the other two
+exceptions (section 4.1).
 
 In functional mode ``scan_en`` must be 0. The scan chains are stitched by the
 physical flow, so ``scan_in`` is not read and ``scan_out`` is 0 in the RTL.
@@ -151,13 +153,15 @@ clk_port. A word moves at a rising edge of clk_port where valid and ready are
 both 1. The sender must hold valid and the word until the transfer. Ready may
 change in any cycle and does not wait for valid.
 
-A descriptor taken at clk_port edge t is read from the ingress FIFO by the
-core no earlier than the third rising edge of clk_core after t. When the lane
-is idle it is read exactly there. A decision written into the decision FIFO at
-clk_core edge w is offered on ``dec{n}_valid`` no earlier than the third
-rising edge of clk_port after w, and exactly there when the output stage is
-empty. These two fixed crossings are not counted in the latency of the
-specification (section 5).
+A descriptor taken at clk_port edge t is held in the pin register and written
+into the ingress FIFO at edge t + 1. The core reads it no earlier than the
+third rising edge of clk_core after edge t + 1. A credit-return word crosses
+in the same way. A decision
+written into the decision FIFO at clk_core edge w is offered on
+``dec{n}_valid`` no earlier than the third rising edge of clk_port after w.
+These two crossings are not counted in the latency of the specification
+(section 5), so a latency measured at the ports from these earliest edges is
+never less than the true latency.
 
 4 Configuration registers
 =========================
@@ -166,13 +170,18 @@ specification (section 5).
 ----------
 
 The configuration port is an AXI4-Lite slave with a 12-bit byte address and
-32-bit data. Registers are word aligned; address bits 1:0 are ignored. The
-slave takes one write and one read at a time. It raises ``cfg_awready`` and
-``cfg_wready`` together, in the cycle after both ``cfg_awvalid`` and
-``cfg_wvalid`` are 1 and no write response is waiting. It raises
-``cfg_arready`` in the cycle after ``cfg_arvalid`` when no read data is
-waiting, and presents ``cfg_rdata`` with ``cfg_rvalid`` in the next cycle.
-Every response is OKAY. A read of an unmapped address returns 0. A write to an
+32-bit data. Registers are word aligned; address bits 1:0 are ignored. The slave takes
+one write and one read at a time, and registers every input at the pin. When
+``cfg_awvalid`` and ``cfg_wvalid`` are both 1 at clk_cfg edge k and no write
+response is waiting, ``cfg_awready`` and ``cfg_wready`` rise after edge k + 1,
+the address and data transfer at edge k + 2, the register takes the new value
+at edge k + 2 and ``cfg_bvalid`` rises after edge k + 2. When ``cfg_arvalid``
+is 1 at edge k and no read data is waiting, ``cfg_arready`` rises after edge
+k + 1, the address transfers at edge k + 2, and ``cfg_rvalid`` rises with
+``cfg_rdata`` after edge k + 2. ``cfg_bready`` and ``cfg_rready`` act on the
+response valid without a pin register, so that a master that holds them at 1
+takes each response once; with ``dec{n}_ready`` they are the exceptions to the
+port-register rule of section 1. Every response is OKAY. A read of an unmapped address returns 0. A write to an
 unmapped or read-only address changes nothing. Byte strobes select the bytes
 written in read-write registers. A command register (DBG_CTRL, CNT_CLEAR)
 acts on any write with a nonzero strobe.
@@ -183,37 +192,37 @@ acts on any write with a nonzero strobe.
 The registers are listed below by address. RW registers reset to the value
 given; RO registers show the state described.
 
-=============== ============= ===== ============ ===========================================================
-Address         Name          Type  Reset        Content
-=============== ============= ===== ============ ===========================================================
-0x000           ID            RO    0x5452_4B01  block identifier
-0x004           STATUS        RO    --           bit 0 sweep: tables are being cleared after rst_core_n;
-                                                 bit 1 dbg_busy: a table debug read is in progress
-0x008           HASH_SEED0    RW    0x0000_0000  CRC seed of lane 0
-0x00C           HASH_SEED1    RW    0x0000_0000  CRC seed of lane 1
-0x010           AGE_CTRL      RW    0x00FF_03FF  bits 15:0 epoch_len: the epoch counter advances every
-                                                 epoch_len + 1 core cycles; bits 23:16 lifetime in epochs
-0x014           DBG_CTRL      W     --           starts a table debug read: bits 6:0 row, bits 10:8 table
-                                                 (0 xt0a, 1 xt0b, 2 xt1a, 3 xt1b, 4 credit table)
-0x018           DBG_DATA_LO   RO    0            bits 31:0 of the word last read by DBG_CTRL
-0x01C           DBG_DATA_HI   RO    0            bits 63:32 of that word
-0x020           CNT_CLEAR     W     --           sets every counter to 0
-0x040 + 0x20n   DESC{n}       RO    0            descriptors read by lane n from its ingress FIFO
-0x044 + 0x20n   HIT{n}        RO    0            lane n decisions with flag hit
-0x048 + 0x20n   BOUND{n}      RO    0            lane n decisions with flag bound
-0x04C + 0x20n   STATIC{n}     RO    0            lane n decisions with flag static
-0x050 + 0x20n   FRAME{n}      RO    0            lane n decisions with flag frame
-0x054 + 0x20n   NOROUTE{n}    RO    0            lane n decisions with flag no_route
-0x058 + 0x20n   MISROUTE{n}   RO    0            lane n descriptors whose port bit 3 differs from n
-0x05C + 0x20n   STALL{n}      RO    0            core cycles in which lane n held its PICK stage
-0x080           CRD_WORDS     RO    0            credit-return words applied
-0x0C0 + 4p      PORT_DESC{p}  RO    0            descriptors from ingress port p (p = 0 to 15)
-0x100 + 8t      TRUNK_CFG{t}  RW    0            trunk t: bits 19:0 member offsets, member m at bits
-                                                 5m+4:5m, in core cycles; bits 22:20 member count (0 to 4);
-                                                 bit 24 frame-level mode
-0x104 + 8t      TRUNK_PORTS{t} RW   0            trunk t: member m's egress port at bits 6m+5:6m
-0x400 + 4d      ROUTE{d}      RW    0            domain d (d_id bits 23:16): bits 3:0 trunk, bit 4 valid
-=============== ============= ===== ============ ===========================================================
+=============== =============== ===== ============ ===========================================================
+Address         Name            Type  Reset        Content
+=============== =============== ===== ============ ===========================================================
+0x000           ID              RO    0x5452_4B01  block identifier
+0x004           STATUS          RO    --           bit 0 sweep: tables are being cleared after rst_core_n;
+                                                   bit 1 dbg_busy: a table debug read is in progress
+0x008           HASH_SEED0      RW    0x0000_0000  CRC seed of lane 0
+0x00C           HASH_SEED1      RW    0x0000_0000  CRC seed of lane 1
+0x010           AGE_CTRL        RW    0x00FF_03FF  bits 15:0 epoch_len: the epoch counter advances every
+                                                   epoch_len + 1 core cycles; bits 23:16 lifetime in epochs
+0x014           DBG_CTRL        W     --           starts a table debug read: bits 6:0 row, bits 10:8 table
+                                                   (0 xt0a, 1 xt0b, 2 xt1a, 3 xt1b, 4 credit table)
+0x018           DBG_DATA_LO     RO    0            bits 31:0 of the word last read by DBG_CTRL
+0x01C           DBG_DATA_HI     RO    0            bits 63:32 of that word
+0x020           CNT_CLEAR       W     --           sets every counter to 0
+0x040 + 0x20n   DESC{n}         RO    0            descriptors read by lane n from its ingress FIFO
+0x044 + 0x20n   HIT{n}          RO    0            lane n decisions with flag hit
+0x048 + 0x20n   BOUND{n}        RO    0            lane n decisions with flag bound
+0x04C + 0x20n   STATIC{n}       RO    0            lane n decisions with flag static
+0x050 + 0x20n   FRAME{n}        RO    0            lane n decisions with flag frame
+0x054 + 0x20n   NOROUTE{n}      RO    0            lane n decisions with flag no_route
+0x058 + 0x20n   MISROUTE{n}     RO    0            lane n descriptors whose port bit 3 differs from n
+0x05C + 0x20n   STALL{n}        RO    0            core cycles in which lane n held its PICK stage
+0x080           CRD_WORDS       RO    0            credit-return words applied
+0x0C0 + 4p      PORT_DESC{p}    RO    0            descriptors from ingress port p (p = 0 to 15)
+0x100 + 8t      TRUNK_CFG{t}    RW    0            trunk t: bits 19:0 member offsets, member m at bits
+                                                   5m+4:5m, in core cycles; bits 22:20 member count (0 to 4);
+                                                   bit 24 frame-level mode
+0x104 + 8t      TRUNK_PORTS{t}  RW    0            trunk t: member m's egress port at bits 6m+5:6m
+0x400 + 4d      ROUTE{d}        RW    0            domain d (d_id bits 23:16): bits 3:0 trunk, bit 4 valid
+=============== =============== ===== ============ ===========================================================
 
 Counters are 32 bits wide and wrap. They count in the core clock domain and
 are read as they stand at the read. PORT_DESC{p} counts a descriptor when it
@@ -287,11 +296,12 @@ member's deskew offset. Within one lane, frames of one trunk and VC arrive in
 the order in which the lane read them. Frames of one trunk and VC on the two
 lanes are not ordered against each other.
 
-A hit whose trunk and VC have no frame queued in the lane leaves without a
-hold. Every other routed frame waits in the lane's release queue until it is
-the oldest queued frame of its trunk and VC in the lane, no earlier frame of
-that trunk and VC on a member with a larger offset is still between the
-release queue and the port, and its arrival lies after its deskew limit. The
+Every routed frame, hits included, leaves only when it is the oldest queued
+frame of its trunk and VC in the lane, no earlier frame of that trunk and VC
+on a member with a larger offset is still between the release queue and the
+port, and its arrival lies after its deskew limit. A frame that meets these
+rules when it reaches the release queue passes without entering it; any other
+frame waits there. The
 limit is the latest live deskew time of the row when the frame is enqueued,
 raised by each later departure of the same lane on that row. A no_route frame
 is never held.
@@ -319,18 +329,18 @@ Case                                             Outcome
 ================================================ ==================================================================
 AXI write against a lane's read of the same      A lane stage that reads the register in the core cycle that starts
 register                                         at the clk_cfg edge of the write, or later, sees the new value.
-                                                 Earlier stages keep the old value. One write is never seen in part.
+                                                   Earlier stages keep the old value. One write is never seen in part.
 AXI read and write of one register together      The read returns the value before the write.
 Both lanes on one credit row in one cycle        Both decisions use the same credit view and may pick the same
-                                                 member. Both debits are applied.
+                                                   member. Both debits are applied.
 Both lanes on one credit row in following cycles The later decision sees the earlier one's debit.
 A return and a debit on one row                  Both are added into one net change, which is then saturated, so
-                                                 their order is free.
+                                                   their order is free.
 A lookup against a pending write-back of the     The lookup sees the pending entry, so two frames of a new exchange
 same set                                         bind once.
 A table debug read against lookups               The debug read takes the macro's read port for one core cycle, and
-                                                 the lane or the credit unit waits that cycle. It returns the word
-                                                 as stored at its read; a write in the same cycle is not seen.
+                                                   the lane or the credit unit waits that cycle. It returns the word
+                                                   as stored at its read; a write in the same cycle is not seen.
 Two departures on one row from both lanes        The later deskew time is kept; the order between lanes is free.
 DBG_CTRL written while STATUS.dbg_busy is 1      The write is ignored.
 ================================================ ==================================================================

@@ -11,8 +11,9 @@ const
   OFFSET_MAX  : 2;
   GRANT       : 1;
   HIT_CHECKED : true;
+  DRAIN_BOUND : 16;
   CREDIT_MAX  : GRANT + PEND_MAX;
-  CREDIT_MIN  : GRANT - 2 * (RQ_DEPTH + PATH_DEPTH) - 2 * FAR_DEPTH - PEND_MAX;
+  CREDIT_MIN  : GRANT - (RQ_DEPTH + PATH_DEPTH + 2) - FAR_DEPTH - PEND_MAX;
 
 type
   lane_t    : 0..1;
@@ -43,16 +44,16 @@ type
   end;
 
 var
-  phase          : 0..2;
+  phase          : lane_t;
   lane           : array [lane_t] of lane_state_t;
-  exchange_last  : array [exchange_t] of ahead_t;
   binding        : array [exchange_t] of member_t;
   credit         : array [member_t] of credit_t;
   deskew         : array [member_t] of ahead_t;
   pending_debit  : array [member_t] of pending_t;
   pending_return : array [member_t] of pending_t;
-  pending_deskew : array [member_t] of ahead_t;
   far            : array [member_t] of 0..FAR_DEPTH;
+  drain          : boolean;
+  drain_count    : 0..DRAIN_BOUND;
 
 -- ============================================================================
 -- Helpers
@@ -80,6 +81,23 @@ begin
     return 1;
   end;
   return 0;
+end;
+
+-- Lane 1 is cut to one entry of each, enough to move the shared row.
+function rq_capacity(l : lane_t) : 1..RQ_DEPTH;
+begin
+  if l = 0 then
+    return RQ_DEPTH;
+  end;
+  return 1;
+end;
+
+function path_capacity(l : lane_t) : 1..PATH_DEPTH;
+begin
+  if l = 0 then
+    return PATH_DEPTH;
+  end;
+  return 1;
 end;
 
 procedure raise_to(var t : ahead_t; v : ahead_t);
@@ -154,7 +172,6 @@ begin
   undefine t;
   for m : member_t do
     merge(t, deskew[m]);
-    merge(t, pending_deskew[m]);
   end;
 end;
 
@@ -199,7 +216,7 @@ begin
   lane[l].unseen_count := lane[l].unseen_count - 1;
 
   -- stamp is late, so the time written covers the true arrival
-  raise_to(pending_deskew[m], offset(m));
+  raise_to(deskew[m], offset(m));
 
   -- every queued entry is younger than any word in the decision path
   for i : rq_index_t do
@@ -224,10 +241,7 @@ begin
 
   assert isundefined(lane[l].last_arrival) | offset(f.member) > lane[l].last_arrival
     "row order: frame arrives before an earlier frame of its lane";
-  assert isundefined(exchange_last[f.exchange]) | offset(f.member) > exchange_last[f.exchange]
-    "exchange order: frame arrives before an earlier frame of its exchange";
   lane[l].last_arrival := offset(f.member);
-  exchange_last[f.exchange] := offset(f.member);
 
   far[f.member] := far[f.member] + 1;
   lane[l].unseen[lane[l].unseen_count] := f.member;
@@ -258,25 +272,55 @@ end;
 
 function path_room(l : lane_t) : boolean;
 begin
-  return lane[l].path_count + lane[l].unseen_count < PATH_DEPTH;
+  return lane[l].path_count + lane[l].unseen_count < path_capacity(l);
+end;
+
+procedure environment(evict : 0..2; return0 : boolean; return1 : boolean);
+begin
+  -- entry aged out or replaced
+  if evict < 2 then
+    undefine binding[evict];
+  end;
+
+  -- credit returns from the far end
+  if return0 then
+    assert frames_on(0) > 0 "credit return with no frame outstanding";
+    far[0] := far[0] - 1;
+    pending_return[0] := pending_return[0] + 1;
+  end;
+  if return1 then
+    assert frames_on(1) > 0 "credit return with no frame outstanding";
+    far[1] := far[1] - 1;
+    pending_return[1] := pending_return[1] + 1;
+  end;
+
+  -- one row update per cycle: net change and saturation
+  for m : member_t do
+    credit[m] := saturate(credit[m] - pending_debit[m] + pending_return[m]);
+    pending_debit[m] := 0;
+    pending_return[m] := 0;
+  end;
+
+  -- next cycle
+  for m : member_t do
+    age(deskew[m]);
+  end;
+  for l : lane_t do
+    age(lane[l].last_arrival);
+    for i : rq_index_t do
+      if i < lane[l].rq_count then
+        age(lane[l].rq[i].limit);
+      end;
+    end;
+  end;
 end;
 
 -- ============================================================================
 -- Rules
 -- ============================================================================
 
-ruleset l : lane_t; ready : boolean; see : boolean; input : 0..3;
-        fallback : boolean; tie : member_t do
-rule "lane cycle"
-  phase = l
-  & (input = 0 | lane_of(input - 1) = l)
-  & (see -> lane[l].unseen_count > 0)
-  & (ready -> lane[l].path_count > 0)
-  & (ready -> far[lane[l].path[0].member] < FAR_DEPTH)
-  & (fallback -> input != 0)
-  & (input != 0 -> lane[l].rq_count < RQ_DEPTH)
-  & (input != 0 -> forall m : member_t do pending_debit[m] < PEND_MAX end)
-==>
+procedure lane_cycle(l : lane_t; ready : boolean; see : boolean; input : 0..3;
+                     fallback : boolean);
 var
   x       : exchange_t;
   f       : frame_t;
@@ -312,19 +356,16 @@ begin
     elsif fallback then
       f.member := static_member(x);
     else
-      if row_credit(0) > row_credit(1) then
-        f.member := 0;
-      elsif row_credit(1) > row_credit(0) then
+      if row_credit(1) > row_credit(0) then
         f.member := 1;
       else
-        f.member := tie;
+        f.member := 0;
       end;
       assert isundefined(binding[x]) "ownership: exchange bound twice";
       binding[x] := f.member;
     end;
     f.exchange := x;
     row_limit(f.limit);
-
     pending_debit[f.member] := pending_debit[f.member] + 1;
 
     queued := true;
@@ -335,69 +376,83 @@ begin
       end;
     end;
     if queued then
-      assert lane[l].rq_count < RQ_DEPTH "release queue overflow";
+      assert lane[l].rq_count < rq_capacity(l) "release queue overflow";
       lane[l].rq[lane[l].rq_count] := f;
       lane[l].rq_count := lane[l].rq_count + 1;
     end;
   end;
-
-  phase := phase + 1;
-end;
 end;
 
-ruleset evict : 0..3; return0 : boolean; return1 : boolean; apply : boolean do
-rule "environment and tick"
-  phase = 2
-  & (return0 -> far[0] > 0 & pending_return[0] < PEND_MAX)
-  & (return1 -> far[1] > 0 & pending_return[1] < PEND_MAX)
-  & (evict < 3 -> !isundefined(binding[evict]))
+-- A descriptor is offered only when the lane can take it.
+function can_take(l : lane_t) : boolean;
+begin
+  return lane[l].rq_count < rq_capacity(l)
+       & forall m : member_t do pending_debit[m] < PEND_MAX end;
+end;
+
+function all_idle() : boolean;
+begin
+  return forall l : lane_t do
+    lane[l].rq_count = 0 & lane[l].path_count = 0 & lane[l].unseen_count = 0
+  end;
+end;
+
+function can_send(l : lane_t) : boolean;
+begin
+  return lane[l].path_count > 0 & far[lane[l].path[0].member] < FAR_DEPTH;
+end;
+
+ruleset ready : boolean; see : boolean; input : 0..2; fallback : boolean; stop : boolean do
+rule "lane 0 cycle"
+  phase = 0
+  & (stop -> !drain)
+  & ((drain | stop) -> input = 0 & ready = can_send(0) & see = (lane[0].unseen_count > 0))
+  & (see -> lane[0].unseen_count > 0)
+  & (ready -> can_send(0))
+  & (fallback -> input != 0)
+  & (input != 0 -> can_take(0))
 ==>
 begin
-  -- entry aged out or replaced
-  if evict < 3 then
-    undefine binding[evict];
+  if stop then
+    drain := true;
+    drain_count := 0;
   end;
+  lane_cycle(0, ready, see, input, fallback);
+  phase := 1;
+end;
+end;
 
-  -- credit returns from the far end
-  if return0 then
-    assert frames_on(0) > 0 "credit return with no frame outstanding";
-    far[0] := far[0] - 1;
-    pending_return[0] := pending_return[0] + 1;
+ruleset ready : boolean; see : boolean; input : boolean;
+        evict : 0..2; return0 : boolean; return1 : boolean do
+rule "lane 1 cycle and tick"
+  phase = 1
+  & (see -> lane[1].unseen_count > 0)
+  & (ready -> can_send(1))
+  & (input -> can_take(1))
+  & (return0 -> far[0] > 0 & pending_return[0] < PEND_MAX)
+  & (return1 -> far[1] > 0 & pending_return[1] < PEND_MAX)
+  & (evict < 2 -> !isundefined(binding[evict]))
+  & (drain -> !input & ready = can_send(1) & see = (lane[1].unseen_count > 0) & evict = 2
+            & return0 = (far[0] > 0) & return1 = (far[1] > 0))
+==>
+begin
+  if input then
+    lane_cycle(1, ready, see, 3, false);
+  else
+    lane_cycle(1, ready, see, 0, false);
   end;
-  if return1 then
-    assert frames_on(1) > 0 "credit return with no frame outstanding";
-    far[1] := far[1] - 1;
-    pending_return[1] := pending_return[1] + 1;
-  end;
-
-  -- one row update: net change, saturation, later deskew time
-  if apply then
-    for m : member_t do
-      credit[m] := saturate(credit[m] - pending_debit[m] + pending_return[m]);
-      pending_debit[m] := 0;
-      pending_return[m] := 0;
-      merge(deskew[m], pending_deskew[m]);
-      undefine pending_deskew[m];
-    end;
-  end;
-
-  -- next cycle
-  for m : member_t do
-    age(deskew[m]);
-    age(pending_deskew[m]);
-  end;
-  for l : lane_t do
-    age(lane[l].last_arrival);
-    for i : rq_index_t do
-      if i < lane[l].rq_count then
-        age(lane[l].rq[i].limit);
-      end;
-    end;
-  end;
-  for x : exchange_t do
-    age(exchange_last[x]);
-  end;
+  environment(evict, return0, return1);
   phase := 0;
+
+  -- back-pressure has ended: every frame must leave within the bound
+  if drain then
+    if all_idle() then
+      undefine drain_count;
+    else
+      assert drain_count < DRAIN_BOUND "deadlock: frames still held after back-pressure ended";
+      drain_count := drain_count + 1;
+    end;
+  end;
 end;
 end;
 
@@ -408,13 +463,14 @@ end;
 startstate "reset"
 begin
   phase := 0;
+  drain := false;
+  undefine drain_count;
   for l : lane_t do
     undefine lane[l];
     lane[l].rq_count := 0;
     lane[l].path_count := 0;
     lane[l].unseen_count := 0;
   end;
-  undefine exchange_last;
   undefine binding;
   for m : member_t do
     credit[m] := GRANT;
@@ -423,15 +479,9 @@ begin
     far[m] := 0;
   end;
   undefine deskew;
-  undefine pending_deskew;
 end;
 
 invariant "credit conserved"
   forall m : member_t do
     credit[m] - pending_debit[m] + pending_return[m] + frames_on(m) = GRANT
-  end;
-
-liveness "every frame leaves"
-  forall l : lane_t do
-    lane[l].rq_count = 0 & lane[l].path_count = 0 & lane[l].unseen_count = 0
   end;

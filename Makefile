@@ -1,0 +1,87 @@
+# ============================================================================
+# Makefile : tacora_trk build and flow targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+NUM_CORES := 8
+RTL_DIR   ?= rtl
+BUILD     ?= build/flow
+
+# ----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, so it joins the platform's dont-use list here. The
+# list must be given on the command line, because the platform overwrites it.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR*
+ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tacora_trk/base
+ORFS         := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
+                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+
+.PHONY: synth
+synth: $(BUILD)/synth.odb
+
+$(BUILD)/synth.odb: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.sdc
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	rm -f $(ORFS_RESULTS)/1_*
+	time $(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	cp $(ORFS_WORK)/reports/asap7/tacora_trk/base/synth_stat.txt $(BUILD)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# ----------------------------------------------------------------------------
+# Floorplan to placement (own stages)
+# ----------------------------------------------------------------------------
+# Each stage reads the previous database and writes build/flow/STAGE.odb.
+OPENROAD := FLOW_BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+            openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+COMMON   := flow/settings.tcl flow/load.tcl constraints/func.sdc
+
+define stage
+.PHONY: $(1)
+$(1): $(BUILD)/$(1).odb
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb flow/$(1).tcl $(COMMON)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+$(eval $(call stage,floorplan,synth))
+$(eval $(call stage,pdn,floorplan))
+$(eval $(call stage,scan,pdn))
+$(eval $(call stage,gpl,scan))
+$(eval $(call stage,place,gpl))
+
+# ----------------------------------------------------------------------------
+# Reports and checks
+# ----------------------------------------------------------------------------
+CHECK_DB   ?= $(BUILD)/place.odb
+CHECK_CASE ?=
+
+.PHONY: report
+report: $(BUILD)/place.odb flow/report.tcl flow/picture.py
+	time $(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD)/logs/report.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/place_boxes.txt $(BUILD)/place.png
+
+.PHONY: check-floorplan
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_CASE=$(CHECK_CASE) $(OPENROAD) flow/check_floorplan.tcl \
+	  2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# CI stops after global placement. The gpl stage fails on an unconstrained
+# endpoint, an illegal macro or an open supply, and every stage on an SDC
+# query that matches nothing.
+.PHONY: ci-flow
+ci-flow: $(BUILD)/gpl.odb
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/gpl.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,1093 @@
+.. ===========================================================================
+.. spec.rst : Tacora-TRK block specification
+.. ===========================================================================
+
+==========================
+Tacora-TRK specification
+==========================
+
+1 Design
+========
+
+Tacora-TRK selects a trunk member for every frame that leaves one 16-port
+group of a 64-port 64GFC Fibre Channel switch. The chip carries four
+instances. The block is one flat level, ``tacora_trk``, with seven
+``fakeregfile_128x64`` macros. Ports, word formats and registers are given in
+the Tacora-TRK interface, and this document does not repeat them.
+
+1.1 Lanes and order
+-------------------
+
+Two lookup lanes each take one descriptor per clk_core cycle from their own
+ingress FIFO. A lane hashes the exchange (s_id, d_id, ox_id) with its seeded
+CRC, routes the domain to a trunk, looks the exchange up in its own 4-way,
+512-entry exchange table and picks a member. A hit keeps the bound member. A
+miss binds the member with the most credit, and a miss on a full set takes the
+static hash. A trunk in frame-level mode picks by credit for every frame. The
+decision then passes the lane's release queue, which holds it until the
+member's deskew offset puts its arrival behind every earlier frame of the same
+trunk and VC in the lane. The decision leaves through the lane's decision FIFO
+as a 64-bit word.
+
+The ingress cluster places ports 0 to 7 on lane 0 and ports 8 to 15 on lane 1,
+so every frame of one exchange uses one lane (Tacora-TRK interface, section
+2.1). Order is guaranteed for the frames of one trunk and VC within one lane,
+hits included, which covers every exchange. Frames of one trunk and VC on the
+two lanes are not ordered against each other. The deskew times are shared by
+both lanes, but a frame compares only against the times that existed when it
+was enqueued and against later departures of its own lane. Traffic on the
+other lane can therefore delay a frame but never hold it without bound.
+
+A credit row is the pair (trunk, vc), and the row index is {trunk, vc}. There
+are 16 trunks of up to four members and 8 VCs, so 128 rows.
+
+1.2 Units
+---------
+
+Each unit below is one module in one file of the RTL. The release-queue depth
+is the parameter ``RQ_DEPTH`` of ``tacora_trk`` (16 by default, 8 to 20
+allowed), passed down to both lanes.
+
+====================== ========== =================================================================
+Module                 Clock      Content
+====================== ========== =================================================================
+tacora_trk             all        wiring, reset synchronizers, root clock gates, cycle count, epoch
+tacora_async_fifo      two        Gray-pointer FIFO, 8 entries in flops (ing0, ing1, crd, dec0, dec1)
+tacora_lane            core       lane pipeline and its stage registers, two instances
+tacora_hash            core       seeded CRC-32 over s_id, d_id and ox_id
+tacora_route           core       domain to trunk from the 256-entry route table
+tacora_xtable          core       two macros, 4-way compare, member mux, replacement, forwarding
+tacora_select          core       last credit correction, most-credit member, static member
+tacora_release_queue   core       RQ_DEPTH entries, deskew hold, in-flight tracker, stamps
+tacora_credit          core       pending-change store, age flags, row update, three credit copies
+tacora_config          cfg        AXI4-Lite slave, registers, counters, table debug read
+tacora_sram_128x64     core       wrapper of one fakeregfile_128x64
+tacora_clock_gate      any        wrapper of ICGx1_ASAP7_75t_R
+tacora_sync            any        two-flop synchronizer
+tacora_reset_sync      any        three-flop reset synchronizer
+====================== ========== =================================================================
+
+1.3 Pipeline
+------------
+
+The lane pipeline is counted from the ingress FIFO read. Each stage takes one
+clk_core cycle, and the stages are listed below.
+
+===== ======= ===========================================================================
+Cycle Stage   Work
+===== ======= ===========================================================================
+1     RD      ingress FIFO read (first word fall-through) into the descriptor register
+2     HASH    CRC, route table read
+3     CFG     trunk mode, member count, offsets and ports, row index, and the exchange and
+              credit-copy read addresses registered into the macros
+4     LOOK    macro data merged with the exchange writes that the read missed, tag and
+              trunk compare, credit word merged with the row written at the read edge,
+              pending departures of the row sampled
+5     CORR    exchange write of the cycle merged, age and member checks, free ways, latest
+              live time of the row, pending debit counts of the row sampled
+6     PICK    last merges, hit and free way, credit view, member choice, deskew limit,
+              decision word, frame moved into the RQ slot
+7     RQ      debit sent, exchange entry written back, release-queue enqueue, or a hit
+              that is eligible at once loaded into the release register
+8     REL     oldest eligible stored frame loaded into the release register
+9     WR      release register written into the decision FIFO
+===== ======= ===========================================================================
+
+A hit that passes the queue skips REL and is written into the decision FIFO
+at the end of cycle 8.
+
+PICK holds, and every stage before it with it, when the RQ slot cannot enter
+the release queue because the queue is full, or when the frame's row already
+has 12 pending debits on one member (section 1.5). A table debug read of the
+lane's exchange macros takes the CFG read for one cycle, which holds RD to CFG
+and sends a bubble into LOOK (Tacora-TRK interface, section 6). The release
+register holds while the decision FIFO is full. During the table sweep RD
+reads nothing. A held stage keeps merging the exchange writes, row writes,
+debits and stamps of every cycle, so the view at PICK is exact when the frame
+moves. STALL{n} counts the cycles in which PICK held. In the sustained
+workload that is about a quarter of the core cycles, because the lane then
+waits on the fully loaded decision link, so STALL{n} is no measure of lost
+throughput.
+
+1.4 Exchange table
+------------------
+
+Each lane owns 128 sets of four 32-bit ways in two macros, a holding ways 0
+and 1 and b holding ways 2 and 3, read together at one address. The entry
+layout is given in the Tacora-TRK interface, section 4.3. An entry holds the
+valid bit, a 12-bit tag, the trunk it is bound on, the bound member, the epoch
+of its last frame and a frame count that saturates at 31.
+
+A way hits when it is valid, its tag and trunk match the frame, its member is
+below the trunk's member count, and it has not aged out. LOOK compares tag and
+trunk, and CORR checks member and age, each starting from registers. Because
+the trunk is part of the match, two exchanges that alias in set and tag on
+different trunks never share an entry. Two that alias within one trunk share
+its member, which keeps their order. An entry has aged out when (epoch - age)
+mod 256 is greater than the configured lifetime. The epoch counter advances
+every epoch_len + 1 core cycles (AGE_CTRL), and a shorter epoch_len takes
+effect at once.
+
+On a hit the hit way is written back with the new age and frame count. On a
+miss the lowest free way (invalid or aged out) is bound to the member with the
+most credit, with a frame count of 1. A miss on a full set uses the static
+member and writes nothing. A trunk in frame-level mode neither reads nor
+writes the table.
+
+The write is made in RQ, one cycle after PICK. The macro read at the end of
+CFG misses the write that lands at the same edge, since a same-edge read
+returns old data, and it misses every write that lands while the frame is in
+LOOK, CORR or PICK. LOOK therefore merges the write of its read edge and the
+write of its own cycle, and CORR and PICK each merge the write of their own
+cycle. A frame so sees every write of the frames ahead of it, three in all,
+and two frames of a new exchange bind once. The model of the pipeline found
+that all three are needed (section 9.3).
+
+1.5 Credit table and pending-change store
+-----------------------------------------
+
+The credit table holds, for each row, four members of 8-bit signed credit and
+an 8-bit deskew time. It is kept in three identical macro copies. ct0 and ct1
+are read by lanes 0 and 1 at CFG, and ctu is read by the credit unit. The
+credit unit writes all three with the same word in the same cycle.
+
+Changes reach the credit unit faster than one row can be written. In one core
+cycle they are up to two debits and two departure stamps from the lanes and
+one credit-return word. The pending-change store holds one entry for every row
+(128, in flops), so no change ever waits for storage. An entry holds a 4-bit
+debit count for each member, the latest pending departure time of the row, a
+bit for each member that departed since the last row write, and a dirty bit.
+Each member of each row also has its two age flags (section 1.8). Debits and
+stamps of both lanes are added into their rows in the cycle they arrive.
+Credit-return words do not enter the store. They wait in a two-word buffer
+and are applied by the row write itself.
+
+The credit unit writes one row per cycle in three steps. The first selects a
+row, taking a row with 8 or more debits on a member first, then the row of the
+oldest waiting return word, then dirty rows in turn. The second reads the row
+from ctu and, at the same edge, moves the row's entry into the update and
+clears it, so every change is either in that snapshot or still in the store.
+The third adds the returned counts less the debit counts to each member's
+credit, saturates the sum at -128 and +127, sets the time of every departed
+member to the row's pending time, and writes ct0, ct1 and ctu together. A row
+read at the edge of its own previous write takes that write's word instead of
+the macro data, which is old.
+
+Giving every departed member the row's latest pending time can only make a
+member's time later, which only delays frames, and the row's limit is the
+latest live time of its members in any case.
+
+A lane whose frame at PICK sees 12 pending debits on a member of its row holds
+until the row has been written, so a count never passes 15. In the sustained
+workload a row gathers about two debits between two of its writes, and the
+hold does not occur.
+
+1.6 Credit rules
+----------------
+
+Credit follows the rules below.
+
+* Every decision except no_route debits one credit from its member. The debit
+  is sent in the cycle after PICK. A hit is debited like any other decision.
+* A credit-return word adds its unsigned count to each of the four members of
+  its row.
+* The row write applies the net change of all debits and returns since the
+  last write, then saturates at -128 and +127. The order of a return and a
+  debit on one row is therefore free.
+* Credit is compared as a signed number, so debits taken below zero are kept.
+* After the table sweep every member has credit 0. The transmit side grants
+  credit by returns, and never takes a member above +127 counting every
+  decision sent on it (Tacora-TRK interface, section 2.3).
+
+Credit is exact while it stays within -128 and +127. It leaves that range only
+when more than 128 decisions beyond the granted credit are outstanding on one
+member.
+
+1.7 Selection
+-------------
+
+The credit view used at PICK is built from the credit copy read at CFG. LOOK,
+CORR and PICK each replace it by the word of a row write that lands in their
+cycle, and LOOK also by the write at its read edge. PICK subtracts the row's
+pending debit counts, sampled at the end of CORR together with the debits
+entering the store at that edge, and then the debits that both lanes send in
+the PICK cycle itself. The view saturates at -128. A debit is sent in the
+cycle after its PICK, so both lanes at PICK in one cycle use the same view and
+may pick the same member, and a frame at PICK sees the debit of every frame
+that left PICK in an earlier cycle. A return enters the view when its row
+write lands. These correction windows were found by the model of the
+pipeline, which shows a missed debit without the PICK step and a missed row
+write without the merge of the read edge (section 9.3).
+
+The member with the most credit is the one with the largest signed credit
+among members 0 to count - 1, the lowest index winning a tie. The static
+member and the hash are defined in the Tacora-TRK interface, section 5.1. A
+domain without a valid route, or routed to a trunk without members, is
+decided with flag no_route, takes no debit and sets no deskew time.
+
+1.8 Time base and deskew times
+------------------------------
+
+One 8-bit cycle count, ``now``, serves both lanes and the credit unit. It
+advances at every clk_core edge, sits in the top on an ungated branch of
+clk_core, and clears with rst_core_n. The epoch counter sits beside it on the
+same branch.
+
+Times are compared modulo 256 by the rules below.
+
+* A limit L lies ahead of ``now`` when (L - now) mod 256 is below 64.
+* An arrival A is after a limit L unless (L - A) mod 256 is below 64.
+* Of two live times, the later one has the larger value of
+  (T - now + 192) mod 256.
+
+A plain signed compare of two times is wrong, because two live times can lie
+up to 158 cycles apart. The model of the pipeline states "a after b" as (a -
+b) mod 256 between 1 and 224, which gives the same result as the rules above
+for every limit that lies at most 31 cycles ahead.
+
+A member's deskew time is live while at least one of its two age flags is
+set. Both flags are set when a stamp for the member reaches the credit unit.
+Every 64 core cycles, when bits 5:0 of ``now`` return to 0, all flags shift by
+one place toward clear, so a time stays live for 64 to 128 cycles after its
+last stamp. A new stamp replaces an expired time. Otherwise the later time is
+kept. The credit unit's gate stays open while any flag is set, so the flags
+always expire on time.
+
+A time is written at most 31 cycles ahead of ``now`` and expires within 128
+cycles, so a live time lies between now - 128 and now + 31. An old time
+therefore never appears inside the 64-cycle window ahead of ``now``.
+
+1.9 Release queue and deskew
+----------------------------
+
+Every routed frame passes its lane's release queue. On its way there the
+frame gathers its limit, the latest deskew time of any member of its row that
+is live and has not yet passed. LOOK samples the row's pending departure time from the store and takes the
+stamps still on their way to it, from the credit unit's stamp register and
+from both lanes. CORR adds the committed times of the row's live members from
+the credit word. Every later stage, the RQ slot included, adds the stamps of
+both lanes made in its own cycle. The limit is fixed when the frame enters the
+release queue. After that it changes in two ways only. A departure of the same
+lane on the same row raises it to the later of the two times and makes it
+live. A limit that no longer lies ahead of ``now`` is dropped, so a stall
+longer than 256 cycles never makes an old limit look new. Departures of the
+other lane never change it. The model of the pipeline found that a departure
+seen while a frame is at PICK or in the RQ slot must reach its limit, and it
+found both the capture rule and the drop. Taking the latest of all live times is ambiguous in 8 bits,
+and a queued limit that is kept after it passes wraps during a long stall and
+lets the frame behind a slow one leave early (section 9.3).
+
+A queued frame is eligible when all three conditions hold:
+
+* it is the oldest queued frame of its row in the lane,
+* no earlier frame of its row on a member with a larger offset is still in
+  flight in the lane, that is, in the release register, the decision FIFO or
+  the output stage, and not yet seen to transfer at dec{n},
+* its arrival, now plus its own offset, is after its limit, or its limit is
+  not live.
+
+Eligibility, once reached, is kept. REL releases the oldest eligible frame in
+the queue, one per cycle. A hit that is eligible when it reaches RQ, with
+nothing of its row queued in the lane, passes to the release register without
+taking an entry when no queued frame is released in the same cycle. Every
+other routed frame takes an entry. A hit on the same member as the lane's
+previous frame of its row is held only when the row's limit, which can
+include a departure of the other lane, lies ahead of its arrival, and then for
+31 cycles at most. A no_route frame is never held. It passes at once, or
+takes an entry that is eligible at once, and it may pass queued frames.
+
+While the decision link runs, a frame that is the oldest of its row waits at
+most for the largest offset difference of its trunk (31 cycles) plus the
+lateness of the stamp (section 1.10), about 35 cycles.
+
+1.10 Departure tracking
+-----------------------
+
+A frame departs when its word transfers at dec{n} (valid and ready at a
+clk_port edge). The output stage counts completed transfers in a 4-bit Gray
+count on the ungated clk_port branch, from registered copies of dec{n}_valid
+and dec{n}_ready, one port cycle after the transfer. The core synchronizes the
+count with ``tacora_sync`` and converts it to binary. Each lane keeps an
+in-flight record (routed, row, member, offset) for every word from REL until
+its departure is seen. There are 12 records, which cover the release register,
+the 8 decision FIFO entries, the 2 output-stage entries and the departures not
+yet seen, and REL holds while all 12 are in use.
+
+Each advance of the synchronized count retires the oldest in-flight record.
+For a routed word the lane sends the credit unit a stamp with time now +
+offset, and raises the limit of every queued frame of its row in the same
+cycle. The core sees a transfer two to five core cycles after it happens (one
+port cycle for the count register and up to three core edges for the
+synchronizer), so the stamp is late and can only delay the next frame. The
+count can advance by two between core edges, and the records are then retired
+one per cycle, so at most one stamp leaves each lane per cycle.
+
+1.11 Decision output
+--------------------
+
+Each lane's decision FIFO feeds a two-entry skid buffer on the ungated
+clk_port branch, which drives dec{n}_valid and dec{n}_data from flops. The
+input dec{n}_ready drives the load enable of that buffer and the decision FIFO
+read directly, as the one exception to the rule that every port is registered,
+so one word can transfer in every clk_port cycle.
+
+1.12 Configuration
+------------------
+
+The configuration registers are clocked by clk_cfg and read by the core as
+timed paths across the 2:1 boundary (section 2.2). A lane stage that reads a
+register in the core cycle that starts at the clk_cfg edge of the write, or
+later, sees the new value. Counters live in ``tacora_config`` but count on
+clk_core, and CNT_CLEAR reaches them as a pulse one clk_cfg cycle wide. The
+table debug read is a four-phase handshake (dbg_req from clk_cfg, dbg_ack from
+clk_core) across the same boundary, and the core holds dbg_data stable while
+dbg_ack is 1.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The block has three functional clocks and the scan shift clock. Their SDC
+names and limits are given below.
+
+========= ========== ========== ============== ============= ===============================
+Clock     Frequency  Period     Setup uncert.  Hold uncert.  Source
+========= ========== ========== ============== ============= ===============================
+clk_core  1.125 GHz  888.8 ps   26.7 ps        8 ps          chip PLL
+clk_cfg   562.5 MHz  1777.6 ps  53.4 ps        8 ps          divide-by-2 of the chip PLL
+clk_port  850 MHz    1176.4 ps  35.3 ps        8 ps          port-cluster PLL, asynchronous
+clk_scan  100 MHz    10000 ps   300 ps         8 ps          tester, shift mode only
+========= ========== ========== ============== ============= ===============================
+
+Setup uncertainty is 3% of each period. Derates are 5% early and late on cells
+and nets, and 10% on the macros, which have only a typical view. Figures that
+rest on the macro's timing are estimates for that reason.
+
+2.2 The 2:1 relation
+--------------------
+
+clk_cfg is divided from the same PLL as clk_core and is edge-aligned with it
+at the block pin. The SDC creates both on their own pins with aligned
+waveforms, and the sign-off configuration lists them as related clocks. A path
+from clk_cfg to clk_core is captured at the next core edge, one core period
+(888.8 ps) after launch. A path from clk_core to clk_cfg launched on the core
+edge between two cfg edges has one core period too. Hold is checked at the
+common edge, so the insertion delays of the two trees must match within the
+hold margin, and this boundary takes part of the hold-cell budget.
+
+2.3 Crossings
+-------------
+
+Every crossing between clk_port and the core clocks is one of those below.
+The SDC bounds each with set_max_delay -ignore_clock_latency and
+set_false_path -hold.
+
+===================== ============== ============================================ ========
+Crossing              Direction      Structure                                    Bound
+===================== ============== ============================================ ========
+ing0, ing1 FIFOs      port to core   Gray pointers through tacora_sync, 96-bit    888.8 ps
+crd FIFO              port to core   Gray pointers through tacora_sync, 64-bit    888.8 ps
+dec0, dec1 FIFOs      core to port   Gray pointers through tacora_sync, 64-bit    888.8 ps
+departure counts      port to core   4-bit Gray count through tacora_sync         888.8 ps
+FIFO reset sequencing both           open flag of each side through tacora_sync   888.8 ps
+ingress block         core to port   reset or sweep level through tacora_sync     888.8 ps
+reset inputs          pin to domain  tacora_reset_sync in each domain that uses   888.8 ps
+                                     the reset
+===================== ============== ============================================ ========
+
+The bound is the shorter period of the two clocks, so a Gray pointer never
+shows two changes at once and FIFO data settles before its pointer is seen.
+No chain of scan flops ends on the first stage of a synchronizer.
+
+2.4 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In shift the chip's test clock
+controller drives clk_scan on clk_core, clk_cfg and clk_port together, and
+scan_en is 1 by case analysis. Every clock gate, root or leaf, takes scan_en
+on its test enable, so every flop shifts. The block has no internal clock
+mux. In functional mode scan_en is 0.
+
+3 Resets
+========
+
+3.1 Structure
+-------------
+
+Each domain has its own active-low reset input (rst_core_n, rst_cfg_n,
+rst_port_n), asynchronous to every clock. A three-flop ``tacora_reset_sync``
+turns it into a synchronous active-high reset, because the kit's scan flops
+have no asynchronous reset. The raw input feeds the first flop, so the clock
+must run while the input is low. No flop has an asynchronous reset, and every
+flop resets synchronously or carries no reset. rst_core_n and rst_port_n are
+each synchronized in both clk_core and clk_port, and rst_cfg_n in clk_cfg.
+
+Each side of every CDC FIFO is held in reset by its own domain's reset or by
+the other domain's reset, synchronized locally. That OR also goes into the
+gate enables on both sides of the FIFO, so a FIFO is cleared even when one
+side's clock was gated. A side clears its pointer only after the far side
+reports that it has stopped, so the far side never acts on the pointer jump.
+The read side reopens first. The write side reopens when it sees the read
+side open with both the read pointer and the departure count at zero. This
+sequencing runs on the ungated clock of each side.
+
+A lane stays in reset while the write side of its decision FIFO is stopped,
+so its in-flight records restart together with the FIFO and its departure
+count after a reset of either domain. After rst_core_n the credit unit also
+waits for both lanes, so the table sweep starts with the lanes running.
+
+3.2 Each reset alone
+--------------------
+
+The state that each reset clears and what the ports show while it is in
+effect are listed below. Ports behind logic in reset show ready 0 and valid 0
+(Tacora-TRK interface, section 5.3).
+
+=========== ================================================== ==============================================
+Reset       Clears                                             Ports during the reset
+=========== ================================================== ==============================================
+rst_core_n  both lanes, release queues, in-flight records,     ing{n}_ready and crd_ready 0 until the sweep
+            credit unit and pending-change store, cycle count, ends, dec{n}_valid 0, AXI usable
+            epoch counter, counters, both sides of all five
+            FIFOs, then the four exchange tables and the
+            credit table by the sweep
+rst_port_n  pin registers, ready flops, output stages,         ing{n}_ready, crd_ready and dec{n}_valid 0,
+            departure counts, both sides of all five FIFOs,    AXI usable
+            both lanes, release queues, in-flight records
+rst_cfg_n   configuration registers to their reset values,     cfg_awready, cfg_wready, cfg_arready,
+            AXI slave, debug request                           cfg_bvalid and cfg_rvalid 0
+=========== ================================================== ==============================================
+
+rst_port_n alone drops every descriptor, return word and decision held in the
+FIFOs, the output stages and the lanes. The exchange tables, the credit table
+and the pending-change store keep their contents, and the debits already sent
+stay applied, so the transmit side must grant the credit of dropped decisions
+again after its own reset. No stamp is made for a dropped decision, since it
+never reaches the far end.
+
+rst_cfg_n alone returns every register to its reset value, so every frame
+decided afterwards is no_route until the routes are written again. The
+counters keep counting. A debug read in progress is abandoned when dbg_req
+falls, and the core then drops dbg_ack. A new debug read waits until dbg_ack
+has fallen.
+
+rst_core_n alone leaves the configuration registers as they are. A DBG_CTRL
+write made while the core is in reset or sweeping is held as a request, and
+the read is made after the sweep, so it returns the cleared word.
+
+3.3 Table sweep
+---------------
+
+When rst_core_n ends, the sweep writes zeros to all 128 rows of the four
+exchange macros and the three credit copies, one row per cycle, so 128 core
+cycles. STATUS.sweep reads 1 meanwhile. ing{n}_ready and crd_ready stay 0 until
+the sweep ends, so no descriptor or return meets a table that is not yet
+clear. The sweep has its own root gate, and the gates of the units whose macro
+clock pins it drives are opened for its duration. A new rst_core_n restarts
+it.
+
+3.4 Minimum lengths
+-------------------
+
+Each reset input must be held low for the number of cycles below, counted in
+the slowest clock whose logic it must clear.
+
+=========== ================ ================= ==========
+Reset       Must clear       Slowest clock     Minimum
+=========== ================ ================= ==========
+rst_core_n  core, port sides clk_port          8 cycles
+rst_port_n  port, core sides clk_port          8 cycles
+rst_cfg_n   cfg              clk_cfg           8 cycles
+=========== ================ ================= ==========
+
+The figure is derived as follows. A low input is captured cleanly if it spans
+two edges of the sampling clock, since the first flop of the synchronizer may
+go metastable at one of them. The synchronizer then passes a reset whose
+length equals the input's, less that cycle, three edges later. Inside a domain
+the reset needs two edges, one for the root gate to open (its enable is
+latched while the clock is low) and one for the synchronous clear. The far
+side of each FIFO does the same through its own synchronizer of the same
+input. A pulse that one domain saw and the other missed would leave a FIFO
+side waiting for a far side that never stops, so the length is counted in the
+slowest clock that must see it. Three cycles of that clock are enough, and
+holding each FIFO side until both pointers are clear needs no further input
+length. Eight cycles leave five cycles of margin, and the testbench applies
+each reset at exactly that length, alone and together.
+
+rst_cfg_n clears nothing on clk_core. The debug handshake recovers by itself
+when dbg_req falls, and the counters are on rst_core_n. rst_core_n clears
+nothing on clk_cfg.
+
+4 Clock gating
+==============
+
+Clock gates sit near the roots of clk_core and clk_port, so an idle block
+clocks only its ungated branches. The root gates are ``tacora_clock_gate``
+instances, listed below with their enables. Each enable includes the
+synchronized resets that act on the logic behind it, so a synchronous reset
+always sees clock edges. Every one-cycle pulse that a unit sends is in its
+enable too, so the pulse is cleared before the gate closes.
+
+=================== ========= ===================================== ================================================
+Gate                Clock     Drives                                Enable terms
+=================== ========= ===================================== ================================================
+lane 0, lane 1      clk_core  lane pipeline, release queue,         lane reset, ingress FIFO not empty or in reset,
+                              in-flight records, ing read side,     any stage valid, release queue busy, its own
+                              dec write side, xt{n}a/b, ct{n}.rclk  pulses, debits and stamps of either lane, sweep,
+                                                                    debug read of its macros
+credit unit         clk_core  pending-change store, age flags,      credit unit reset, any dirty row, any age flag
+                              row update, crd read side, ctu,       set, return words waiting or return FIFO not
+                              all three wclk                        empty, debits and stamps of either lane, sweep,
+                                                                    debug request or acknowledge
+table sweep         clk_core  sweep counter and row                 credit unit reset, sweep running
+ing0, ing1 write    clk_port  FIFO storage and write pointer        word accepted at the pin register, side stopped
+crd write           clk_port  FIFO storage and write pointer        word accepted at the pin register, side stopped
+dec0, dec1 read     clk_port  FIFO read pointer                     FIFO not empty, side stopped
+=================== ========= ===================================== ================================================
+
+The FIFO activity terms come straight from the pointer synchronizers, without
+a register, so an idle lane reads a new descriptor at the same edge as a lane
+that runs.
+
+The branches below stay ungated, so the first word after idle is never lost
+and the time base never stops:
+
+* pin registers and ready flops of ing0, ing1 and crd,
+* the decision output stages and their departure counts,
+* the FIFO pointer synchronizers, the activity detectors and the reset
+  sequencing of each FIFO side,
+* the cycle count ``now`` and the epoch counter,
+* the reset synchronizers.
+
+Registers loaded under an enable (release-queue entries, pending-change
+entries, configuration registers) get leaf gates from synthesis on
+ICGx1_ASAP7_75t_R. clk_cfg has no root gate. Because gated and ungated
+subtrees are balanced coarsely by the tree builder, the skew between them is
+the main hold cost of the gating, and the tree is built per domain to keep it
+within 80 ps.
+
+5 Memories
+==========
+
+The seven macros are the kit's ``fakeregfile_128x64``. Its facts used by the
+design are given below.
+
+================== ===========================================================
+Property           Value
+================== ===========================================================
+Organization       1R1W, 128 words of 64 bits, bit write mask
+Size               8.36 x 33.6 um
+Pins               210 signal pins on the left edge in M4, supply pins on M4
+Read               data 218 ps after rclk, typical view only
+Setup and hold     50 ps on every input
+Enables            ren_in and wen_in, active high
+Same-edge access   a read and a write of one address at one edge return old data
+================== ===========================================================
+
+The kit's simulation model has other ports, so the project writes its own
+model of ``fakeregfile_128x64`` with exactly the LEF's pins. Read data is
+registered at rclk when ren_in is 1 and held otherwise. A write at wclk with
+wen_in 1 changes the bits whose wmask_in is 1. ``tacora_sram_128x64`` wraps
+it.
+
+The instances and the clock tree of each pin are listed below.
+
+======== ============== ================== ================== ==========================
+Instance Table          rclk               wclk               Word
+======== ============== ================== ================== ==========================
+xt0a     lane 0 xtable  lane 0 gated       lane 0 gated       ways 0 and 1 of a set
+xt0b     lane 0 xtable  lane 0 gated       lane 0 gated       ways 2 and 3 of a set
+xt1a     lane 1 xtable  lane 1 gated       lane 1 gated       ways 0 and 1 of a set
+xt1b     lane 1 xtable  lane 1 gated       lane 1 gated       ways 2 and 3 of a set
+ct0      credit copy    lane 0 gated       credit unit gated  four members of a row
+ct1      credit copy    lane 1 gated       credit unit gated  four members of a row
+ctu      credit copy    credit unit gated  credit unit gated  four members of a row
+======== ============== ================== ================== ==========================
+
+Each clock pin hangs on the register tree of the unit that uses its data, so
+the macro read and the registers that capture it are balanced. The write
+clocks of ct0 and ct1 sit on the credit unit's tree, with the row update that
+drives them.
+
+6 Floorplan
+===========
+
+6.1 Regions
+-----------
+
+The floorplan follows the west-to-east data flow, with lane 0 in the north
+half and lane 1 mirrored in the south half. The regions are placed as below.
+
+=================================== ============================================================
+Region                              Place
+=================================== ============================================================
+ingress and credit-return FIFOs     west edge, ing0 north, crd middle, ing1 south
+hash, route, configuration read     west third of each lane band
+xt0a, xt0b                          north edge, flush, pins facing the lookup logic between them
+xt1a, xt1b                          south edge, mirrored
+ct0, ct1                            north and south edges, east of the exchange pair, beside the
+                                    selection stage
+ctu and credit unit                 centre, between the lanes
+release queues, decision FIFOs      east third, dec0 north, dec1 south
+configuration registers, AXI slave  centre south, by the AXI pins
+=================================== ============================================================
+
+6.2 Outline
+-----------
+
+The outline is derived from the cell estimate below. The design has about
+62,000 cells, the first estimate of 50,000 plus about 12,000 for the
+pending-change store. Flops are counted by unit from the sizes of this
+specification, every flop being a scan flop (SDFHx1, 0.3645 um2). The other
+cells are taken at a mean area of 0.08 um2, and the taps (TAPCELL, 0.0292 um2)
+at nine per row.
+
+=================================== ========= ========== ============
+Part                                Flops     Cells      Area (um2)
+=================================== ========= ========== ============
+FIFOs, pin registers, output stages 3,700     3,700      1,349
+lane pipelines                      2,250     2,250      820
+release queues, in-flight records   3,900     3,900      1,422
+credit unit, pending-change store   5,100     5,100      1,859
+configuration registers, counters   3,350     3,350      1,221
+other cells                                   43,700     3,496
+taps                                          5,076      148
+standard cells                      18,300    67,076     10,315
+seven macros                                             1,966
+total                                                    12,281
+=================================== ========= ========== ============
+
+At a starting utilization of 53% the core needs 12,281 / 0.53 = 23,172 um2.
+A square of 152.28 x 152.28 um (564 rows of 0.27 um, 2,820 sites of 0.054 um)
+gives 23,189 um2, so 53.0% and aspect 1.0. The outline is fixed from the first
+synthesis at RTL freeze, within an aspect of 1.0 to 1.3.
+
+6.3 Macros
+----------
+
+Macros keep R0 or MY, so their M4 pins run east-west. Their placement is
+given below.
+
+======== ====== ============ ===============================================
+Instance Edge   Orientation  Pins face
+======== ====== ============ ===============================================
+xt0a     north  MY           east, the lookup logic between xt0a and xt0b
+xt0b     north  R0           west, the same lookup logic
+ct0      north  R0           west, the selection stage of lane 0
+xt1a     south  MY           east, the lookup logic between xt1a and xt1b
+xt1b     south  R0           west, the same lookup logic
+ct1      south  R0           west, the selection stage of lane 1
+ctu      centre R0           west, the credit unit
+======== ====== ============ ===============================================
+
+Each macro has a hard halo of 1.08 um (four rows) on every side. On its pin
+side a soft blockage follows, which keeps logic out in global placement but
+admits hold and repair buffers. It is sized for five hold buffers on each of
+the 144 input pins. That is 720 buffers, at the size of BUFx2 (0.0729 um2)
+52.5 um2, on the 33.6 um pin edge, which at 60% density needs a strip of
+2.6 um. Every row cut by a macro and its halo is either zero long, where the
+macro sits flush with the core edge, or at least 14 um long, so every row
+segment gets a tap (taps at most 25 um apart). ctu sits away from every edge
+and keeps 14 um of rows on all four sides.
+
+6.4 Pins
+--------
+
+The pins are placed by edge as below.
+
+====== ========================================================== =====
+Edge   Ports                                                      Pins
+====== ========================================================== =====
+west   ing0 (north), crd (middle), ing1 (south)                   262
+east   dec0 (north), dec1 (south)                                 132
+south  cfg_* (centre), clocks, resets, scan_en, scan_in, scan_out 129
+north  none                                                       0
+====== ========================================================== =====
+
+The west edge holds 262 pins on 152 um, a pitch of 0.58 um.
+
+7 Power grid
+============
+
+The grid runs from the M9 feed points down to the cell rails. Its layers are
+given below.
+
+====== ================================================================
+Layer  Use
+====== ================================================================
+M1, M2 VDD and VSS rails along every row
+M4     macro supply pins, joined to M5 by the macro grid
+M5, M6 straps at a pitch of 5.4 um
+M7     signals only, crossed by the stacked vias from M5 to M8
+M8, M9 power straps 1.2 um wide at a pitch of 21.6 um, fed on M9
+====== ================================================================
+
+Signals use M2 to M7. The static drop must stay within 2% of the supply on
+each rail, with 3 mW for each macro at full activity. The block is one level,
+so the whole limit applies from its M9 straps to the rails. Each M8 strap pair
+sits in the gap between two M6 strap pairs, so its stacked vias reach M5. The
+via arrays from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9
+0.114 um to meet the kit's spacing rules. M8 and M9 get a layer resistance in
+the flow's drop analysis, which otherwise stops on them.
+
+8 Sizes and margins
+===================
+
+Every figure below is an estimate from the slow-corner library (SS, 0.63 V,
+100 C) at RVT and from the macro's typical view. The placed and routed runs
+confirm them.
+
+8.1 LOOK stage
+--------------
+
+LOOK carries the macro read, the merge of the writes that the read missed and
+the tag and trunk compare in one period. Its budget is given below.
+
+============================================================ =========
+Item                                                         ps
+============================================================ =========
+period                                                       888.8
+setup uncertainty                                            -26.7
+setup of the capturing scan flop                             -35.0
+available                                                    827.1
+macro read, 218 ps with 10% derate                           240.0
+read data to the merge logic                                 25.0
+merges of the read-edge write, the held view and the cycle's 120.0
+write, three mux levels
+tag and trunk compare, 16 bits and valid                     155.0
+wire to the LOOK registers                                   40.0
+5% derate on logic and wires                                 17.0
+used                                                         597.0
+slack                                                        230.1
+============================================================ =========
+
+The age test (an 8-bit modular subtract and compare), the member check and
+the member mux sit in CORR and PICK, where they start from registers. PICK
+then carries the longest logic of the lane, the credit view (subtract and
+saturate, about 200 ps), the signed compare of every member pair (about 150
+ps), the member choice and the word and offset muxes (about 180 ps). With
+about 60 ps of wire and the derate it uses about 615 ps of the 827 ps, so it
+keeps about 210 ps of slack.
+
+8.2 Credit row write
+--------------------
+
+The row update reads ctu, merges one net change and writes all three copies
+in one cycle. Its budget is given below.
+
+============================================================ =========
+Item                                                         ps
+============================================================ =========
+period                                                       888.8
+setup uncertainty                                            -26.7
+macro write-data setup, 50 ps with 10% derate                -55.0
+available                                                    807.1
+ctu read, 218 ps with 10% derate                             240.0
+forwarding of the row written at the previous edge           45.0
+signed add of credit and 9-bit net change                    180.0
+saturation to -128 and +127                                  70.0
+write data to three copies, about 80 um with buffers         170.0
+5% derate on logic and wires                                 23.3
+used                                                         728.3
+slack                                                        78.8
+============================================================ =========
+
+The deskew time merge runs beside the add and is shorter. The slack of about
+80 ps must also cover the skew between ctu.rclk and the three write clocks,
+which share the credit unit's tree.
+
+8.3 Latency
+-----------
+
+The limit is 13 core cycles from the ingress FIFO read to the decision FIFO
+write, without contention and excluding deskew hold. The pipeline of section
+1.3 takes 9, so four stages remain for timing repair. The two fixed crossings
+of the Tacora-TRK interface, section 3, are outside this count.
+
+8.4 CDC FIFO depth
+------------------
+
+A FIFO must cover the pointer round trip at full rate. A word written at
+clk_port edge t is read by the core at the third core edge at the latest, by t
++ 3 x 888.8 = t + 2,666 ps. The freed slot is seen by the writer at the third
+port edge after that read, by 3 x 1,176.4 = 3,529 ps later. The round trip is
+6,195 ps, or 5.3 port cycles, so a writer at one word per port cycle needs 6
+entries. The ingress and credit-return FIFOs have 8.
+
+The decision FIFO sees the same round trip from the core side, 6,195 ps or 7.0
+core cycles. The port drains at most 850 / 1,125 = 0.756 words per core cycle,
+so 7 x 0.756 = 5.3 words are in the loop, and 8 entries suffice. The
+departure count is 4 bits wide, and at most 12 words are tracked, so the
+count never aliases.
+
+8.5 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers. The time left
+inside the block for each path is derived below.
+
+================================ ========= =========== ======= ==========
+Path                             Period    External    Uncert. Internal
+================================ ========= =========== ======= ==========
+ing*, crd_* inputs to register   1176.4    530         35.3    611.1
+ing*_ready, crd_ready outputs    1176.4    530         35.3    611.1
+dec*_valid, dec*_data outputs    1176.4    590         35.3    551.1
+dec*_ready to skid buffer, FIFO  1176.4    470         35.3    671.1
+cfg_* inputs and outputs         1777.6    710         53.4    1014.2
+================================ ========= =========== ======= ==========
+
+The dec{n}_ready path, 1176.4 - 470 - 35.3 = 671 ps, carries the input buffer,
+a buffer tree to the 130 load enables of the skid buffer, and the Gray
+increment and empty compare of the read pointer (about 450 ps together),
+leaving about 220 ps. Every other port has only a buffer between pin and flop.
+
+8.6 Pending-change store
+------------------------
+
+An entry of the store holds 4 x 4 debit bits, 8 bits of pending time, 4
+departed bits and a dirty bit, 29 bits in all, and each row has 8 age flags
+beside it. So the store has 128 x 37 = 4,736 flops. Each row carries about 55
+cells of update logic (the debit increments of 0, 1 or 2, the row and member
+decode of four sources, the time load and the age-flag shift), or 7,040 cells.
+With the flops that gives about 11,800 cells, as planned. The read ports (the
+16 debit bits and 16 time bits of each lane and the 28 bits of the snapshot,
+each a 128-to-1 multiplexer) and the three row pickers add about 4,700 cells,
+which the first synthesis will show against the estimate.
+
+One entry per row sustains the rate because a change never waits for storage.
+Every debit and stamp is added into the entry of its own row in the cycle it
+arrives, whatever the number of active rows, and the row write only has to
+visit each dirty row before a debit count reaches 12. Return words take one
+row write each, at most one per clk_port cycle, or 0.756 per core cycle, and
+each of them also retires its own row. That leaves at least 0.244 writes per
+core cycle for dirty rows in turn, so with all 128 rows dirty each is written
+within 128 / 0.244 = 525 cycles. In that time a row gathers 1.51 x 525 / 128
+= 6.2 debits on average, below the 8 that move it to the front, and the
+return writes clear rows far more often than that. The reference model found
+at most 89 rows dirty at once in the sustained workload, and no hold at PICK
+from the store. The rate of the store does not depend on the number of active
+rows. A run over 64 rows loads the release queue more (section 8.7), not the
+store.
+
+8.7 Release-queue depth
+-----------------------
+
+The queue holds the frames that wait for deskew and the backlog of a fully
+loaded decision link. By Little's law its mean occupancy is the lane rate
+times the mean wait, and at full rate a lane takes 0.756 frames per core
+cycle. A frame waits at most about 35 cycles once it is the oldest of its row
+(section 1.9), so a queue in which every frame waited that long would need
+0.756 x 35 = 26 entries, above the allowed range. In the sustained workload
+only a frame that follows a frame of its row on a larger offset waits, and
+then for the offset difference plus the stamp lateness. The depth is therefore
+set from the reference model's occupancy at the 31-cycle spread, with the
+departure delay and the 12 in-flight records included. The figures below are
+those of the run record Release-queue depth, model sweep (runs A, B and C).
+
+============================== ======== =========== ========= ======= =====
+Run                            RQ_DEPTH Figure      Mean occ. p99.9   Max
+============================== ======== =========== ========= ======= =====
+A, 128 rows, 20,000 cycles     12       1999.9      7.11      12      12
+A, 128 rows, 20,000 cycles     13       2000.0      6.69      12      13
+A, 128 rows, 20,000 cycles     16       2000.0      6.69      12      13
+C, 128 rows, 100,000 cycles    15       2000.0      9.39      14      15
+C, 128 rows, 100,000 cycles    16       2000.0      9.41      13      16
+B, 64 rows, 20,000 cycles      16       1999.5                        16
+B, 64 rows, 20,000 cycles      18       2000.0                        18
+============================== ======== =========== ========= ======= =====
+
+The figure is first reached at 13 entries. Below 16, the long runs still
+refuse a few descriptors (2 at 15 over 100,000 cycles), and 16 is the smallest
+depth that refuses none in any run over 128 rows. RQ_DEPTH is therefore 16,
+the default. Depths 16 to 20 all meet the target, and the choice within them
+is left to the cell count of the first synthesis. Over 64 rows each row
+carries twice the traffic and 18 entries are needed for 2000, so the 64-row
+run checks the pending-change store and is not held to the figure.
+
+8.8 Throughput
+--------------
+
+The block must accept two descriptors per clk_port cycle, one on each lane
+(1.7 G/s). A lane pipeline takes one descriptor per core cycle, so at 850 /
+1,125 it is loaded to 75.6%, and a quarter of the core cycles are free to
+absorb holds. Short holds are taken up by the ingress FIFO without a fall of
+ready.
+
+The figure is ``FIGURE desc_per_kcycle N``, the descriptors accepted by both
+lanes per 1,000 clk_port cycles over at least 10,000 cycles of the sustained
+workload after a warm-up of 5,000 cycles. The target is 2000, which means
+that ready never falls on either lane during the measured cycles. The same
+run fails on any decision written more than 13 core cycles after its ingress
+FIFO read without contention and without deskew hold, and on any frame of one
+trunk and VC in one lane that arrives (departure plus offset) before a frame
+read ahead of it. The sustained workload is set as below.
+
+=================== ===========================================================================
+Item                Setting
+=================== ===========================================================================
+trunks              16, four members each, egress port 4t + m
+offsets             each trunk a random order of 0, 10, 21 and 31 core cycles
+modes               odd trunks frame-level, even trunks exchange mode
+routes              domain d to trunk d mod 16, all valid
+rows                vc uniform over 0 to 7, so all 128 rows
+ingress             one descriptor offered on each lane in every clk_port cycle, valid held
+                    until taken, the eight ports of a lane in turn, each port sending every
+                    frame from one of its eight open exchanges at random, a quarter of them
+                    new
+ageing              epoch_len 255, lifetime 15
+credit              32 per member at start, then one credit for every routed decision,
+                    returned 40 clk_port cycles after its transfer, one row a word
+decision ports      ready always 1
+=================== ===========================================================================
+
+The exchanges of a port are interleaved. Sequences of several frames of one
+exchange sent back to back are not carried at full rate at any allowed depth,
+because on a frame-level row each step to a smaller offset waits for the
+earlier frame's departure and the offset difference, about 40 core cycles
+from 31 to 0. The model gives 1977 at 16 entries for sequences of mean length
+2 (run F of the run record Release-queue depth, model sweep).
+
+8.9 Hold budget
+---------------
+
+Hold-repair cells may take 8% of the standard-cell area, about 825 um2 of the
+10,315 um2 of section 6.2. A macro input at FF needs about 63 ps of data delay,
+from the macro's hold of 55 ps with derate, the hold uncertainty of 8 ps and
+about 40 ps of skew, less a flop's clock-to-output of about 40 ps. An HB1xp67
+gives about 15 ps at FF, so five buffers are needed on each input that a flop
+drives directly. The seven macros have 144 inputs each, so at most 5,040
+buffers or 294 um2, about a third of the budget. The rest covers the gated and
+ungated subtrees, the 2:1 boundary and the scan chains across the three
+trees.
+
+9 Protocol models
+=================
+
+The ordering and credit rules were model-checked in Murphi before the RTL of
+the credit unit, the exchange table and the release queue was written. There
+are two models, run by ``make model`` outside CI with rumur, their C compiled
+with -O2 -mcx16 and each run limited to 300 s. A variant of each model with a
+seeded fault must fail, and ``make model-fault`` checks that it does.
+
+9.1 Message model
+-----------------
+
+The message model covers one row, two lanes and two members with deskew
+offsets 0 and 2, with unbounded traffic. Lane 0 carries two exchanges and lane
+1 one. A core cycle is a step of lane 0, then a step of lane 1 together with
+the environment, which ages exchange entries out at random, returns credit
+for frames that have departed and applies the row update. Times are kept
+relative to ``now``, so a time in the past is undefined, as the age flags make
+it in hardware. The properties are listed below.
+
+================== =============================================================
+Property           Check
+================== =============================================================
+ownership          at a bind, the exchange has no live entry
+data               credit, pending changes and frames outstanding on a member add
+                   up to the grant
+order              every arrival (departure plus offset) is later than the
+                   previous arrival of its lane and row
+deadlock           once back-pressure ends, every frame leaves within 16 cycles
+unexpected message a transfer count without a word in flight, or a return
+                   without a frame outstanding, is an error
+================== =============================================================
+
+It leaves out the timing of the pending-change store, a second row and the
+PICK hold, and it cuts lane 1 to one exchange, one queue entry and one word
+in flight, without static fallback or ageing. The far end holds one frame per
+member. Frame-level mode needs no model of its own, because any entry may age
+out before any frame.
+
+9.2 Pipeline model
+------------------
+
+The pipeline model steps every core cycle over every combination of inputs
+(ingress per lane, dec{n}_ready per lane, a return per member and the row
+choice of the credit unit). It covers one row, two lanes and two members at
+offsets 0 and 2, with a 3-bit time, a 2-cycle epoch and 3-bit signed credit in
+place of the 8-bit time, the 64-cycle epoch and 8-bit credit. Lane 0 carries
+two frames whose exchanges share a one-way set, and lane 1 one frame, from an
+exchange-mode and a frame-level start. Each lane has CFG, LOOK, CORR, PICK,
+the RQ slot, a three-entry queue, a decision path of two words, the port and a
+two-stage synchronizer on the transfer count. The credit unit has the pending
+store and a select and update pair that writes all copies. Beside the
+properties of the message model, it checks that the corrected row at PICK
+equals the table plus the pending store, so no change is missed or counted
+twice, and that no pending change or queue overflows.
+
+It leaves out entry ageing (the message model has it), more than three frames
+and more than one way, and the PICK hold for a full queue or pending entry,
+which it sizes out. It runs the port at the core rate with a fixed
+synchronizer delay, merges REL and the FIFO write into the RQ cycle, and keeps
+one row, so the credit unit's choice of when to write it stands for the other
+dirty rows. At offsets 0 and 2 a departure seen while a frame is at PICK is not
+exercised. A wider variant at offsets 0 and 4 and a 4-bit time covers it and
+is run by hand, outside ``make model``.
+
+The model keeps returns in the pending store, while the RTL applies a return
+in its row write (section 1.5). The RTL's view at PICK therefore lags a return
+by the words in the return buffer. That changes only which member has the
+most credit for a few cycles, never the credit itself.
+
+9.3 Decisions
+-------------
+
+The models settled the points below. Each counterexample (CE) is kept as a
+testbench scenario.
+
+======================== ================================================== =====
+Point                    Decision                                           CE
+======================== ================================================== =====
+hit pass                 a hit passes the queue only when nothing of its    CE-1
+                         row is queued and it meets the release test
+same-edge access         a read and a write of one address at one edge      --
+                         return old data
+credit at CORR           the row written since the read, including the      CE-3
+                         write at the read edge, plus the pending entry
+credit at PICK           one more cycle of debits, stamps and returns, or   CE-2
+                         the row written in that cycle
+exchange forwarding      the three writes that the read misses              CE-4
+departure during PICK    a departure seen while a frame is at PICK or in    CE-5
+                         the RQ slot raises its limit
+time compare             modular with a window, never a signed compare      --
+limit capture            only times not yet passed, the latest of them      --
+queued limit             dropped once passed, so it cannot wrap             CE-6
+time base                one count shared by both lanes and the credit unit --
+======================== ================================================== =====
+
+CE-1 is the plan's hit bypass. A frame of one exchange on the slow member is
+still in the decision path when a hit of another exchange on the fast member
+finds the queue empty, passes, and arrives first. CE-2 has both lanes debit
+one member in one cycle and a frame in the next cycle read the member at its
+old credit. CE-3 has the credit unit write the row at the edge of a frame's
+read, which returns old data, so CORR misses the two debits in it. CE-4 binds
+a new exchange twice when the second frame does not see the first one's
+write. CE-5 has a departure seen while the next frame is in the RQ slot, which
+then enters with no limit and arrives too early. CE-6 holds dec0_ready low for
+about 200 cycles with a frame queued behind a slow one, so its kept limit
+wraps and a later raise is judged older.
+
+9.4 Runs
+--------
+
+The runs of the models are given below (rumur, four threads).
+
+================================ ================== =========== ===============
+Model and variant                States             Time        Result
+================================ ================== =========== ===============
+message                          2,017,700          43 s        no error
+message, plan hit bypass         70,363             0 s         CE-1
+pipeline, offsets 0 and 2        6,014,968          247 s       no error
+pipeline, no PICK step           241                0 s         CE-2
+pipeline, no read-edge merge     3,930              0 s         CE-3
+pipeline, no forward at CORR     344                0 s         CE-4
+pipeline, offsets 0 and 4, no    1,297,679          37 s        CE-5
+raise at PICK
+pipeline, offsets 0 and 4        3,709,102          128 s       CE-6
+================================ ================== =========== ===============
+
+The pipeline rows above were run before the capture rule and the drop of a
+passed limit were added to the model.

@@ -1,0 +1,311 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+# Reads CHECK_DB, applies CHECK_CASE if one is named (a deliberately damaged
+# input), and exits non-zero on any failed target.
+
+source flow/load.tcl
+read_db $::env(CHECK_DB)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "case: $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+set passed 0
+set failed 0
+proc result {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name: $detail"
+  } else {
+    incr failed
+    puts "FAIL $name: $detail"
+  }
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlap {a b} {
+  lassign $a axl ayl axh ayh
+  lassign $b bxl byl bxh byh
+  set dx [expr {min($axh, $bxh) - max($axl, $bxl)}]
+  set dy [expr {min($ayh, $byh) - max($ayl, $byl)}]
+  return [expr {$dx > 1e-6 && $dy > 1e-6 ? $dx * $dy : 0.0}]
+}
+
+set tolerance 0.001
+lassign [box_um [[block] getCoreArea]] core_xl core_yl core_xh core_yh
+lassign [box_um [[block] getDieArea]] die_xl die_yl die_xh die_yh
+set core_w [expr {$core_xh - $core_xl}]
+set core_h [expr {$core_yh - $core_yl}]
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+set aspect [expr {max($core_w, $core_h) / min($core_w, $core_h)}]
+lassign $core_aspect_range aspect_min aspect_max
+result [expr {$aspect >= $aspect_min - $tolerance && $aspect <= $aspect_max + $tolerance}] outline_aspect \
+  [format "core %.2f x %.2f um, aspect %.3f (target %s to %s)" $core_w $core_h $aspect $aspect_min $aspect_max]
+
+set synth_property [odb::dbDoubleProperty_find [block] synth_area_um2]
+if {$synth_property eq "NULL"} {
+  result 0 start_utilization "the database holds no synthesized area"
+} else {
+  set start [expr {[$synth_property getValue] / ($core_w * $core_h)}]
+  set fixed [expr {[llength $core_size] > 0}]
+  result [expr {$fixed || abs($start - $core_utilization) <= 0.01}] start_utilization \
+    [format "%.3f of the core (target %.2f%s)" $start $core_utilization [expr {$fixed ? ", outline fixed" : ""}]]
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set placed [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+result [expr {$placed <= $placed_utilization_max}] placed_utilization \
+  [format "%.3f of the core, cells %.1f um2, macros %.1f um2 (at most %.2f)" \
+     $placed $cell_area $macro_area $placed_utilization_max]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set roles {}
+foreach inst [macros] {
+  set property [odb::dbStringProperty_find $inst macro_role]
+  set role [expr {$property eq "NULL" ? "" : [$property getValue]}]
+  set box [box_um [$inst getBBox]]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend pin_x [um [[$iterm getBBox] xMin]]
+    }
+  }
+  lassign $box xl yl xh yh
+  set pins [expr {[tcl::mathfunc::max {*}$pin_x] < ($xl + $xh) / 2 ? "west" : "east"}]
+  dict set roles $role [list $inst $box $pins]
+
+  set orient [$inst getOrient]
+  result [expr {$orient in $macro_orientations}] macro_orientation "[$inst getName] $orient"
+  result [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] macro_fixed \
+    "[$inst getName] [$inst getPlacementStatus]"
+}
+
+dict for {role spec} $macro_roles {
+  lassign $spec pattern edge x_fraction orientation
+  if {![dict exists $roles $role]} {
+    result 0 macro_role "$role has no macro"
+    continue
+  }
+  lassign [dict get $roles $role] inst box pins
+  lassign $box xl yl xh yh
+  switch $edge {
+    north  { set ok [expr {abs($yh - $core_yh) <= $tolerance}] }
+    south  { set ok [expr {abs($yl - $core_yl) <= $tolerance}] }
+    centre {
+      set ok [expr {abs(($yl + $yh) / 2 - ($core_yl + $core_yh) / 2) <= 0.1 * $core_h &&
+                    abs(($xl + $xh) / 2 - ($core_xl + $core_xh) / 2) <= 0.1 * $core_w}]
+    }
+  }
+  result $ok macro_edge "$role [$inst getName] [expr {$edge eq "centre" ? "in the centre" : "on the $edge edge"}]"
+}
+
+foreach lane {0 1} {
+  if {![dict exists $roles xt${lane}a] || ![dict exists $roles xt${lane}b] || ![dict exists $roles ct$lane]} continue
+  lassign [dict get $roles xt${lane}a] - a_box a_pins
+  lassign [dict get $roles xt${lane}b] - b_box b_pins
+  lassign [dict get $roles ct$lane] - c_box
+  result [expr {$a_pins eq "east" && $b_pins eq "west" && [lindex $a_box 2] < [lindex $b_box 0]}] \
+    macro_pins_facing "xt${lane}a pins $a_pins, xt${lane}b pins $b_pins, lookup logic between them"
+  result [expr {[lindex $c_box 0] > [lindex $b_box 2]}] macro_credit_copy "ct$lane east of xt${lane}b"
+}
+if {[dict exists $roles xt0a] && [dict exists $roles xt1a]} {
+  set mirrored 1
+  foreach {north south} {xt0a xt1a xt0b xt1b ct0 ct1} {
+    if {abs([lindex [dict get $roles $north] 1 0] - [lindex [dict get $roles $south] 1 0]) > $tolerance} {
+      set mirrored 0
+    }
+  }
+  result $mirrored macro_mirrored "lane 1 macros sit below lane 0 macros"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs and rows
+# ----------------------------------------------------------------------------
+set hard {}
+set soft {}
+foreach blockage [[block] getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft [box_um [$blockage getBBox]]
+  } else {
+    lappend hard [box_um [$blockage getBBox]]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $hold_buffer_cell]
+set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+
+foreach inst [macros] {
+  lassign [box_um [$inst getBBox]] xl yl xh yh
+  set halo [list [expr {max($xl - $macro_halo, $core_xl)}] [expr {max($yl - $macro_halo, $core_yl)}] \
+                 [expr {min($xh + $macro_halo, $core_xh)}] [expr {min($yh + $macro_halo, $core_yh)}]]
+  set covered 0
+  foreach box $hard {
+    if {abs([overlap $box $halo] - [overlap $halo $halo]) < 1e-3} { set covered 1 }
+  }
+  result $covered macro_halo "[$inst getName] hard halo of $macro_halo um"
+
+  set inputs 0
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} { incr inputs }
+    lappend pin_x [um [[$iterm getBBox] xMin]]
+  }
+  set need [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($yh - $yl) * $hold_zone_density)}]
+  set west [expr {[tcl::mathfunc::max {*}$pin_x] < ($xl + $xh) / 2}]
+  set zone [expr {$west ? [list [expr {$xl - $macro_halo - $need}] $yl [expr {$xl - $macro_halo}] $yh]
+                        : [list [expr {$xh + $macro_halo}] $yl [expr {$xh + $macro_halo + $need}] $yh]}]
+  set zone_area [overlap $zone $zone]
+  set found 0
+  foreach box $soft {
+    if {[overlap $box $zone] >= $zone_area - 1e-3} { set found 1 }
+  }
+  result $found hold_zone [format "%s %.2f um beside its %s pins for %d inputs" \
+    [$inst getName] $need [expr {$west ? "west" : "east"}] $inputs]
+  dict set zones [$inst getName] [list $halo $zone $zone_area]
+}
+
+set intruders 0
+dict for {name spec} $zones {
+  lassign $spec halo zone zone_area
+  set used 0.0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [box_um [$inst getBBox]]
+    if {[overlap $box $halo] > 0 && [$master getType] ne "CORE_WELLTAP" && [$master getType] ne "ENDCAP"} {
+      incr intruders
+    }
+    if {[$master getType] ni {CORE_WELLTAP ENDCAP}} {
+      set used [expr {$used + [overlap $box $zone]}]
+    }
+  }
+  result [expr {$used <= $hold_zone_fill_max * $zone_area}] hold_zone_free \
+    [format "%s zone %.1f%% filled (at most %.0f%%)" $name [expr {100 * $used / $zone_area}] [expr {100 * $hold_zone_fill_max}]]
+}
+result [expr {$intruders == 0}] halo_free "$intruders cells inside macro halos"
+
+set short_rows 0
+foreach row [[block] getRows] {
+  if {[um [[$row getBBox] dx]] < $row_min_width - $tolerance} { incr short_rows }
+}
+result [expr {$short_rows == 0}] row_width "$short_rows rows narrower than $row_min_width um"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set wrong {}
+set unplaced 0
+set pin_layers {}
+foreach bterm [[block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set edge ""
+  dict for {side groups} $pin_edges {
+    foreach {pattern share} $groups {
+      if {$edge eq "" && [string match $pattern $name]} { set edge $side }
+    }
+  }
+  set bpins [$bterm getBPins]
+  if {![llength $bpins]} {
+    incr unplaced
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      lassign [box_um $box] xl yl xh yh
+      dict set pin_layers [[$box getTechLayer] getName] 1
+      set side [expr {abs($xl - $die_xl) < $tolerance ? "west" :
+                      abs($xh - $die_xh) < $tolerance ? "east" :
+                      abs($yl - $die_yl) < $tolerance ? "south" :
+                      abs($yh - $die_yh) < $tolerance ? "north" : "inside"}]
+      if {$side ne $edge} { lappend wrong "$name on $side, wanted [expr {$edge eq "" ? "none" : $edge}]" }
+    }
+  }
+}
+result [expr {[llength $wrong] == 0 && $unplaced == 0}] pin_edges \
+  "[llength $wrong] pins off their edge, $unplaced unplaced[expr {[llength $wrong] ? ": [lrange $wrong 0 4]" : ""}]"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+lassign $scan_swap plain_cell scan_cell
+set scan_enable_net [[[block] findBTerm $scan_enable] getNet]
+set scan_flops 0
+set plain_flops {}
+set loose {}
+set gates_off {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[string match $gate_master_pattern [$master getName]]} {
+    if {[[$inst findITerm SE] getNet] ne $scan_enable_net} { lappend gates_off [$inst getName] }
+    continue
+  }
+  if {![string match ${scan_cell}_* [$master getName]]} {
+    lappend plain_flops [$inst getName]
+    continue
+  }
+  incr scan_flops
+  if {[[$inst findITerm SE] getNet] ne $scan_enable_net || [[$inst findITerm SI] getNet] eq "NULL"} {
+    lappend loose [$inst getName]
+  }
+}
+result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops \
+  "$scan_flops scan flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
+result [expr {[llength $loose] == 0}] scan_enable "[llength $loose] scan flops with SE off scan_en or SI open"
+result [expr {[llength $gates_off] == 0}] gate_test_enable "[llength $gates_off] clock gates with SE off scan_en"
+puts "NOTE scan_chains: chains are stitched in a later stage and are not judged here"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set limits [read [open signoff/tacora_trk.limits.toml]]
+regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
+result [expr {$signal_layer_min eq "M2" && $signal_layer_max eq $top_layer}] routing_layers \
+  "signals on $signal_layer_min to $signal_layer_max, specification top layer $top_layer"
+
+set tech [[ord::get_db] getTech]
+set lowest [[$tech findLayer $signal_layer_min] getRoutingLevel]
+set highest [[$tech findLayer $signal_layer_max] getRoutingLevel]
+set outside {}
+foreach layer [dict keys $pin_layers] {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level < $lowest || $level > $highest} { lappend outside $layer }
+}
+result [expr {[llength $outside] == 0}] pin_layers "pins on [lsort [dict keys $pin_layers]]"
+
+set high_wires 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $highest} { incr high_wires }
+  }
+}
+result [expr {$high_wires == 0}] signal_wires "$high_wires signal wire shapes above $signal_layer_max"
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}

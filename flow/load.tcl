@@ -1,0 +1,183 @@
+# ============================================================================
+# load.tcl : database, libraries, constraints and stage checks
+# ============================================================================
+
+source flow/settings.tcl
+
+proc read_libraries {} {
+  global corner_libs platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner files} $corner_libs {
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc read_stage {stage} {
+  global build_dir
+  read_libraries
+  read_db $build_dir/$stage.odb
+}
+
+proc write_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb.partial
+  file rename -force $build_dir/$stage.odb.partial $build_dir/$stage.odb
+}
+
+# Every object query in the SDC must find something, so a renamed port or a
+# mistyped pattern stops the stage instead of dropping a constraint. An empty
+# result is refused at the query, and a pattern that misses within a longer
+# list shows as a "not found" warning in the captured log.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::unchecked_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::unchecked_QUERY {*}$args]]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraint matches nothing: QUERY $args"
+      }
+      return $found
+    }]
+  }
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  foreach query $queries {
+    rename ::$query {}
+    rename ::unchecked_$query ::$query
+  }
+  if {$failed} {
+    utl::error FLW 701 "$sdc: $message"
+  }
+  set missing [regexp -all -inline -line {^\[WARNING STA-\d+\] .* not found\.$} $log]
+  if {[llength $missing]} {
+    utl::error FLW 708 "$sdc: [llength $missing] queries match nothing: [join $missing {, }]"
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# New cells from placement and repair need their supplies.
+proc connect_supplies {} {
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+# An endpoint that check_setup lists is accepted only when a path delay bounds
+# it, as on the reset synchronizers, whose inputs are unclocked ports.
+proc check_endpoints {} {
+  with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  }
+  set failures {}
+  set bounded 0
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$section eq "unconstrained endpoints" || $section eq "unconstrained endpoint"} {
+      set endpoint [get_pins -quiet $name]
+      if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $name]
+      }
+      set path_ends [find_timing_paths -to $endpoint -path_delay max]
+      if {[llength $path_ends] && [[lindex $path_ends 0] is_path_delay]} {
+        incr bounded
+        continue
+      }
+    }
+    lappend failures "$section: $name"
+  }
+  if {[llength $failures]} {
+    puts [join $failures "\n"]
+    utl::error FLW 702 "check_setup is not clean ([llength $failures] items)"
+  }
+  puts "check: every endpoint constrained ($bounded bounded by path delay only)"
+}
+
+proc check_macros {} {
+  global macro_orientations
+  set core [[block] getCoreArea]
+  set boxes {}
+  foreach inst [macros] {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::error FLW 703 "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni $macro_orientations} {
+      utl::error FLW 704 "macro $name has orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 705 "macro $name lies outside the core"
+    }
+    foreach {other xl yl xh yh} $boxes {
+      if {[$box xMin] < $xh && [$box xMax] > $xl && [$box yMin] < $yh && [$box yMax] > $yl} {
+        utl::error FLW 706 "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "check: [llength [macros]] macros fixed, inside the core, oriented and apart"
+}
+
+# Before legalization the cells are off their rows, so only the grid itself
+# and the logical supply connections are checked.
+proc check_supplies {{legal 1}} {
+  set open 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$open < 10} {
+          puts "  [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 707 "$open supply pins unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {$legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+  puts "check: every supply pin on its net, grid connected"
+}

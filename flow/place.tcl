@@ -1,0 +1,47 @@
+# ============================================================================
+# place.tcl : legalization and repair at the slow and fast corners
+# ============================================================================
+# Hold is repaired after the clock tree, so only setup, slew, capacitance and
+# fanout are repaired here.
+
+source flow/load.tcl
+read_stage gpl
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+  -clock $clock_layer_min-$clock_layer_max
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+repair_design
+connect_supplies
+repair_tie_fanout -separation 0 \
+  [get_name [get_property [lindex [get_lib_cells $tie_low_cell] 0] library]]/$tie_low_cell/L
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+connect_supplies
+detailed_placement -max_displacement $max_displacement
+improve_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+check_endpoints
+check_macros
+check_supplies
+report_worst_slack -max
+report_tns
+
+write_stage place

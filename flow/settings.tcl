@@ -1,0 +1,115 @@
+# ============================================================================
+# settings.tcl : tacora_trk flow settings by stage
+# ============================================================================
+
+set design_name   tacora_trk
+set build_dir     [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+set macro_master  fakeregfile_128x64
+set macro_lib     $lib_dir/$macro_master.lib
+set cell_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set corner_libs {}
+foreach {corner process} {slow SS fast FF} {
+  set files {}
+  foreach {family release} $cell_families {
+    lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_RVT_${process}_nldm_${release}.lib*]
+  }
+  dict set corner_libs $corner [concat $files $macro_lib]
+}
+set func_sdc      constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The outline follows the synthesized netlist at the starting utilization
+# until RTL freeze, when core_size is fixed.
+set core_utilization  0.53
+set core_aspect       1.0
+set core_aspect_range {1.0 1.3}
+set core_margin       1.08
+set core_size         {}
+set site_name         asap7sc7p5t
+
+# Macro roles, found by instance name. Columns: name pattern, edge, centre x
+# as a fraction of the core width, orientation. R0 faces the pins west, MY
+# east.
+set macro_roles {
+  xt0a  {g_lane*0*.u_lane.u_xtable.u_xt_a.*  north  0.31 MY}
+  xt0b  {g_lane*0*.u_lane.u_xtable.u_xt_b.*  north  0.55 R0}
+  ct0   {g_lane*0*.u_lane.u_ct.*             north  0.73 R0}
+  xt1a  {g_lane*1*.u_lane.u_xtable.u_xt_a.*  south  0.31 MY}
+  xt1b  {g_lane*1*.u_lane.u_xtable.u_xt_b.*  south  0.55 R0}
+  ct1   {g_lane*1*.u_lane.u_ct.*             south  0.73 R0}
+  ctu   {u_credit.u_ctu.*                    centre 0.50 R0}
+}
+set macro_orientations {R0 MY}
+
+# Keep-out beside the pin edge: five hold buffers for every input pin, at the
+# placement density below, plus a pin-access strip. Other edges keep a narrow
+# halo. Rows left beside a macro are at least 14 um wide, or are removed.
+set hold_buffer_cell    BUFx2_ASAP7_75t_R
+set hold_buffers_per_pin 5
+set hold_zone_density   0.60
+set pin_access_width    1.0
+set macro_halo          1.08
+set row_min_width       14.0
+set hold_zone_fill_max  0.10
+set placed_utilization_max 0.70
+
+# Pins by edge: port pattern and share of the edge, counted from its south
+# end (west and east) or its west end (south)
+set pin_edges {
+  west  {ing0_* {0.67 0.97}  crd_* {0.40 0.60}  ing1_* {0.03 0.33}}
+  east  {dec0_* {0.55 0.95}  dec1_* {0.05 0.45}}
+  south {cfg_*  {0.25 0.48}  clk_* {0.49 0.51}  rst_* {0.52 0.55}  scan_* {0.57 0.75}}
+}
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# Taps
+set tap_cell      TAPCELL_ASAP7_75t_R
+set tap_distance  25
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min  M4
+set clock_layer_max  M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Columns: layer, width, spacing, pitch, offset (um)
+set pdn_rails  {M1 M2}
+set pdn_straps {
+  M5 0.12  0.072  5.40  0.300
+  M6 0.288 0.096  5.40  0.513
+  M8 1.20  1.00  21.60  1.850
+  M9 1.20  1.00  21.60  3.000
+}
+set pdn_pin_layer M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Plain flop and its scan twin, by cell name ahead of the threshold suffix
+set scan_swap   {DFFHQNx1 SDFHx1}
+set scan_enable scan_en
+set gate_master_pattern ICG*
+set tie_low_cell  TIELOx1_ASAP7_75t_R
+set tie_high_cell TIEHIx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density     0.62
+set place_density_margin 0.05
+set setup_margin      0.0
+set max_displacement  {50 20}

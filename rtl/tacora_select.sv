@@ -1,0 +1,317 @@
+// ============================================================================
+// tacora_select.sv
+// Credit and deskew correction, member choice
+// ============================================================================
+
+module tacora_select
+  import tacora_pkg::*;
+(
+  input  logic        clk,
+  input  logic [7:0]  now,
+
+  // Stage control and rows
+  input  logic        hold_back,
+  input  logic        look_first,
+  input  logic [6:0]  cfg_row,
+  input  logic [6:0]  look_row,
+  input  logic [6:0]  corr_row,
+  input  logic [6:0]  pick_row,
+
+  // Credit-table copy and its write port
+  input  logic [63:0] ct_rdata,
+  input  logic        ct_wen,
+  input  logic [6:0]  ct_waddr,
+  input  logic [63:0] lw_word,
+
+  // Pending-change store
+  output logic [6:0]  time_row,
+  input  logic [15:0] time_data,
+  output logic [6:0]  deb_row,
+  input  logic [15:0] deb_data,
+
+  // Departures and debits of both lanes
+  input  logic [1:0]  stampq_valid,
+  input  logic [13:0] stampq_row,
+  input  logic [15:0] stampq_time,
+  input  logic [1:0]  peer_stamp_valid,
+  input  logic [13:0] peer_stamp_row,
+  input  logic [15:0] peer_stamp_time,
+  input  logic [1:0]  peer_debit_valid,
+  input  logic [13:0] peer_debit_row,
+  input  logic [3:0]  peer_debit_member,
+
+  // Frame in PICK
+  input  logic [2:0]  pick_count,
+  input  logic        pick_frame_mode,
+  input  logic [1:0]  pick_static,
+  input  logic        pick_hit,
+  input  logic [1:0]  pick_hit_member,
+  input  logic        pick_free,
+  output logic [1:0]  member,
+  output logic        flag_hit,
+  output logic        flag_bound,
+  output logic        flag_static,
+  output logic        flag_frame,
+  output logic [7:0]  limit,
+  output logic        limit_live,
+  output logic        near_full
+);
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  // Debits of both lanes on one row, per member
+  function automatic logic [3:0][1:0] debit_count(input logic [6:0]  row,
+                                                   input logic [1:0]  valid,
+                                                   input logic [13:0] rows,
+                                                   input logic [3:0]  members);
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic hit0;
+      logic hit1;
+      hit0 = valid[0] && (rows[6:0] == row) && (members[1:0] == 2'(m));
+      hit1 = valid[1] && (rows[13:7] == row) && (members[3:2] == 2'(m));
+      debit_count[m] = {hit0 && hit1, hit0 ^ hit1};
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Credit-table word with the writes since the macro read
+  // --------------------------------------------------------------------------
+  logic        lw_hit_look;
+  logic        lw_hit_corr;
+  logic        lw_hit_pick;
+  logic [6:0]  look_next;
+  logic [6:0]  corr_next;
+  logic [6:0]  pick_next;
+  logic [63:0] look_base_q;
+  logic [63:0] corr_base_q;
+  logic [31:0] pick_base_q;
+  logic [63:0] base_look;
+  logic [63:0] base_corr;
+  logic [31:0] base_pick;
+
+  assign look_next = hold_back ? look_row : cfg_row;
+  assign corr_next = hold_back ? corr_row : look_row;
+  assign pick_next = hold_back ? pick_row : corr_row;
+
+  always_ff @(posedge clk) begin
+    lw_hit_look <= ct_wen && (ct_waddr == look_next);
+    lw_hit_corr <= ct_wen && (ct_waddr == corr_next);
+    lw_hit_pick <= ct_wen && (ct_waddr == pick_next);
+  end
+
+  always_comb begin
+    if (lw_hit_look) begin
+      base_look = lw_word;
+    end else if (look_first) begin
+      base_look = ct_rdata;
+    end else begin
+      base_look = look_base_q;
+    end
+  end
+
+  assign base_corr = lw_hit_corr ? lw_word : corr_base_q;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      base_pick[8*m +: 8] = lw_hit_pick ? lw_word[16*m +: 8] : pick_base_q[8*m +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_base_q <= base_look;
+    corr_base_q <= hold_back ? base_corr : base_look;
+    for (int m = 0; m < MEMBERS; m++) begin
+      pick_base_q[8*m +: 8] <= hold_back ? base_pick[8*m +: 8] : base_corr[16*m +: 8];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Deskew limit
+  // --------------------------------------------------------------------------
+  // LOOK reads the row's pending departures; stamps still on their way to
+  // the store are taken from the stamp registers and the lanes directly.
+  // From then on every stage adds the stamps of its own cycle.
+  logic [15:0] corr_sample_q;
+  logic [8:0]  corr_ext_q;
+  logic [8:0]  pick_max_q;
+  logic [8:0]  pick_ext_q;
+  logic [8:0]  look_ext;
+  logic [8:0]  corr_ext;
+  logic [8:0]  corr_max;
+  logic [8:0]  pick_ext;
+  logic [8:0]  pick_max;
+  logic [8:0]  pick_limit;
+
+  assign time_row = look_row;
+
+  always_comb begin
+    logic [5:0][8:0] candidates;
+    candidates = '0;
+    candidates[0] = {stampq_valid[0] && (stampq_row[6:0] == look_row), stampq_time[7:0]};
+    candidates[1] = {stampq_valid[1] && (stampq_row[13:7] == look_row), stampq_time[15:8]};
+    candidates[2] = {peer_stamp_valid[0] && (peer_stamp_row[6:0] == look_row), peer_stamp_time[7:0]};
+    candidates[3] = {peer_stamp_valid[1] && (peer_stamp_row[13:7] == look_row), peer_stamp_time[15:8]};
+    look_ext = latest_limit(candidates, now);
+  end
+
+  assign corr_ext = stamp_limit(corr_ext_q, corr_row, peer_stamp_valid, peer_stamp_row, peer_stamp_time, now);
+
+  // Latest live time of the row: committed member times not superseded by
+  // a pending departure, and the pending departure time
+  always_comb begin
+    logic [3:0] live;
+    logic [3:0] departed;
+    logic [7:0] pending_time;
+    logic [5:0][8:0] candidates;
+    live = corr_sample_q[15:12];
+    departed = corr_sample_q[11:8];
+    pending_time = corr_sample_q[7:0];
+    candidates = '0;
+    candidates[4] = {|(live & departed), pending_time};
+    for (int m = 0; m < MEMBERS; m++) begin
+      candidates[m] = {live[m] && !departed[m], base_corr[16*m + 8 +: 8]};
+    end
+    corr_max = latest_limit(candidates, now);
+  end
+
+  assign pick_ext = stamp_limit(pick_ext_q, pick_row, peer_stamp_valid, peer_stamp_row, peer_stamp_time, now);
+  assign pick_max = later_limit(pick_max_q, 9'd0, now);
+
+  always_comb begin
+    logic [5:0][8:0] candidates;
+    candidates = '0;
+    candidates[0] = pick_max_q;
+    candidates[1] = pick_ext_q;
+    candidates[2] = {peer_stamp_valid[0] && (peer_stamp_row[6:0] == pick_row), peer_stamp_time[7:0]};
+    candidates[3] = {peer_stamp_valid[1] && (peer_stamp_row[13:7] == pick_row), peer_stamp_time[15:8]};
+    pick_limit = latest_limit(candidates, now);
+  end
+  assign limit = pick_limit[7:0];
+  assign limit_live = pick_limit[8];
+
+  always_ff @(posedge clk) begin
+    if (hold_back) begin
+      corr_ext_q <= corr_ext;
+      pick_ext_q <= pick_ext;
+      pick_max_q <= pick_max;
+    end else begin
+      corr_sample_q <= time_data;
+      corr_ext_q <= look_ext;
+      pick_ext_q <= corr_ext;
+      pick_max_q <= corr_max;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit view at PICK
+  // --------------------------------------------------------------------------
+  // The store is sampled for the frame that holds PICK in the next cycle,
+  // including the debits entering the store at this edge. PICK then adds
+  // the debits entering at its own edge. This holds under any stall.
+  logic [3:0][4:0] pick_deb_q;
+  logic [3:0][1:0] feed_debits;
+  logic [3:0][1:0] pick_debits;
+  logic [3:0][7:0] credit;
+
+  assign deb_row = pick_next;
+  assign feed_debits = debit_count(pick_next, peer_debit_valid, peer_debit_row, peer_debit_member);
+  assign pick_debits = debit_count(pick_row, peer_debit_valid, peer_debit_row, peer_debit_member);
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      pick_deb_q[m] <= {1'b0, deb_data[4*m +: 4]} + {3'd0, feed_debits[m]};
+    end
+  end
+
+  // A count of 12 can take two more debits from each lane before the
+  // store entry would pass 15
+  always_comb begin
+    near_full = 1'b0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (pick_deb_q[m] >= 5'd12) begin
+        near_full = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic [9:0] value;
+      value = {{2{base_pick[8*m + 7]}}, base_pick[8*m +: 8]} - {5'd0, pick_deb_q[m]} - {8'd0, pick_debits[m]};
+      if (value[9] && (value[8:7] != 2'b11)) begin
+        credit[m] = 8'h80;
+      end else begin
+        credit[m] = value[7:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Member choice
+  // --------------------------------------------------------------------------
+  // Most credit: every pair is compared at once; the lowest index wins a tie
+  logic [3:0] eligible;
+  logic [2:0] best;
+  logic [1:0] most_member;
+  logic [1:0] static_member;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      eligible[m] = (3'(m) < pick_count);
+    end
+    for (int i = 0; i < MEMBERS - 1; i++) begin
+      best[i] = eligible[i];
+      for (int j = 0; j < MEMBERS; j++) begin
+        if (j < i) begin
+          if (eligible[j] && !($signed(credit[i]) > $signed(credit[j]))) begin
+            best[i] = 1'b0;
+          end
+        end else if (j > i) begin
+          if (eligible[j] && ($signed(credit[j]) > $signed(credit[i]))) begin
+            best[i] = 1'b0;
+          end
+        end
+      end
+    end
+    if (best[0]) begin
+      most_member = 2'd0;
+    end else if (best[1]) begin
+      most_member = 2'd1;
+    end else if (best[2]) begin
+      most_member = 2'd2;
+    end else begin
+      most_member = 2'd3;
+    end
+  end
+
+  always_comb begin
+    case (pick_count)
+      3'd2:    static_member = {1'b0, pick_static[0]};
+      3'd3:    static_member = (pick_static == 2'd3) ? 2'd0 : pick_static;
+      3'd4:    static_member = pick_static;
+      default: static_member = 2'd0;
+    endcase
+  end
+
+  always_comb begin
+    flag_hit = 1'b0;
+    flag_bound = 1'b0;
+    flag_static = 1'b0;
+    flag_frame = 1'b0;
+    if (pick_frame_mode) begin
+      member = most_member;
+      flag_frame = 1'b1;
+    end else if (pick_hit) begin
+      member = pick_hit_member;
+      flag_hit = 1'b1;
+    end else if (pick_free) begin
+      member = most_member;
+      flag_bound = 1'b1;
+    end else begin
+      member = static_member;
+      flag_static = 1'b1;
+    end
+  end
+
+endmodule
