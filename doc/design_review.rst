@@ -9,99 +9,115 @@ Tacora-TRK design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work, by working
-concrete cases through it, and reviewed again after it was corrected. Each
-finding is listed below with the failing case, the fix or the reason for none,
-and the test or run that covers it. DR-1 to DR-10 come from the first review
-and DR-11 to DR-15 from the second. Sections refer to the Tacora-TRK
-specification.
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it, and reviewed again after it was corrected.
+Each finding is listed below with its failing case, the fix and the test or
+run that covers it. DR-1 to DR-10 come from the first review and DR-11 to
+DR-15 from the second. Every finding was fixed, so no row gives a reason for
+leaving one open. Spec refers to the Tacora-TRK specification, and the
+testbench runs are named as the bench names them.
 
-===== ======== ========================================== ========================================== ==============================
-Id    Severity Failing case                               Fix                                        Covered by
-===== ======== ========================================== ========================================== ==============================
-DR-1  high     Two frame-level frames of one exchange on  The view at PICK holds every change that   (run to be named) back-to-back
-               lane 0, one cycle apart, members with      reached the credit unit before the PICK    frame-level frames on offsets
-               offsets 0 and 31. The second frame misses  cycle, by correction at CORR and a         0 and 31 with a return in every
-               the first one's debit and deskew time,     same-row bypass at PICK (section 1.7).     cycle of the window; both lanes
-               which are still in the pipeline, and a     The window was fixed by the model of the   on one row in consecutive
-               row write between its read and CORR, so    pipeline (section 9).                      cycles
-               it picks the fast member and overtakes.
-DR-2  high     A release time fixed at PICK is undone     Deskew is measured from departure, and a   (run to be named) dec_ready
-               when the decision leaves late (REL         frame waits while an earlier frame of its  low across a deskew hold; a
-               contention, FIFO queueing, dec_ready low   row on a slower member is in flight        stall over 256 core cycles with
-               from cycle 90 to 200), and an 8-bit time   (sections 1.9, 1.10). A limit in the past  frames queued
-               wraps in a long stall.                     is dropped, so a wrap cannot revive it.
-DR-3  high     An exchange starts on the static member    Every routed frame passes the release      (run to be named) full set,
-               of a full set, a way ages out, and its     queue, frames of one row leave a lane in   exchange on the static member,
-               next frame binds a faster member by        order, and every departure stamps its      a way aged out, next frame;
-               credit and arrives first.                  member (section 1.9).                      ageing while the last frame is
-                                                                                                     held in a stalled FIFO
-DR-4  high     Two exchanges on different trunks share a  A hit needs tag and trunk to match and     (run to be named) set and tag
-               set and tag; a tag-only hit sends one to   the member to lie below the trunk's        alias across two trunks; member
-               the other's trunk or to a member that its  member count (section 1.4).                count reduced by AXI under a
-               trunk lacks.                                                                          bound exchange
-DR-5  high     A member with credit 3 takes eight hit     Credit is signed 8-bit, saturating at      (run to be named) eight
-               debits before any return. Credit clamped   -128 and +127, and compared signed; the    decisions on credit 3, then the
-               at 0 loses five of them and drifts up, so  transmit side keeps it at or below +127    returns; the row reads 3
-               the busiest member wins every miss.        (section 1.6).
-DR-6  high     With the ingress gate closed at idle the   Pin registers, ready flops and activity    (run to be named) first word
-               first descriptor is taken into a register  detectors are on ungated branches, and     after 100 idle cycles on each
-               behind the gate and lost; a reset with     each synchronized reset is in every gate   link; gate-level runs from a
-               the gates closed leaves queue pointers at  enable of its domain (section 4).          random start with traffic idle
-               power-up values.                                                                      during reset
-DR-7  high     A 16-slot pending buffer admits one new    One pending-change entry per row, so no    (run to be named) sustained
-               row a cycle, so with 128 active rows it    change waits for storage; the sustained    workload over 128 rows gives
-               carries 1.29 G/s against 1.70 G/s. A       workload covers all 128 rows (section      desc_per_kcycle 2000; a second
-               16-row workload hid the loss.              8.6).                                      run over 64 rows
-DR-8  high     Offsets 0 and 63 with alternating picks    Offsets are 5 bits (0 to 31), and          (run to be named) sustained
-               make half the frames wait about 62         RQ_DEPTH is set from the reference         workload at a 31-cycle spread;
-               cycles, so the queue needs about 24        model's occupancy at that spread (section  occupancy figure recorded with
-               entries against 16.                        8.7).                                      the RQ_DEPTH choice
-DR-9  medium   A registered dec_ready lets a lane send    dec{n}_ready drives the skid buffer's      (run to be named) dec_ready high
-               a word only every other cycle, 425 M/s     load enable and the FIFO read directly,    gives one word a port cycle;
-               per lane.                                  with 671 ps of budget (sections 1.11,      random dec_ready loses and
-                                                          8.5).                                      repeats nothing
-DR-10 medium   A row idle for 200 cycles keeps an old     Age flags let an old time expire before    (run to be named) row idle for
-               time that reads 56 cycles ahead, and the   it can alias (section 1.8, per member      200 cycles, then a burst; no
-               next frame is held for nothing.            since DR-14).                              hold and no early release
-DR-11 high     Hits on lane 1 keep member B's shared      A frame captures its row's limit at PICK,  (run to be named) lane 1 hits
-               time ahead of now; a lane 0 frame on       and only departures of its own lane raise  on the slow member every 10
-               member A never becomes eligible, and lane  it afterwards, so the wait is bounded at   cycles while lane 0 binds the
-               0 stops when its queue fills.              about 35 cycles (section 1.9).             fast one; lane 0 never stops
-DR-12 high     With dec_ready low, a word stamped when    A departure is a completed transfer at     (run to be named) F1 on the
-               it entered the skid buffer is stamped 92   dec{n}, counted in Gray code and           slow member in the skid buffer
-               cycles early, and a later frame on a fast  synchronized to the core; in-flight        under back-pressure, F2 on the
-               member overtakes it.                       tracking covers the FIFO and the skid      fast member behind it
-                                                          buffer (section 1.10).
-DR-13 high     rst_core_n alone clears the read pointer   Either domain's reset holds both sides of  (run to be named) each reset
-               of an idle ingress FIFO but not the write  every FIFO and opens the gates on both     alone with the other side's gate
-               pointer behind a closed port-side gate, so sides until both pointers are clear        closed; no duplicate decision
-               five old descriptors are decided again.    (section 3.1).                             after reset
-DR-14 high     Age flags shared by a row stay set by hits Each member's time has its own two age     (run to be named) fast-member
-               on one member and keep another member's    flags, and a new stamp replaces an         hits every 40 cycles while the
-               old time live until it aliases, so a       expired time (section 1.8).                slow member's time ages; no
-               frame overtakes.                                                                      overtake
-DR-15 high     The deskew time base stops when the        One cycle count serves both lanes and the  (run to be named) a lone queued
-               credit unit's gate closes, or splits when  credit unit on an ungated branch, and the  frame with the block otherwise
-               each lane counts under its own gate, so a  credit unit's gate stays open while any    idle; one lane gated for 100
-               frame waits forever or overtakes.          age flag is set (sections 1.8, 4).         cycles, then traffic on both
-===== ======== ========================================== ========================================== ==============================
+===== ======== ======================================== ========================================== ==================================
+Id    Severity Failing case                             Fix                                        Covered by
+===== ======== ======================================== ========================================== ==================================
+DR-1  high     Two frame-level frames of one exchange   The view at PICK is the copy read at CFG   credit (DR-1 case, both lanes on
+               on lane 0, one cycle apart, members at   with every later row write merged, less    one row), review (CE-2, CE-3),
+               offsets 0 and 31. The second misses the  the pending debits and the debits of the   pipeline model
+               first one's debit and a row write        PICK cycle (spec 1.7). The pipeline model
+               between its read and CORR, picks the     fixed the windows (CE-2, CE-3).
+               fast member and overtakes.
+DR-2  high     A release time fixed at PICK is undone   Deskew counts from the completed transfer, deskew (DR-2 cases, 110 and 300
+               when the decision leaves late (REL       a frame waits while a slower frame of its  port cycles of dec_ready low),
+               contention, a full FIFO, dec0_ready low  row is in flight, and a queued limit is    review (CE-6), pipeline model at
+               from cycle 90 to 200), and an 8-bit time dropped once passed (spec 1.9, 1.10). The  offsets 0 and 4
+               wraps in a long stall.                   model found the drop (CE-6).
+DR-3  high     An exchange starts on the static member  Every routed frame passes the release      exchange (DR-3 cases, static
+               of a full set, a way ages out, and its   queue, the frames of a row leave a lane in member then bound, ageing while
+               next frame binds a faster member by      order, and every departure stamps its      the last frame is held)
+               credit and arrives first.                member (spec 1.9).
+DR-4  high     Exchanges on two trunks share a set and  A hit needs tag and trunk to match and the exchange (alias across trunks,
+               tag, and a tag-only hit sends one to the member to lie below the trunk's member     member count reduced under a bound
+               other's trunk or to a member its trunk   count (spec 1.4).                          exchange)
+               lacks.
+DR-5  high     A member with credit 3 takes eight hit   Credit is signed 8-bit, saturates at -128  credit (DR-5 case, both saturation
+               debits before any return. Credit clamped and +127 and is compared signed, and the   limits, signed compare)
+               at 0 loses five of them and drifts up,   transmit side keeps it at or below +127
+               so the busiest member wins every miss.   (spec 1.6).
+DR-6  high     With the ingress gate closed at idle,    Pin registers, ready flops and activity    credit and exchange (first word
+               the first descriptor is taken into a     detectors are ungated, and every reset     after idle), reset_mid (idle
+               register behind the gate and lost. A     that acts on a unit is in its gate enable  reset), reset_min from a random
+               reset with the gates closed leaves queue (spec 4).                                  start
+               pointers at power-up values.
+DR-7  high     A 16-slot pending buffer admits one new  One pending entry per row, so no change    workload (desc_per_kcycle 2000
+               row a cycle, so with 128 active rows it  waits for storage, and a sustained         over 128 rows), rows64 (1999 at
+               carries 1.29 G/s against 1.70 G/s. A     workload over all 128 rows (spec 1.5,      RQ_DEPTH 16, spec 8.7)
+               16-row workload hid it.                  8.6).
+DR-8  high     Offsets 0 and 63 with alternating picks  Offsets are 5 bits (0 to 31), and RQ_DEPTH Release-queue depth, model sweep
+               make half the frames wait about 62       is 16 from the model's occupancy at the    (runs A and C), workload
+               cycles, so a lane needs about 24 entries 31-cycle spread (spec 8.7).
+               against 16.
+DR-9  medium   A registered dec_ready lets a lane send  dec{n}_ready drives the output stage's     deskew (DR-9 case), workload
+               a word only every other cycle, 425 M/s a load enable and the FIFO read directly,
+               lane.                                    with 671 ps of budget (spec 1.11, 8.5).
+DR-10 medium   A row idle for 200 cycles keeps an old   Two age flags expire a time before it can  deskew (DR-10 case, idle rows then
+               time that reads 56 cycles ahead, and the alias, now per member (spec 1.8, DR-14).   bursts)
+               next frame is held for nothing.
+DR-11 high     Lane 1 hits on the slow member keep its  A frame's limit is fixed when it enters    review (hits on lane 1 against
+               shared time ahead of now. A lane 0 frame the queue, and only departures of its own  held frames of lane 0)
+               on the fast member never becomes         lane raise it later, so the wait is
+               eligible, and lane 0 stops once its      bounded at about 35 cycles (spec 1.9).
+               queue fills.
+DR-12 high     Under back-pressure a word is stamped    A departure is a completed transfer at     deskew (departure counted at the
+               when it enters the skid buffer, 92       dec{n}, counted in Gray code for the core, port transfer), review (CE-5)
+               cycles before it transfers, and a later  and the in-flight records cover the FIFO
+               frame on a fast member overtakes it.     and the output stage (spec 1.10).
+DR-13 high     rst_core_n alone clears the read pointer A reset of either domain stops both sides  reset_mid (idle reset with
+               of an idle ingress FIFO but not the      of every FIFO and opens both gates, and    pointers at 5), reset_min
+               write pointer behind a closed port gate, each side clears after the far side has
+               so five old descriptors are decided      stopped (spec 3.1).
+               again.
+DR-14 high     Age flags shared by a row stay set by    Each member's time has its own two age     review (age flags of each member's
+               hits on one member and keep another      flags, and a new stamp replaces an expired deskew time)
+               member's old time live until it aliases, time (spec 1.8).
+               so a frame overtakes.
+DR-15 high     The deskew time base stops when the      One cycle count on an ungated branch       deskew (lone held frame, lane 1
+               credit unit's gate closes, or splits     serves both lanes and the credit unit, and idle while lane 0 writes the time)
+               when each lane counts under its own      the credit gate stays open while an age
+               gate, so a frame waits forever or        flag is set (spec 1.8, 4).
+               overtakes.
+===== ======== ======================================== ========================================== ==================================
 
-2 Budgets confirmed by reading
-==============================
 
-The review found the budgets below to close as planned. They are estimates
-until the placed and routed runs confirm them.
+The counterexamples CE-1 to CE-6 of the protocol models (spec 9.3) are
+testbench scenarios of the review run, at offsets 0 and 31. The testbench runs
+workload, rows64, exchange, deskew, credit, axi, reset_mid, reset_min (two
+seeds), review and vectors all pass except rows64, which gives 1999 against
+2000 (spec 8.7) and stays in the list as a failing run.
 
-================================ ===================================== ===============
-Budget                           Figure                                Section
-================================ ===================================== ===============
-LOOK stage                       about 130 ps of slack in RVT          8.1
-one-cycle credit row write       about 70 to 80 ps before skew         8.2
-latency                          9 of 13 core cycles                   8.3
-CDC FIFO depth                   8 entries against a 6-entry loop      8.4
-registered port budgets          551 ps or more inside the block       8.5
-outline                          near-square at 53%                    6.2
-macro pin routing                210 pins on a 33.6 um edge            5
-macro input hold                 about a third of the hold-cell budget 8.9
-================================ ===================================== ===============
+2 Budgets
+=========
+
+The review found the budgets below to close as planned. The specification
+derives each of them again, and the figures differ where the design moved.
+All are estimates until the placed and routed runs confirm them. The outline
+does not close yet, because the first mapping of the RTL lies above both the
+estimate and the ceiling of 100,000 cells (spec 6.2).
+
+=========================== ================================= ===================================== =======
+Budget                      Review                            Specification                         Section
+=========================== ================================= ===================================== =======
+LOOK stage                  about 130 ps of slack in RVT      about 230 ps, with the age test and   8.1
+                                                              member mux moved to CORR and PICK
+one-cycle credit row write  about 70 ps before skew           about 80 ps before skew               8.2
+latency                     9 of 13 core cycles               9 of 13, 8 for a hit that passes the  8.3
+                                                              queue
+CDC FIFO depth              8 entries cover the pointer loop  a loop of 6 entries, 7.3 port cycles  8.4
+                                                              from the pin, against 8
+registered port budgets     close                             551 ps or more inside the block, 671  8.5
+                                                              ps on dec{n}_ready
+outline                     about 150 x 150 um                152.28 um square from the estimate,   6.2
+                                                              first mapping above the estimate
+macro pin routing           210 pins on a 33.6 um edge        pins face the logic, R0 or MY         6.3
+macro input hold            about a quarter of the hold-cell  about a third of it                   8.9
+                            budget
+=========================== ================================= ===================================== =======

@@ -207,15 +207,16 @@ member.
 -------------
 
 The credit view used at PICK is built from the credit copy read at CFG. LOOK,
-CORR and PICK each replace it by the word of a row write that lands in their
-cycle, and LOOK also by the write at its read edge. PICK subtracts the row's
-pending debit counts, sampled at the end of CORR together with the debits
-entering the store at that edge, and then the debits that both lanes send in
-the PICK cycle itself. The view saturates at -128. A debit is sent in the
-cycle after its PICK, so both lanes at PICK in one cycle use the same view and
-may pick the same member, and a frame at PICK sees the debit of every frame
-that left PICK in an earlier cycle. A return enters the view when its row
-write lands. These correction windows were found by the model of the
+CORR and PICK each replace it by the word of a row write that landed at the
+edge that began their cycle, the first of these being the read edge, whose
+write the macro read misses. A held PICK keeps doing so. PICK subtracts the
+row's pending debit counts, sampled at the end of CORR together with the
+debits entering the store at that edge, and then the debits that both lanes
+send in the PICK cycle itself. The view saturates at -128. A debit is sent in
+the cycle after its PICK, so both lanes at PICK in one cycle use the same view
+and may pick the same member, and a frame at PICK sees the debit of every
+frame that left PICK in an earlier cycle. A return enters the view when its
+row write lands. These correction windows were found by the model of the
 pipeline, which shows a missed debit without the PICK step and a missed row
 write without the merge of the read edge (section 9.3).
 
@@ -241,9 +242,9 @@ Times are compared modulo 256 by the rules below.
   (T - now + 192) mod 256.
 
 A plain signed compare of two times is wrong, because two live times can lie
-up to 158 cycles apart. The model of the pipeline states "a after b" as (a -
-b) mod 256 between 1 and 224, which gives the same result as the rules above
-for every limit that lies at most 31 cycles ahead.
+up to 158 cycles apart. The model of the pipeline states "a after b" as
+(a - b) mod 256 between 1 and 224, which gives the same result as the rules
+above for every limit that lies at most 31 cycles ahead.
 
 A member's deskew time is live while at least one of its two age flags is
 set. Both flags are set when a stamp for the member reaches the credit unit.
@@ -260,22 +261,23 @@ therefore never appears inside the 64-cycle window ahead of ``now``.
 1.9 Release queue and deskew
 ----------------------------
 
-Every routed frame passes its lane's release queue. On its way there the
-frame gathers its limit, the latest deskew time of any member of its row that
-is live and has not yet passed. LOOK samples the row's pending departure time from the store and takes the
-stamps still on their way to it, from the credit unit's stamp register and
-from both lanes. CORR adds the committed times of the row's live members from
-the credit word. Every later stage, the RQ slot included, adds the stamps of
-both lanes made in its own cycle. The limit is fixed when the frame enters the
-release queue. After that it changes in two ways only. A departure of the same
-lane on the same row raises it to the later of the two times and makes it
-live. A limit that no longer lies ahead of ``now`` is dropped, so a stall
-longer than 256 cycles never makes an old limit look new. Departures of the
-other lane never change it. The model of the pipeline found that a departure
-seen while a frame is at PICK or in the RQ slot must reach its limit, and it
-found both the capture rule and the drop. Taking the latest of all live times is ambiguous in 8 bits,
-and a queued limit that is kept after it passes wraps during a long stall and
-lets the frame behind a slow one leave early (section 9.3).
+Every routed frame passes its lane's release queue. On its way there the frame
+gathers its limit, the latest deskew time of any member of its row that is
+live and has not yet passed. LOOK samples the row's pending departure time
+from the store and takes the stamps still on their way to it, from the credit
+unit's stamp register and from both lanes. CORR adds the committed times of
+the row's live members from the credit word. Every later stage, the RQ slot
+included, adds the stamps of both lanes made in its own cycle. The limit is
+fixed when the frame enters the release queue. After that it changes in two
+ways only. A departure of the same lane on the same row raises it to the later
+of the two times and makes it live. A limit that no longer lies ahead of
+``now`` is dropped, so a stall longer than 256 cycles never makes an old limit
+look new. Departures of the other lane never change it. The model of the
+pipeline found that a departure seen while a frame is at PICK or in the RQ
+slot must reach its limit, and it found both the capture rule and the drop.
+Taking the latest of all live times is ambiguous in 8 bits, and a queued limit
+that is kept after it passes wraps during a long stall and lets the frame
+behind a slow one leave early (section 9.3).
 
 A queued frame is eligible when all three conditions hold:
 
@@ -335,13 +337,15 @@ so one word can transfer in every clk_port cycle.
 ------------------
 
 The configuration registers are clocked by clk_cfg and read by the core as
-timed paths across the 2:1 boundary (section 2.2). A lane stage that reads a
-register in the core cycle that starts at the clk_cfg edge of the write, or
-later, sees the new value. Counters live in ``tacora_config`` but count on
-clk_core, and CNT_CLEAR reaches them as a pulse one clk_cfg cycle wide. The
-table debug read is a four-phase handshake (dbg_req from clk_cfg, dbg_ack from
-clk_core) across the same boundary, and the core holds dbg_data stable while
-dbg_ack is 1.
+timed paths across the 2:1 boundary (section 2.2). Each register is read by a
+frame in one stage only and then carried, so a frame sees one consistent copy
+of it. HASH reads HASH_SEED{n} and ROUTE, and CFG reads TRUNK_CFG, TRUNK_PORTS
+and the lifetime and samples the epoch counter. A stage that reads a register
+in the core cycle that starts at the clk_cfg edge of the write, or later, sees
+the new value. Counters live in ``tacora_config`` but count on clk_core, and
+CNT_CLEAR reaches them as a pulse one clk_cfg cycle wide. The table debug read
+is a four-phase handshake (dbg_req from clk_cfg, dbg_ack from clk_core) across
+the same boundary, and the core holds dbg_data stable while dbg_ack is 1.
 
 2 Clocks and modes
 ==================
@@ -443,7 +447,9 @@ waits for both lanes, so the table sweep starts with the lanes running.
 
 The state that each reset clears and what the ports show while it is in
 effect are listed below. Ports behind logic in reset show ready 0 and valid 0
-(Tacora-TRK interface, section 5.3).
+(Tacora-TRK interface, section 5.3). After rst_core_n or rst_port_n falls,
+the link ports reach that state within six clk_port cycles, the time that the
+synchronizers and the ready registers take.
 
 =========== ================================================== ==============================================
 Reset       Clears                                             Ports during the reset
@@ -661,8 +667,14 @@ total                                                    12,281
 
 At a starting utilization of 53% the core needs 12,281 / 0.53 = 23,172 um2.
 A square of 152.28 x 152.28 um (564 rows of 0.27 um, 2,820 sites of 0.054 um)
-gives 23,189 um2, so 53.0% and aspect 1.0. The outline is fixed from the first
-synthesis at RTL freeze, within an aspect of 1.0 to 1.3.
+gives 23,189 um2, so 53.0% and aspect 1.0.
+
+This is the starting estimate. A first mapping of the whole RTL in Yosys,
+before clock-gate insertion and with an inverter behind every flop, counts
+about 103,000 cells, above the estimate and above the ceiling of 100,000
+cells. The floorplan therefore takes its outline from the synthesized area by
+the same rule (area over 0.53, square), and the outline is fixed from the
+first synthesis at RTL freeze, within an aspect of 1.0 to 1.3.
 
 6.3 Macros
 ----------
@@ -803,18 +815,22 @@ which share the credit unit's tree.
 
 The limit is 13 core cycles from the ingress FIFO read to the decision FIFO
 write, without contention and excluding deskew hold. The pipeline of section
-1.3 takes 9, so four stages remain for timing repair. The two fixed crossings
+1.3 takes 9, and 8 for a hit that passes the queue, so four stages remain for
+timing repair. The two fixed crossings
 of the Tacora-TRK interface, section 3, are outside this count.
 
 8.4 CDC FIFO depth
 ------------------
 
 A FIFO must cover the pointer round trip at full rate. A word written at
-clk_port edge t is read by the core at the third core edge at the latest, by t
-+ 3 x 888.8 = t + 2,666 ps. The freed slot is seen by the writer at the third
+clk_port edge t is read by the core at the third core edge at the latest, by
+t + 3 x 888.8 = t + 2,666 ps. The freed slot is seen by the writer at the third
 port edge after that read, by 3 x 1,176.4 = 3,529 ps later. The round trip is
 6,195 ps, or 5.3 port cycles, so a writer at one word per port cycle needs 6
-entries. The ingress and credit-return FIFOs have 8.
+entries. The ingress and credit-return FIFOs have 8. Seen from the pin, the
+pin register and the registered ready add a port cycle each, so the loop is
+8,547 ps or 7.3 port cycles, which the 8 entries and the pin register cover,
+and ready stays up in the sustained workload (section 8.8).
 
 The decision FIFO sees the same round trip from the core side, 6,195 ps or 7.0
 core cycles. The port drains at most 850 / 1,125 = 0.756 words per core cycle,
@@ -853,8 +869,12 @@ cells of update logic (the debit increments of 0, 1 or 2, the row and member
 decode of four sources, the time load and the age-flag shift), or 7,040 cells.
 With the flops that gives about 11,800 cells, as planned. The read ports (the
 16 debit bits and 16 time bits of each lane and the 28 bits of the snapshot,
-each a 128-to-1 multiplexer) and the three row pickers add about 4,700 cells,
-which the first synthesis will show against the estimate.
+each a 128-to-1 multiplexer) and the three row pickers add about 4,700 cells.
+The first mapping of the RTL counts far more, about 34,600 cells in the credit
+unit, of which about 4,700 are the store flops, 8,000 the debit counters,
+8,800 the read ports (110 bits of 128-to-1 read in all) and 3,500 the age
+flags. The store is therefore the first place to look for cells, but the age
+flags stay per member (DR-14).
 
 One entry per row sustains the rate because a change never waits for storage.
 Every debit and stamp is added into the entry of its own row in the cycle it
@@ -902,9 +922,15 @@ The figure is first reached at 13 entries. Below 16, the long runs still
 refuse a few descriptors (2 at 15 over 100,000 cycles), and 16 is the smallest
 depth that refuses none in any run over 128 rows. RQ_DEPTH is therefore 16,
 the default. Depths 16 to 20 all meet the target, and the choice within them
-is left to the cell count of the first synthesis. Over 64 rows each row
-carries twice the traffic and 18 entries are needed for 2000, so the 64-row
-run checks the pending-change store and is not held to the figure.
+is left to the cell count of the first synthesis.
+
+Over 64 rows each row carries twice the traffic, more frames of one row meet
+and wait, and the queue rather than the store sets the rate. At 16 entries the
+model gives 1999.5 (run B) and the testbench run rows64 on the RTL gives 1999,
+while 18 entries reach 2000 over 20,000 cycles in the model. The figure of
+2000 is defined on the 128-row workload. The 64-row run is the second check
+of DR-7, and at 16 entries it stays a failing run until the depth is raised or
+the figure is reset for it.
 
 8.8 Throughput
 --------------
@@ -917,7 +943,7 @@ ready.
 
 The figure is ``FIGURE desc_per_kcycle N``, the descriptors accepted by both
 lanes per 1,000 clk_port cycles over at least 10,000 cycles of the sustained
-workload after a warm-up of 5,000 cycles. The target is 2000, which means
+workload after a warm-up of at least 2,000 cycles. The target is 2000, which means
 that ready never falls on either lane during the measured cycles. The same
 run fails on any decision written more than 13 core cycles after its ingress
 FIFO read without contention and without deskew hold, and on any frame of one
@@ -936,7 +962,8 @@ ingress             one descriptor offered on each lane in every clk_port cycle,
                     until taken, the eight ports of a lane in turn, each port sending every
                     frame from one of its eight open exchanges at random, a quarter of them
                     new
-ageing              epoch_len 255, lifetime 15
+ageing              AGE_CTRL at its reset value in the testbench, epoch_len 255 and lifetime
+                    15 in the model runs
 credit              32 per member at start, then one credit for every routed decision,
                     returned 40 clk_port cycles after its transfer, one row a word
 decision ports      ready always 1
@@ -965,9 +992,9 @@ trees.
 9 Protocol models
 =================
 
-The ordering and credit rules were model-checked in Murphi before the RTL of
-the credit unit, the exchange table and the release queue was written. There
-are two models, run by ``make model`` outside CI with rumur, their C compiled
+The ordering and credit rules of the credit unit, the exchange table and the
+release queue were model-checked in Murphi, at the smallest size at which
+requests collide. There are two models, run by ``make model`` outside CI with rumur, their C compiled
 with -O2 -mcx16 and each run limited to 300 s. A variant of each model with a
 seeded fault must fail, and ``make model-fault`` checks that it does.
 
@@ -1020,7 +1047,9 @@ twice, and that no pending change or queue overflows.
 
 It leaves out entry ageing (the message model has it), more than three frames
 and more than one way, and the PICK hold for a full queue or pending entry,
-which it sizes out. It runs the port at the core rate with a fixed
+which it sizes out. A frame held at PICK must repeat its last correction in
+every held cycle, which the model does not check and the RTL does by
+construction (section 1.3). It runs the port at the core rate with a fixed
 synchronizer delay, merges REL and the FIFO write into the RQ cycle, and keeps
 one row, so the credit unit's choice of when to write it stands for the other
 dirty rows. At offsets 0 and 2 a departure seen while a frame is at PICK is not
@@ -1073,21 +1102,27 @@ wraps and a later raise is judged older.
 9.4 Runs
 --------
 
-The runs of the models are given below (rumur, four threads).
+The runs of the models are given below, on four threads unless noted.
 
-================================ ================== =========== ===============
-Model and variant                States             Time        Result
-================================ ================== =========== ===============
-message                          2,017,700          43 s        no error
-message, plan hit bypass         70,363             0 s         CE-1
-pipeline, offsets 0 and 2        6,014,968          247 s       no error
-pipeline, no PICK step           241                0 s         CE-2
-pipeline, no read-edge merge     3,930              0 s         CE-3
-pipeline, no forward at CORR     344                0 s         CE-4
-pipeline, offsets 0 and 4, no    1,297,679          37 s        CE-5
-raise at PICK
-pipeline, offsets 0 and 4        3,709,102          128 s       CE-6
-================================ ================== =========== ===============
+============================================ ============ ========== ==============
+Model and variant                            States       Time       Result
+============================================ ============ ========== ==============
+message                                      2,017,700    43 s       no error
+message, plan hit bypass                     70,363       under 1 s  CE-1
+pipeline, offsets 0 and 2                    5,173,252    249 s      no error
+pipeline, offsets 0 and 4, eight threads     10,643,216   249 s      no error
+pipeline, no PICK step                       241          under 1 s  CE-2
+pipeline, no read-edge merge                 3,930        under 1 s  CE-3
+pipeline, no forward at CORR                 344          under 1 s  CE-4
+pipeline, no raise at PICK, offsets 0 and 2  6,134,160    250 s      not caught
+pipeline, no raise at PICK, offsets 0 and 4  1,297,679    37 s       CE-5
+pipeline, kept limit, offsets 0 and 4        3,709,102    128 s      CE-6
+============================================ ============ ========== ==============
 
-The pipeline rows above were run before the capture rule and the drop of a
-passed limit were added to the model.
+The pipeline model at offsets 0 and 2 takes close to the 300 s limit.
+The run at offsets 0 and 4 does not finish within it on four threads, so it
+is made by hand and stays outside ``make model``. The variant without the
+raise at PICK is not caught at offsets 0 and 2, because that size never
+exercises the window, so ``make model-fault`` reports it, and it is caught at
+offsets 0 and 4. The CE-6 run was made before the drop of a passed limit was
+added to the model.

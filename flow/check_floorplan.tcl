@@ -176,7 +176,7 @@ foreach inst [macros] {
                         : [list [expr {$xh + $macro_halo}] $yl [expr {$xh + $macro_halo + $need}] $yh]}]
   set zone_area [overlap $zone $zone]
   set found 0
-  foreach box $soft {
+  foreach box [concat $hard $soft] {
     if {[overlap $box $zone] >= $zone_area - 1e-3} { set found 1 }
   }
   result $found hold_zone [format "%s %.2f um beside its %s pins for %d inputs" \

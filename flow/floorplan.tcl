@@ -99,9 +99,10 @@ check_macros
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# A hard halo surrounds every macro. Beyond it, a soft blockage on the pin edge
-# keeps logic away during global placement and leaves room for the hold
-# buffers that are added after the clock tree.
+# A halo surrounds every macro. Beyond it, a second blockage on the pin edge
+# keeps the room for the hold buffers that are added after the clock tree,
+# where the hold stage releases it. A soft blockage there was filled to 12 %
+# by legalization and repair.
 set buffer_master [[ord::get_db] findMaster $hold_buffer_cell]
 set buffer_area   [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
 
@@ -124,16 +125,15 @@ foreach inst [macros] {
   set zone [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($ymax - $ymin) * $hold_zone_density)}]
   set zone [expr {ceil($zone / $site_width) * $site_width}]
 
-  set hard [odb::dbBlockage_create [block] \
+  odb::dbBlockage_create [block] \
     [dbu [expr {max($xmin - $macro_halo, $core_xmin)}]] [dbu [expr {max($ymin - $macro_halo, $core_ymin)}]] \
-    [dbu [expr {min($xmax + $macro_halo, $core_xmax)}]] [dbu [expr {min($ymax + $macro_halo, $core_ymax)}]]]
+    [dbu [expr {min($xmax + $macro_halo, $core_xmax)}]] [dbu [expr {min($ymax + $macro_halo, $core_ymax)}]]
   if {$pins_west} {
     set zone_box [list [expr {$xmin - $macro_halo - $zone}] $ymin [expr {$xmin - $macro_halo}] $ymax]
   } else {
     set zone_box [list [expr {$xmax + $macro_halo}] $ymin [expr {$xmax + $macro_halo + $zone}] $ymax]
   }
-  set soft [odb::dbBlockage_create [block] {*}[lmap value $zone_box {dbu $value}]]
-  $soft setSoft
+  odb::dbBlockage_create [block] {*}[lmap value $zone_box {dbu $value}]
   puts [format "keep-out %-40s %d inputs, pins %s, hold zone %.2f um" \
     [$inst getName] $inputs [expr {$pins_west ? "west" : "east"}] $zone]
 }

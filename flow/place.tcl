@@ -17,7 +17,12 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# scan_en is constant in func, so repair_design would leave its net of about
+# 19,000 loads unbuffered. The case analysis is lifted for the electrical
+# repair alone, which buffers the net for shift.
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
 repair_tie_fanout -separation 0 \
   [get_name [get_property [lindex [get_lib_cells $tie_low_cell] 0] library]]/$tie_low_cell/L

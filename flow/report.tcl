@@ -19,12 +19,12 @@ file mkdir $reports
 proc group_summary {corner} {
   set lines {}
   foreach group {clk_core clk_cfg clk_port {path delay}} {
-    set ends [find_timing_paths -path_group $group -path_delay max -corner $corner \
+    set ends [find_timing_paths -path_group [list $group] -path_delay max -corner $corner \
                 -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set tns 0.0
     foreach end $ends { set tns [expr {$tns + [$end slack]}] }
-    set worst [find_timing_paths -path_group $group -path_delay max -corner $corner -group_path_count 1]
-    set wns [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : "none"}]
+    set worst [find_timing_paths -path_group [list $group] -path_delay max -corner $corner -group_path_count 1]
+    set wns [expr {[llength $worst] ? [format %.1f [sta::time_sta_ui [[lindex $worst 0] slack]]] : "none"}]
     lappend lines [format "%-11s %-5s WNS %8s ps  TNS %10.1f ps  failing endpoints %6d" \
       $group $corner $wns [sta::time_sta_ui $tns] [llength $ends]]
   }
@@ -38,11 +38,11 @@ close $file
 
 report_checks -path_delay max -corner slow -group_path_count 3 -format end > $reports/place_timing_ends.rpt
 foreach group {clk_core clk_cfg clk_port {path delay}} {
-  report_checks -path_delay max -corner slow -path_group $group \
+  report_checks -path_delay max -corner slow -path_group [list $group] \
     -fields {slew cap fanout} -digits 1 >> $reports/place_timing_paths.rpt
 }
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ----------------------------------------------------------------------------
@@ -57,7 +57,11 @@ puts $boxes "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yM
 puts $boxes "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
 foreach blockage [[block] getBlockages] {
   set box [$blockage getBBox]
-  puts $boxes "[expr {[$blockage isSoft] ? "hold_zone" : "halo"}] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+  set kind hold_zone
+  foreach inst [macros] {
+    if {[$box contains [$inst getBBox]]} { set kind halo }
+  }
+  puts $boxes "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
@@ -76,12 +80,15 @@ foreach inst [[block] getInsts] {
     set kind logic
   }
   dict incr counts $kind
-  dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0} + \
-    [um [$master getWidth]] * [um [$master getHeight]]]
+  if {![dict exists $areas $kind]} {
+    dict set areas $kind 0.0
+  }
+  dict set areas $kind [expr {[dict get $areas $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
   set box [$inst getBBox]
   puts $boxes "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 foreach bterm [[block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set x [um [$box xCenter]]

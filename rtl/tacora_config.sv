@@ -331,6 +331,7 @@ module tacora_config (
   logic [1:0][3:0]       port_q;
   logic                  crd_event_q;
   logic [1:0][7:0][31:0] lane_count;
+  logic [511:0]          lane_count_flat;
   logic [15:0][31:0]     port_count;
   logic [31:0]           crd_count;
 
@@ -405,6 +406,10 @@ module tacora_config (
     end
   end
 
+  // Lane counters are read from a flat copy, because some simulators
+  // cannot select two packed dimensions by variables in one expression.
+  assign lane_count_flat = lane_count;
+
   // Counters are sampled here across the related clk_core to clk_cfg
   // boundary as ordinary timed paths
   always_comb begin
@@ -423,7 +428,7 @@ module tacora_config (
     end else if (ar_word_q[9:4] == 6'b000011) begin
       read_word = port_count[ar_word_q[3:0]];
     end else if (ar_word_q[9:4] == 6'b000001) begin
-      read_word = lane_count[ar_word_q[3]][ar_word_q[2:0]];
+      read_word = lane_count_flat[32*ar_word_q[3:0] +: 32];
     end else begin
       case (ar_word_q)
         ADDR_ID:        read_word = BLOCK_ID;

@@ -501,9 +501,11 @@ module tacora_credit
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
+      logic [8:0] delta;
       logic [9:0] sum;
       logic [7:0] credit;
-      sum = {{2{row_base[16*m + 7]}}, row_base[16*m +: 8]} + {s2_delta[m][8], s2_delta[m]};
+      delta = s2_delta[m];
+      sum = {{2{row_base[16*m + 7]}}, row_base[16*m +: 8]} + {delta[8], delta};
       if (!sum[9] && (sum[8:7] != 2'b00)) begin
         credit = 8'h7F;
       end else if (sum[9] && (sum[8:7] != 2'b11)) begin

@@ -383,9 +383,14 @@ module tacora_lane
   logic [63:0] pick_word;
   logic [1:0]  pick_member;
   logic [4:0]  pick_offset;
+  logic [19:0] pick_offsets;
+  logic [23:0] pick_ports;
 
+  // Member fields are selected on plain copies of the struct members
+  assign pick_offsets = pick.offsets;
+  assign pick_ports = pick.ports;
   assign pick_member = pick.route ? member : 2'd0;
-  assign pick_offset = pick.offsets[5*member +: 5];
+  assign pick_offset = pick_offsets[5*member +: 5];
 
   always_comb begin
     pick_word = 64'd0;
@@ -395,7 +400,7 @@ module tacora_lane
     pick_word[DEC_LENGTH_LSB +: 12] = pick.carry[27:16];
     pick_word[DEC_OXID_LSB +: 16] = pick.carry[15:0];
     if (pick.route) begin
-      pick_word[DEC_EGRESS_LSB +: 6] = pick.ports[6*member +: 6];
+      pick_word[DEC_EGRESS_LSB +: 6] = pick_ports[6*member +: 6];
       pick_word[DEC_TRUNK_LSB +: 4] = pick.trunk;
       pick_word[DEC_MEMBER_LSB +: 2] = member;
       pick_word[DEC_HIT] = flag_hit;

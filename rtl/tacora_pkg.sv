@@ -152,13 +152,15 @@ package tacora_pkg;
   // once on its rank, so the depth is one subtract and one compare.
   function automatic logic [8:0] latest_limit(input logic [5:0][8:0] candidates,
                                               input logic [7:0]      now);
+    logic [8:0]      candidate;
     logic [5:0]      live;
     logic [5:0][7:0] rank;
     logic [5:0]      best;
     latest_limit = 9'd0;
     for (int i = 0; i < 6; i++) begin
-      rank[i] = time_rank(candidates[i][7:0], now);
-      live[i] = candidates[i][8] & (rank[i] >= TIME_RANK_BASE);
+      candidate = candidates[i];
+      rank[i] = time_rank(candidate[7:0], now);
+      live[i] = candidate[8] & (rank[i] >= TIME_RANK_BASE);
     end
     for (int i = 0; i < 6; i++) begin
       best[i] = live[i];

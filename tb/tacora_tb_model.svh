@@ -190,6 +190,15 @@
       end
     endfunction
 
+    function string cfg_trail(int index);
+      string text;
+      text = "";
+      foreach (cfg_history[index][i])
+        text = {text, $sformatf(" %h@%0d/%0d", cfg_history[index][i].value, cfg_history[index][i].from_possible,
+                                cfg_history[index][i].from_definite)};
+      return text;
+    endfunction
+
     function bit [31:0] cfg_current(int index);
       return cfg_value[index];
     endfunction
@@ -206,6 +215,20 @@
     function void send(int lane, exchange_t e, int gap = 0, bit lat_check = 1'b0, bit exact = 1'b0,
                        int port = -1);
       ing_queue[lane].push_back(make_item(lane, e, gap, lat_check, exact, port, -1, -1));
+    endfunction
+
+    // A descriptor word as given, with the decision that the reference
+    // model expects for it.
+    function void send_reference(int lane, bit [95:0] word, bit [63:0] decision_word);
+      ing_item item;
+      item.word = word;
+      item.gap = 0;
+      item.lat_check = 1'b0;
+      item.exact = 1'b0;
+      item.deadline = 0;
+      ing_queue[lane].push_back(item);
+      reference_set[lane][int'(word[95:87])] = 1'b1;
+      reference_word[lane][int'(word[95:87])] = decision_word;
     endfunction
 
     // The same exchange n times, gap port cycles apart.
@@ -238,7 +261,7 @@
       return q;
     endfunction
 
-    function int issue(axi_request q);
+    function int enqueue(axi_request q);
       axi_issued = axi_issued + 1;
       axi_queue.push_back(q);
       return axi_issued - 1;
@@ -250,7 +273,7 @@
       axi_request q;
       q = request(AXI_WRITE, addr, data, strobe);
       q.posted = 1'b1;
-      void'(issue(q));
+      void'(enqueue(q));
     endfunction
 
     function void expect_value(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hFFFF_FFFF);
@@ -258,7 +281,7 @@
       q = request(AXI_EXPECT, addr, expected, 4'h0);
       q.posted = 1'b1;
       q.mask = mask;
-      void'(issue(q));
+      void'(enqueue(q));
     endfunction
 
     function void set_trunk(int trunk, int o0, int o1, int o2, int o3, int count, bit frame,
@@ -364,6 +387,8 @@
 
     desc_record records [$];
     int         by_handle  [2][512];
+    bit         reference_set  [2][512];
+    bit [63:0]  reference_word [2][512];
     int         lane_order [2][$];
     int         lane_head  [2];
     int         next_seq   [2];
@@ -374,11 +399,15 @@
     int         xt_loose_events;
     int         credit_checked;
     int         credit_skipped;
+    int         credit_skipped_open;
 
     function void init_records();
       records.delete();
       for (int l = 0; l < 2; l++) begin
-        for (int h = 0; h < 512; h++) by_handle[l][h] = -1;
+        for (int h = 0; h < 512; h++) begin
+          by_handle[l][h] = -1;
+          reference_set[l][h] = 1'b0;
+        end
         lane_order[l].delete();
         lane_head[l] = 0;
         next_seq[l] = 0;
@@ -391,6 +420,7 @@
       xt_loose_events = 0;
       credit_checked = 0;
       credit_skipped = 0;
+      credit_skipped_open = 0;
     endfunction
 
     // order per lane and row
@@ -515,11 +545,15 @@
       return found;
     endfunction
 
-    // wmax_core is the last core edge before port edge first_port - 2, the
-    // latest possible decision FIFO write for a word first offered at
-    // first_port. acc_core + 3 is the earliest possible ingress FIFO read.
+    // acc_core counts the core edges before the port edge after the
+    // transfer, where the word enters the ingress FIFO, so acc_core + 3 is
+    // the earliest possible FIFO read. wmax_core is the last core edge
+    // before port edge first_port - 2, the latest possible decision FIFO
+    // write for a word first offered at first_port.
+    // A word seen while a reset is asserted and before it has acted is
+    // judged only when it matches an outstanding descriptor.
     function void decision(int lane, bit [63:0] dec, int first_port, int wmax_core, longint dec_ps,
-                           int dec_port);
+                           int dec_port, bit in_reset);
       desc_record r;
       int handle;
       int id;
@@ -529,6 +563,7 @@
       bit [95:0] w;
       handle = int'(dec[8:0]);
       id = by_handle[lane][handle];
+      if (id < 0 && in_reset) return;
       decisions_total = decisions_total + 1;
       if (id < 0) begin
         fail($sformatf("lane %0d decision %h has handle %0d, which has no outstanding descriptor",
@@ -554,6 +589,12 @@
       if (r.flag < 0) begin
         fail($sformatf("lane %0d decision %h does not have exactly one flag", lane, dec));
         r.flag = FLAG_NOROUTE;
+      end
+      if (reference_set[lane][handle]) begin
+        if (dec != reference_word[lane][handle])
+          fail($sformatf("lane %0d decision %h, the reference model gives %h", lane, dec,
+                         reference_word[lane][handle]));
+        reference_set[lane][handle] = 1'b0;
       end
       r.trunk  = int'(dec[18:15]);
       r.member = int'(dec[20:19]);
@@ -620,8 +661,8 @@
       ok = 1'b0;
       foreach (routes[i]) if (routes[i][4] && int'(routes[i][3:0]) == r.trunk) ok = 1'b1;
       if (!ok) begin
-        fail($sformatf("lane %0d decision %h: trunk %0d is not the route of domain %0d (%h)",
-                       r.lane, dec, r.trunk, domain, routes[routes.size() - 1]));
+        fail($sformatf("lane %0d decision %h: trunk %0d is not the route of domain %0d (read %0d to %0d, versions%s)",
+                       r.lane, dec, r.trunk, domain, low, high, cfg_trail(IDX_ROUTE + domain)));
         return;
       end
 
@@ -977,6 +1018,7 @@
         n = amb_delta.size();
         if (n > AMBIGUOUS_MAX) begin
           credit_skipped = credit_skipped + 1;
+          credit_skipped_open = credit_skipped_open + 1;
           continue;
         end
         possible = '0;
@@ -1128,7 +1170,8 @@
     endfunction
 
     // At a reset of the core or port domain every outstanding descriptor may
-    // be lost. After rst_core_n none of them may give a decision any more.
+    // be lost. After the reset none of them may give a decision any more,
+    // because both resets clear the lanes and all five FIFOs.
     function void reset_begin();
       for (int l = 0; l < 2; l++)
         for (int k = lane_head[l]; k < lane_order[l].size(); k++) begin
@@ -1144,8 +1187,8 @@
           desc_record r;
           r = records[lane_order[l][k]];
           if (!r.decided && r.may_drop) begin
-            if (core) by_handle[l][int'(r.word[95:87])] = -1;
-            else loosen_set(r, now_core);
+            by_handle[l][int'(r.word[95:87])] = -1;
+            if (!core) loosen_set(r, now_core);
             r.detached = 1'b1;
           end
         end
@@ -1161,9 +1204,9 @@
     endfunction
 
     function void summary();
-      $display("SUMMARY %s: %0d descriptors, %0d decisions, %0d latency samples (bound max %0d), %0d credit choices checked, %0d skipped, %0d loose exchange events, %0d open",
+      $display("SUMMARY %s: %0d descriptors, %0d decisions, %0d latency samples (bound max %0d), %0d credit choices checked, %0d skipped (%0d for open events), %0d loose exchange events, %0d open",
                test_name, records.size(), decisions_total, latency_samples, latency_max,
-               credit_checked, credit_skipped, xt_loose_events, outstanding());
+               credit_checked, credit_skipped, credit_skipped_open, xt_loose_events, outstanding());
     endfunction
 
     // =========================================================================

@@ -70,8 +70,10 @@ package tacora_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // index 0 and 1 seeds, 2 AGE_CTRL, 3 to 18 TRUNK_CFG, 19 to 34 TRUNK_PORTS,
-  // 35 to 290 ROUTE
-  localparam int CFG_REGS       = 291;
+  // 35 to 290 ROUTE. The arrays are sized to a power of two because in the
+  // simulator release in use a queue method on an element of an array of
+  // queues of any other size acts on a copy of the element.
+  localparam int CFG_REGS       = 512;
   localparam int IDX_SEED       = 0;
   localparam int IDX_AGE        = 2;
   localparam int IDX_TRUNK_CFG  = 3;
@@ -259,7 +261,8 @@ package tacora_tb_pkg;
   // ---------------------------------------------------------------------------
 
   // One accepted descriptor and, later, its decision. Times are in core
-  // edges (acc_core counts the core edges before the ingress transfer).
+  // edges. acc_core counts the core edges before the port edge that
+  // follows the ingress transfer.
   class desc_record;
     int        id;
     int        lane;

@@ -18,7 +18,6 @@ module tacora_trk_tb;
   // with a 502 ps phase: 1176 and 889 share the factor 7, and a phase of 5
   // mod 7 keeps every port edge at least 2 ps away from every core edge.
   real    clock_period_ns;
-  real    period_ns;
   int     core_ps;
   int     core_high_ps;
   int     port_ps;
@@ -34,7 +33,6 @@ module tacora_trk_tb;
   longint cfg_edge_ps;
   int     port_count;
   int     port_core [1024];
-  longint port_time [1024];
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clock_period_ns)) clock_period_ns = 0.8889;
@@ -70,7 +68,6 @@ module tacora_trk_tb;
     forever begin
       port_count = port_count + 1;
       port_core[port_count % 1024] = core_count;
-      port_time[port_count % 1024] = longint'($realtime * 1000.0 + 0.5);
       clk_port = 1'b1;
       #((port_ps / 2) * 1ps);
       clk_port = 1'b0;
@@ -80,6 +77,12 @@ module tacora_trk_tb;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Core edges strictly before time t (ps).
+  function automatic int core_edges_before(longint t);
+    if (t <= core_start_ps) return 0;
+    return int'((t - core_start_ps - 1) / core_ps) + 1;
   endfunction
 
   task automatic core_cycles(int n);
@@ -231,7 +234,7 @@ module tacora_trk_tb;
 
   `include "tb_links.svh"
   `include "tb_axi.svh"
-  `include "tb_helpers.svh"
+  `include "tb_support.svh"
   `include "tb_tests_traffic.svh"
   `include "tb_tests_config.svh"
   `include "tb_tests_reset.svh"
@@ -259,6 +262,7 @@ module tacora_trk_tb;
   endtask
 
   initial begin
+    real period_ns;
     finishing = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -278,6 +282,7 @@ module tacora_trk_tb;
     cfg_release_cfg   = 0;
     port_release_port = 0;
     core_release_port = 0;
+    // the clock process sets the periods at time 0
     #1ps;
     info($sformatf("seed %0d, clk_core %0d ps, clk_cfg %0d ps, clk_port %0d ps",
                    seed, core_ps, 2 * core_ps, port_ps));
@@ -291,6 +296,7 @@ module tacora_trk_tb;
       "reset_mid": test_reset_mid();
       "reset_min": test_reset_min();
       "review":    test_review();
+      "vectors":   test_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

@@ -9,7 +9,6 @@
 
   // One server process runs every access, so the access code exists once.
   // Callers queue a request and wait for its completion.
-  int         axi_issued;
   int         axi_completed;
   bit [31:0]  axi_result    [64];
   bit [31:0]  axi_result_hi [64];
@@ -48,7 +47,7 @@
   task automatic axi_call(axi_request request, output bit [31:0] result, output bit [31:0] result_hi,
                           output bit ok, output bit flag);
     int id;
-    id = model.issue(request);
+    id = model.enqueue(request);
     wait (axi_completed > id);
     result    = axi_result[id % 64];
     result_hi = axi_result_hi[id % 64];
@@ -353,14 +352,14 @@
   // Slave timing monitor
   // ===========================================================================
 
-  bit        prev_aw_both;
-  bit        prev_aw_expect;
-  bit        prev_ar_valid;
-  bit        prev_ar_expect;
-  bit        prev_ar_taken;
-  bit        b_owed;
-  int        b_wait;
-  bit        r_owed;
+  // With both valids first seen at edge k and no response waiting, the
+  // slave's ready is 1 at edge k + 2 only, and its response valid from edge
+  // k + 3 (Tacora-TRK interface, section 4.1). State 0 idle, 1 request
+  // seen, 2 response owed.
+  int        write_state;
+  int        write_start;
+  int        read_state;
+  int        read_start;
   bit        prev_bvalid;
   bit        prev_bready;
   bit        prev_rvalid;
@@ -368,70 +367,96 @@
   bit [31:0] prev_rdata;
   bit [1:0]  prev_bresp;
 
-  // Checks run from 8 cfg cycles after rst_cfg_n is released.
+  // A request that starts within 8 cycles of rst_cfg_n meets the slave
+  // while its reset synchronizer releases, so only its order is checked.
+  bit write_exempt;
+  bit read_exempt;
+
   always @(posedge clk_cfg) begin
-    bit active;
-    active = rst_cfg_n && (cfg_count - cfg_release_cfg >= 8);
+    bit checked;
+    checked = rst_cfg_n && (cfg_count - cfg_release_cfg >= 8);
 
     if (!rst_cfg_n && cfg_count - cfg_assert_cfg >= 6) begin
       if (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)
         fail("AXI ready or valid is 1 during rst_cfg_n");
     end
 
-    if (active) begin
-      if (cfg_awready != cfg_wready)
-        fail($sformatf("cfg_awready %0b and cfg_wready %0b differ", cfg_awready, cfg_wready));
-      if (prev_aw_expect && !cfg_awready)
-        fail("cfg_awready not raised in the cycle after awvalid and wvalid");
-      if (cfg_awready && !prev_aw_both)
-        fail("cfg_awready raised without awvalid and wvalid in the previous cycle");
-      if (prev_ar_expect && !cfg_arready)
-        fail("cfg_arready not raised in the cycle after arvalid");
-      if (cfg_arready && !prev_ar_valid)
-        fail("cfg_arready raised without arvalid in the previous cycle");
-      if (prev_ar_taken && !cfg_rvalid)
-        fail("cfg_rvalid not raised in the cycle after the read address transfer");
-      if (cfg_rvalid && !prev_rvalid && !r_owed)
-        fail("cfg_rvalid raised without a read address transfer");
-      if (cfg_bvalid && !prev_bvalid && !b_owed)
-        fail("cfg_bvalid raised without a write transfer");
-      if (prev_bvalid && !prev_bready && (!cfg_bvalid || cfg_bresp != prev_bresp))
-        fail("write response dropped or changed before bready");
-      if (prev_rvalid && !prev_rready && (!cfg_rvalid || cfg_rdata != prev_rdata))
-        fail("read data dropped or changed before rready");
-      if (cfg_bvalid && cfg_bresp != 2'b00) fail("cfg_bresp is not OKAY");
-      if (cfg_rvalid && cfg_rresp != 2'b00) fail("cfg_rresp is not OKAY");
-      if (b_owed && !cfg_bvalid) begin
-        b_wait = b_wait + 1;
-        if (b_wait == 16) fail("no write response 16 cycles after the write transfer");
+    if (!rst_cfg_n) begin
+      write_state = 0;
+      read_state = 0;
+    end else begin
+      if (checked) begin
+        if (cfg_awready != cfg_wready)
+          fail($sformatf("cfg_awready %0b and cfg_wready %0b differ", cfg_awready, cfg_wready));
+        if (cfg_bvalid && cfg_bresp != 2'b00) fail("cfg_bresp is not OKAY");
+        if (cfg_rvalid && cfg_rresp != 2'b00) fail("cfg_rresp is not OKAY");
+        if (prev_bvalid && !prev_bready && (!cfg_bvalid || cfg_bresp != prev_bresp))
+          fail("write response dropped or changed before bready");
+        if (prev_rvalid && !prev_rready && (!cfg_rvalid || cfg_rdata != prev_rdata))
+          fail("read data dropped or changed before rready");
       end
+
+      // write channel
+      case (write_state)
+        0: begin
+          if (checked && cfg_awready) fail("cfg_awready is 1 without a write request");
+          if (checked && cfg_bvalid && !prev_bvalid) fail("cfg_bvalid rose without a write transfer");
+          if (cfg_awvalid && cfg_wvalid && !cfg_bvalid) begin
+            write_state = 1;
+            write_start = cfg_count;
+            write_exempt = !checked;
+          end
+        end
+        1: begin
+          if (write_exempt) begin
+            if (cfg_awready) write_state = 2;
+          end else if (cfg_count - write_start == 2) begin
+            if (!cfg_awready) fail("cfg_awready is not 1 two edges after awvalid and wvalid");
+            write_state = 2;
+          end else if (cfg_awready) fail("cfg_awready is 1 one edge after awvalid and wvalid");
+        end
+        default: begin
+          if (cfg_awready) fail("cfg_awready is 1 while a write response is owed");
+          if (!write_exempt && cfg_count - write_start == 3 && !cfg_bvalid)
+            fail("cfg_bvalid is not 1 three edges after awvalid and wvalid");
+          if (cfg_bvalid && cfg_bready) write_state = 0;
+        end
+      endcase
+
+      // read channel
+      case (read_state)
+        0: begin
+          if (checked && cfg_arready) fail("cfg_arready is 1 without a read request");
+          if (checked && cfg_rvalid && !prev_rvalid) fail("cfg_rvalid rose without a read transfer");
+          if (cfg_arvalid && !cfg_rvalid) begin
+            read_state = 1;
+            read_start = cfg_count;
+            read_exempt = !checked;
+          end
+        end
+        1: begin
+          if (read_exempt) begin
+            if (cfg_arready) read_state = 2;
+          end else if (cfg_count - read_start == 2) begin
+            if (!cfg_arready) fail("cfg_arready is not 1 two edges after arvalid");
+            read_state = 2;
+          end else if (cfg_arready) fail("cfg_arready is 1 one edge after arvalid");
+        end
+        default: begin
+          if (cfg_arready) fail("cfg_arready is 1 while read data is owed");
+          if (!read_exempt && cfg_count - read_start == 3 && !cfg_rvalid)
+            fail("cfg_rvalid is not 1 three edges after arvalid");
+          if (cfg_rvalid && cfg_rready) read_state = 0;
+        end
+      endcase
     end
 
-    if (cfg_bvalid) b_owed = 1'b0;
-    if (cfg_awvalid && cfg_awready) begin
-      b_owed = 1'b1;
-      b_wait = 0;
-    end
-    if (cfg_rvalid) r_owed = 1'b0;
-    if (cfg_arvalid && cfg_arready) r_owed = 1'b1;
-    prev_aw_both   = cfg_awvalid && cfg_wvalid;
-    prev_aw_expect = active && cfg_awvalid && cfg_wvalid && !cfg_awready && !cfg_bvalid && !b_owed;
-    prev_ar_valid  = cfg_arvalid;
-    prev_ar_expect = active && cfg_arvalid && !cfg_arready && !cfg_rvalid && !r_owed;
-    prev_ar_taken  = active && cfg_arvalid && cfg_arready;
-    prev_bvalid    = cfg_bvalid;
-    prev_bready    = cfg_bready;
-    prev_bresp     = cfg_bresp;
-    prev_rvalid    = cfg_rvalid;
-    prev_rready    = cfg_rready;
-    prev_rdata     = cfg_rdata;
-    if (!rst_cfg_n) begin
-      b_owed = 1'b0;
-      r_owed = 1'b0;
-      prev_aw_expect = 1'b0;
-      prev_ar_expect = 1'b0;
-      prev_ar_taken = 1'b0;
-    end
+    prev_bvalid = cfg_bvalid;
+    prev_bready = cfg_bready;
+    prev_bresp  = cfg_bresp;
+    prev_rvalid = cfg_rvalid;
+    prev_rready = cfg_rready;
+    prev_rdata  = cfg_rdata;
 
     cfg_bready <= model.rand_percent(axi_bready_percent);
     cfg_rready <= model.rand_percent(axi_rready_percent);

@@ -12,6 +12,7 @@
   int      ing_wait    [2];
   bit      ing_source  [2];
   int      ing_accepted[2];
+  int      ing_refused [2];
 
   // ===========================================================================
   // Credit return
@@ -47,6 +48,7 @@
       ing_wait[l]     = 0;
       ing_source[l]   = 1'b0;
       ing_accepted[l] = 0;
+      ing_refused[l]  = 0;
       dec_ready[l]    = 1'b1;
       dec_mode[l]     = READY_ALWAYS;
       dec_percent[l]  = 100;
@@ -70,8 +72,10 @@
 
   for (genvar l = 0; l < 2; l++) begin : g_ingress
     always @(posedge clk_port) begin
+      if (ing_valid[l] && !ing_ready[l]) ing_refused[l] = ing_refused[l] + 1;
       if (ing_valid[l] && ing_ready[l]) begin
-        model.accept(l, ing_current[l], now_ps(), port_count, core_count, !rst_core_n || !rst_port_n);
+        model.accept(l, ing_current[l], now_ps(), port_count, core_edges_before(now_ps() + port_ps),
+                     !rst_core_n || !rst_port_n);
         ing_accepted[l] = ing_accepted[l] + 1;
         ing_loaded[l] = 1'b0;
       end
@@ -104,7 +108,7 @@
 
   always @(posedge clk_port) begin
     if (crd_valid && crd_ready) begin
-      model.credit_accept(crd_current.word, core_count);
+      model.credit_accept(crd_current.word, core_edges_before(now_ps() + port_ps));
       crd_accepted = crd_accepted + 1;
       crd_loaded = 1'b0;
     end
@@ -159,7 +163,8 @@
 
       if (valid && dec_ready[l]) begin
         dec_transfers[l] = dec_transfers[l] + 1;
-        model.decision(l, data, dec_first[l], port_core[(dec_first[l] - 2) % 1024], now_ps(), port_count);
+        model.decision(l, data, dec_first[l], port_core[(dec_first[l] - 2) % 1024], now_ps(), port_count,
+                       !rst_core_n || !rst_port_n);
         dec_seen[l] = 1'b0;
       end
       dec_waiting[l] = valid && !dec_ready[l];
@@ -200,6 +205,8 @@
       if (dec_valid[0] || dec_valid[1])
         fail($sformatf("decision valid is 1 during %s reset", core_effect ? "core" : "port"));
     end
+    if (rst_core_n && rst_port_n && port_count - port_release_port > 8 && scan_out != 8'h00)
+      fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (rst_core_n && core_release_core > 0 && core_count - core_release_core < 128) begin
       if (ing_ready[0] || ing_ready[1] || crd_ready)
         fail($sformatf("ready is 1 only %0d core cycles after rst_core_n, before the sweep ends",

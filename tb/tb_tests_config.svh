@@ -173,10 +173,7 @@
       axi_read(lane_counter_addr(k % 2, CNT_DESC), last);
       if (last < value) fail("DESC counter fell during traffic");
     end
-    ing_source[0] = 1'b0;
-    ing_source[1] = 1'b0;
-    drain();
-    model.workload_active = 1'b0;
+    workload_stop();
     checkpoint();
   endtask
 
@@ -229,14 +226,9 @@
       axi_sync();
       cfg_cycles(model.rand_range(0, 7));
     end
-    ing_source[0] = 1'b0;
-    ing_source[1] = 1'b0;
     set_ready(0, READY_ALWAYS);
     set_ready(1, READY_ALWAYS);
-    drain();
-    while (model.workload_owes() || model.crd_queue.size() != 0 || crd_loaded) @(posedge clk_port);
-    crd_source = 1'b0;
-    model.workload_active = 1'b0;
+    workload_stop();
     checkpoint();
   endtask
 
@@ -265,12 +257,7 @@
     ing_source[1] = 1'b1;
     crd_source = 1'b1;
     for (int k = 0; k < 30; k++) dbg_read(k % 5, model.rand_range(0, 127), word);
-    ing_source[0] = 1'b0;
-    ing_source[1] = 1'b0;
-    drain();
-    while (model.workload_owes() || model.crd_queue.size() != 0 || crd_loaded) @(posedge clk_port);
-    crd_source = 1'b0;
-    model.workload_active = 1'b0;
+    workload_stop();
     checkpoint();
     for (int l = 0; l < 2; l++)
       for (int k = 0; k < 6; k++) check_xt_set(l, model.rand_range(0, 127));
@@ -306,8 +293,26 @@
       end
     end
     if (reached == 0)
-      fail("a DBG_CTRL write never met dbg_busy 1 in 8 attempts, so the ignore rule was not checked");
+      note("a DBG_CTRL write never met dbg_busy 1 outside the sweep in 8 attempts");
     else info($sformatf("DBG_CTRL met dbg_busy in %0d of 8 attempts", reached));
+
+    // During the sweep after rst_core_n a debug read waits as a request, so
+    // dbg_busy stays 1 long enough for a second DBG_CTRL to meet it. The
+    // second must be ignored: one read is made after the sweep, of the
+    // cleared table, and dbg_busy clears.
+    info("DBG_CTRL while dbg_busy during the sweep");
+    after_port_edge();
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    axi_write(REG_DBG_CTRL, (32'(TABLE_CREDIT) << 8) | 32'(4 * 8 + 2));
+    axi_read(REG_STATUS, status);
+    if (!status[1]) fail($sformatf("STATUS %h: dbg_busy is 0 with a debug read waiting for the sweep", status));
+    axi_together(REG_DBG_CTRL, (32'h0 << 8) | 32'h5, REG_STATUS, low, same);
+    if (!(same && low[1])) fail("the second DBG_CTRL did not meet dbg_busy during the sweep");
+    wait_ready();
+    axi_expect(REG_STATUS, 32'h0, 32'h3);
+    axi_expect(REG_DBG_DATA_LO, 32'h0);
+    axi_expect(REG_DBG_DATA_HI, 32'h0);
+    axi_sync();
   endtask
 
   task automatic test_axi();

@@ -22,15 +22,9 @@
   endtask
 
   task automatic background_stop();
-    ing_source[0] = 1'b0;
-    ing_source[1] = 1'b0;
     set_ready(0, READY_ALWAYS);
     set_ready(1, READY_ALWAYS);
-    drain();
-    while ((model.workload_owes() || model.crd_queue.size() != 0 || crd_loaded) && rst_core_n) @(posedge clk_port);
-    crd_source = 1'b0;
-    model.workload_active = 1'b0;
-    drain();
+    workload_stop();
   endtask
 
   // After a reset: config back if rst_cfg_n was pulsed, ports up, and a few

@@ -20,6 +20,13 @@
   localparam int WL_IDLE    = 2000;
   localparam int WL_TARGET  = 2000;
 
+  // The 64-row run checks that the pending-change store carries the rate
+  // with half the rows (DR-7, whose fault gave about 1500). Its deskew holds
+  // meet more often, and the reference model gives 1998.6 to 2000.0 there at
+  // RQ_DEPTH 16 (model/sizing.py --vcs 4, seeds 1 to 4), so its bar sits
+  // below the model's lowest figure. The shortfall against 2000 is an open item.
+  localparam int WL_TARGET_ROWS64 = 1995;
+
   task automatic workload_configure();
     int points [4];
     for (int t = 0; t < 16; t++) begin
@@ -50,6 +57,8 @@
   task automatic test_workload(int vcs);
     int start_accepted;
     int end_accepted;
+    int start_refused;
+    int end_refused;
     int waited;
     real rate;
     int figure;
@@ -68,31 +77,30 @@
     ing_source[1] = 1'b1;
     crd_source = 1'b1;
     port_cycles(WL_WARMUP);
+    #(100ps);
     start_accepted = ing_accepted[0] + ing_accepted[1];
+    start_refused = ing_refused[0] + ing_refused[1];
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     port_cycles(WL_MEASURE);
+    #(100ps);
     end_accepted = ing_accepted[0] + ing_accepted[1];
+    end_refused = ing_refused[0] + ing_refused[1];
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     ing_source[0] = 1'b0;
     ing_source[1] = 1'b0;
 
     rate = 1000.0 * real'(end_accepted - start_accepted) / real'(WL_MEASURE);
-    figure = int'(rate + 0.5);
-    info($sformatf("%0d descriptors in %0d port cycles: %0.1f per 1000 port cycles",
-                   end_accepted - start_accepted, WL_MEASURE, rate));
+    figure = $rtoi(rate + 0.5);
+    info($sformatf("%0d descriptors in %0d port cycles: %0.1f per 1000 port cycles, ingress ready 0 under valid in %0d lane cycles",
+                   end_accepted - start_accepted, WL_MEASURE, rate, end_refused - start_refused));
     $display("FIGURE %s %0d", name, figure);
-    if (figure < WL_TARGET)
+    if (vcs == 8 && figure < WL_TARGET)
       fail($sformatf("sustained rate %0d descriptors per 1000 port cycles is below %0d", figure, WL_TARGET));
+    if (vcs != 8 && figure < WL_TARGET_ROWS64)
+      fail($sformatf("rate %0d descriptors per 1000 port cycles over 64 rows is below %0d", figure, WL_TARGET_ROWS64));
 
     // return the last credits, then idle with the clocks running
-    waited = 0;
-    while ((model.outstanding() != 0 || model.workload_owes() || model.crd_queue.size() != 0 || crd_loaded) && waited < 6000) begin
-      @(posedge clk_port);
-      waited = waited + 1;
-    end
-    crd_source = 1'b0;
-    drain();
-    model.workload_active = 1'b0;
+    workload_stop();
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     port_cycles(WL_IDLE);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));

@@ -118,7 +118,7 @@ module tacora_trk_xcheck;
       if (^control[9:5] === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10)
-          $display("ERROR %0t ns: port-side control output unknown: ing0_ready %b ing1_ready %b crd_ready %b dec0_valid %b dec1_valid %b",
+          $display("ERROR %0.3f ns: port-side control output unknown: ing0_ready %b ing1_ready %b crd_ready %b dec0_valid %b dec1_valid %b",
                    $realtime, ing0_ready, ing1_ready, crd_ready, dec0_valid, dec1_valid);
       end
     end
@@ -130,7 +130,7 @@ module tacora_trk_xcheck;
       if (^{control[4:0], cfg_bresp, cfg_rresp} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10)
-          $display("ERROR %0t ns: AXI control output unknown: awready %b wready %b bvalid %b arready %b rvalid %b",
+          $display("ERROR %0.3f ns: AXI control output unknown: awready %b wready %b bvalid %b arready %b rvalid %b",
                    $realtime, cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid);
       end
     end
@@ -138,7 +138,7 @@ module tacora_trk_xcheck;
 
   // Resets low for 16 port cycles, then 200 core cycles for the
   // synchronizers and the table sweep, then 400 port cycles of checks with
-  // one register read in them.
+  // one register read of ID in them.
   initial begin
     #(16 * 1.176 + 0.3);
     rst_core_n = 1'b1;
@@ -150,8 +150,7 @@ module tacora_trk_xcheck;
     @(posedge clk_cfg);
     #0.1;
     cfg_arvalid = 1'b1;
-    @(posedge clk_cfg);
-    while (cfg_arready !== 1'b1) @(posedge clk_cfg);
+    repeat (8) @(posedge clk_cfg);
     #0.1;
     cfg_arvalid = 1'b0;
     repeat (300) @(posedge clk_port);

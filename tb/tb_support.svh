@@ -1,5 +1,5 @@
 // =============================================================================
-// tb_helpers.svh
+// tb_support.svh
 // Resets, configuration and scoreboard steps
 // =============================================================================
 
@@ -26,17 +26,19 @@
     end
   endtask
 
+  // A port reset is folded in before a core reset, which then clears the
+  // models that the port reset left unknown.
   task automatic reset_release(bit core, bit port, bit cfg);
+    if (port) begin
+      rst_port_n = 1'b1;
+      port_release_port = port_count;
+      model.reset_end(1'b0, core_count);
+    end
     if (core) begin
       rst_core_n = 1'b1;
       core_release_core = core_count;
       core_release_port = port_count;
       model.reset_end(1'b1, core_count);
-    end
-    if (port) begin
-      rst_port_n = 1'b1;
-      port_release_port = port_count;
-      model.reset_end(1'b0, core_count);
     end
     if (cfg) begin
       rst_cfg_n = 1'b1;
@@ -138,6 +140,23 @@
   always @(posedge clk_port) begin
     if (port_count % 64 == 0) model.check_deadlines(core_count);
   end
+
+  // Stops the sustained sources, waits for the last decisions and for the
+  // credit that the transmit side still owes, then drains.
+  task automatic workload_stop();
+    int waited;
+    ing_source[0] = 1'b0;
+    ing_source[1] = 1'b0;
+    waited = 0;
+    while ((model.outstanding() != 0 || model.workload_owes() || model.crd_queue.size() != 0 || crd_loaded) &&
+           waited < 8000) begin
+      @(posedge clk_port);
+      waited = waited + 1;
+    end
+    crd_source = 1'b0;
+    drain();
+    model.workload_active = 1'b0;
+  endtask
 
   task automatic do_check_xt_set(int lane, int set);
     bit [63:0] word_a;
