@@ -331,9 +331,37 @@ module tacora_config (
   logic [1:0][3:0]       port_q;
   logic                  crd_event_q;
   logic [1:0][7:0][31:0] lane_count;
+  logic [1:0][7:0][3:0]  lane_flags;
   logic [511:0]          lane_count_flat;
   logic [15:0][31:0]     port_count;
+  logic [15:0][3:0]      port_flags;
   logic [31:0]           crd_count;
+  logic [3:0]            crd_flags;
+
+  // Counter step by bytes. The flags hold byte 0 = 0xFE (bit 3) and bytes 2
+  // to 0 = 0xFF (bits 2:0), so that the carries into the upper bytes come
+  // from flops and not from a 32-bit carry chain. The value stays exact in
+  // every cycle, so a read needs no correction.
+  function automatic logic [35:0] count_next(input logic [31:0] value,
+                                             input logic [3:0]  flags,
+                                             input logic [1:0]  step);
+    logic [3:1]  carry;
+    logic [31:0] next;
+    carry[1] = (step[0] & flags[0]) | (step[1] & (flags[0] | flags[3]));
+    carry[2] = carry[1] & flags[1];
+    carry[3] = carry[2] & flags[2];
+    if (step[1]) begin
+      next[7:0] = value[7:0] + 8'd2;
+    end else if (step[0]) begin
+      next[7:0] = value[7:0] + 8'd1;
+    end else begin
+      next[7:0] = value[7:0];
+    end
+    next[15:8]  = carry[1] ? value[15:8] + 8'd1 : value[15:8];
+    next[23:16] = carry[2] ? value[23:16] + 8'd1 : value[23:16];
+    next[31:24] = carry[3] ? value[31:24] + 8'd1 : value[31:24];
+    count_next = {next[7:0] == 8'hFE, &next[23:16], &next[15:8], &next[7:0], next};
+  endfunction
 
   // Events are registered first, because the counters sit far from the lanes
   always_ff @(posedge clk_core) begin
@@ -349,29 +377,34 @@ module tacora_config (
     for (genvar i = 0; i < 8; i++) begin : g_event
       always_ff @(posedge clk_core) begin
         if (rst_core | count_clear_q | lane_event_q[n][i]) begin
-          lane_count[n][i] <= (rst_core | count_clear_q) ? 32'd0 : lane_count[n][i] + 32'd1;
+          {lane_flags[n][i], lane_count[n][i]} <= (rst_core | count_clear_q) ? 36'd0
+                                                : count_next(lane_count[n][i], lane_flags[n][i], 2'd1);
         end
       end
     end
   end
 
-  // Both lanes can read a descriptor of one ingress port in one cycle
+  // Both lanes can read a descriptor of one ingress port in one cycle. The
+  // step is registered per port, because the port decode feeds 16 counters.
   for (genvar p = 0; p < 16; p++) begin : g_port_counter
     logic [1:0] step;
 
-    assign step = {1'b0, lane_event_q[0][0] & (port_q[0] == p)}
-                + {1'b0, lane_event_q[1][0] & (port_q[1] == p)};
+    always_ff @(posedge clk_core) begin
+      step <= {1'b0, lane_event_q[0][0] & (port_q[0] == p)}
+            + {1'b0, lane_event_q[1][0] & (port_q[1] == p)};
+    end
 
     always_ff @(posedge clk_core) begin
       if (rst_core | count_clear_q | (step != 2'd0)) begin
-        port_count[p] <= (rst_core | count_clear_q) ? 32'd0 : port_count[p] + {30'd0, step};
+        {port_flags[p], port_count[p]} <= (rst_core | count_clear_q) ? 36'd0
+                                        : count_next(port_count[p], port_flags[p], step);
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core | count_clear_q | crd_event_q) begin
-      crd_count <= (rst_core | count_clear_q) ? 32'd0 : crd_count + 32'd1;
+      {crd_flags, crd_count} <= (rst_core | count_clear_q) ? 36'd0 : count_next(crd_count, crd_flags, 2'd1);
     end
   end
 

@@ -98,38 +98,42 @@ module tacora_credit
     end
   endfunction
 
+  // Predecoded row lines {high[15:0], low[7:0]}
+  function automatic logic [23:0] row_lines(input logic [6:0] row);
+    for (int i = 0; i < 8; i++) begin
+      row_lines[i] = (row[2:0] == 3'(i));
+    end
+    for (int j = 0; j < 16; j++) begin
+      row_lines[8 + j] = (row[6:3] == 4'(j));
+    end
+  endfunction
+
+  function automatic logic [ROWS-1:0] lines_decode(input logic enable, input logic [23:0] lines);
+    for (int r = 0; r < ROWS; r++) begin
+      lines_decode[r] = enable && lines[r % 8] && lines[8 + r / 8];
+    end
+  endfunction
+
   // Read of one row word: 8:1 within each group of rows, then 16:1
   function automatic logic [ROW_WORD-1:0] row_read(input logic [ROWS-1:0][ROW_WORD-1:0] words,
                                                   input logic [6:0] row);
+    row_read = lines_read(words, row_lines(row));
+  endfunction
+
+  function automatic logic [ROW_WORD-1:0] lines_read(input logic [ROWS-1:0][ROW_WORD-1:0] words,
+                                                    input logic [23:0] lines);
     logic [7:0]                 low;
     logic [15:0]                high;
     logic [15:0][ROW_WORD-1:0]  group;
-    for (int i = 0; i < 8; i++) begin
-      low[i] = (row[2:0] == 3'(i));
-    end
-    for (int j = 0; j < 16; j++) begin
-      high[j] = (row[6:3] == 4'(j));
-    end
-    row_read = '0;
+    low = lines[7:0];
+    high = lines[23:8];
+    lines_read = '0;
     for (int j = 0; j < 16; j++) begin
       group[j] = '0;
       for (int i = 0; i < 8; i++) begin
         group[j] = group[j] | (words[8*j + i] & {ROW_WORD{low[i]}});
       end
-      row_read = row_read | (group[j] & {ROW_WORD{high[j]}});
-    end
-  endfunction
-
-  function automatic logic [7:0] later_time(input logic [7:0] current,
-                                            input logic       current_live,
-                                            input logic [7:0] candidate,
-                                            input logic [7:0] reference);
-    if (!current_live) begin
-      later_time = candidate;
-    end else if (time_rank(candidate, reference) > time_rank(current, reference)) begin
-      later_time = candidate;
-    end else begin
-      later_time = current;
+      lines_read = lines_read | (group[j] & {ROW_WORD{high[j]}});
     end
   endfunction
 
@@ -167,10 +171,10 @@ module tacora_credit
   logic                  tick;
   logic                  flags_any_q;
 
-  logic                  clear_en;
-  logic [6:0]            clear_row;
   logic                  s1_valid;
   logic [6:0]            s1_row;
+  logic [23:0]           s1_lines;
+  logic [ROWS-1:0]       s1_hot;
 
   // Stamps of the previous cycle
   logic [1:0]            sq_valid;
@@ -178,16 +182,45 @@ module tacora_credit
   logic [1:0][1:0]       sq_member;
   logic [1:0][7:0]       sq_time;
   logic                  sq_same_row;
-  logic [7:0]            sq_time_both;
   logic [1:0][7:0]       sq_new_time;
+  logic [1:0][7:0]       sq_new_rank;
+  logic [1:0][7:0]       sq_rank;
+  logic [1:0][7:0]       sq_cur_time;
+  logic [1:0][7:0]       sq_cur_rank;
+  logic [1:0]            sq_cur_live;
+  logic [1:0]            sq_fwd;
+  logic [1:0][7:0]       sq_fwd_time;
+  logic [1:0][7:0]       sq_fwd_rank;
 
-  assign tick = (now[5:0] == 6'd63);
+  // Debits of both lanes are registered here, so a debit enters the store
+  // two edges after it is sent. The lanes add the debits of both cycles to
+  // their sample of the store, which keeps the view at PICK exact.
+  logic [1:0]            dq_valid;
+  logic [1:0][23:0]      dq_lines;
+  logic [1:0][1:0]       dq_member;
+
+  // The age tick is registered one cycle ahead. It is exact whenever a flag
+  // is set, because the gate then runs at every edge, and it keeps the gate
+  // open for the cycle in which it acts.
+  logic                  tick_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tick_q <= 1'b0;
+    end else begin
+      tick_q <= (now[5:0] == 6'd62);
+    end
+  end
+
+  assign tick = tick_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sq_valid <= 2'b00;
+      dq_valid <= 2'b00;
     end else begin
       sq_valid <= lane_stamp_valid;
+      dq_valid <= lane_debit_valid;
     end
   end
 
@@ -196,6 +229,38 @@ module tacora_credit
       sq_row[k] <= lane_stamp_row[7*k +: 7];
       sq_member[k] <= lane_stamp_member[2*k +: 2];
       sq_time[k] <= lane_stamp_time[8*k +: 8];
+      dq_lines[k] <= row_lines(lane_debit_row[7*k +: 7]);
+      dq_member[k] <= lane_debit_member[2*k +: 2];
+    end
+  end
+
+  // Row time of each incoming stamp, read in its arrival cycle and ranked
+  // against now with the stamps themselves. The read misses the stamp merge
+  // at its own edge, so that merge is forwarded with its rank.
+  //
+  // A rank taken one or two cycles early compares the same way, because a
+  // live time never ranks below 58 or above 225, where the window would
+  // wrap. A forwarded rank is one cycle older than the other ranks, so it is
+  // compared with >= in place of >, and lowered by one when it is kept.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [ROW_WORD-1:0] word;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [6:0]          row;
+      logic                hit0;
+      logic                hit1;
+      row = lane_stamp_row[7*k +: 7];
+      word = row_read(row_words, row);
+      hit0 = sq_valid[0] && (sq_row[0] == row);
+      hit1 = sq_valid[1] && (sq_row[1] == row);
+      sq_rank[k] <= time_rank(lane_stamp_time[8*k +: 8], now);
+      sq_cur_time[k] <= word[23:16];
+      sq_cur_rank[k] <= time_rank(word[23:16], now);
+      sq_cur_live[k] <= word[32];
+      sq_fwd[k] <= hit0 || hit1;
+      sq_fwd_time[k] <= hit0 ? sq_new_time[0] : sq_new_time[1];
+      sq_fwd_rank[k] <= hit0 ? sq_new_rank[0] : sq_new_rank[1];
     end
   end
 
@@ -203,20 +268,42 @@ module tacora_credit
   assign stampq_row = {sq_row[1], sq_row[0]};
   assign stampq_time = {sq_time[1], sq_time[0]};
 
-  // Merged time of each stamp's row
+  // Merged time of each stamp's row: the latest of the row time, the own
+  // stamp and the other lane's stamp on the same row, all ranked at once
   assign sq_same_row = (sq_valid == 2'b11) && (sq_row[0] == sq_row[1]);
-  assign sq_time_both = later_time(sq_time[0], 1'b1, sq_time[1], now);
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      // Each port uses part of the row word
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [ROW_WORD-1:0] word;
-      /* verilator lint_on UNUSEDSIGNAL */
-      logic [7:0]          candidate;
-      word = row_read(row_words, sq_row[k]);
-      candidate = sq_same_row ? sq_time_both : sq_time[k];
-      sq_new_time[k] = later_time(word[23:16], word[32], candidate, now);
+      logic [7:0] own_rank;
+      logic [7:0] other_rank;
+      logic       own_over_current;
+      logic       other_over_current;
+      logic       own_wins;
+      logic       other_wins;
+      own_rank = sq_rank[k];
+      other_rank = sq_rank[1 - k];
+      if (sq_fwd[k]) begin
+        own_over_current = (own_rank >= sq_fwd_rank[k]);
+        other_over_current = (other_rank >= sq_fwd_rank[k]);
+      end else begin
+        own_over_current = !sq_cur_live[k] || (own_rank > sq_cur_rank[k]);
+        other_over_current = !sq_cur_live[k] || (other_rank > sq_cur_rank[k]);
+      end
+      own_wins = own_over_current;
+      other_wins = sq_same_row && (other_rank > own_rank) && other_over_current;
+      if (other_wins) begin
+        sq_new_time[k] = sq_time[1 - k];
+        sq_new_rank[k] = other_rank;
+      end else if (own_wins) begin
+        sq_new_time[k] = sq_time[k];
+        sq_new_rank[k] = own_rank;
+      end else if (sq_fwd[k]) begin
+        sq_new_time[k] = sq_fwd_time[k];
+        sq_new_rank[k] = sq_fwd_rank[k] - 8'd1;
+      end else begin
+        sq_new_time[k] = sq_cur_time[k];
+        sq_new_rank[k] = sq_cur_rank[k];
+      end
     end
   end
 
@@ -226,16 +313,16 @@ module tacora_credit
   logic [1:0][ROWS*MEMBERS-1:0] depart_hot;
   logic [1:0][ROWS*MEMBERS-1:0] debit_hot;
 
-  assign clear_hot = row_decode(clear_en, clear_row);
+  assign clear_hot = sweep_active ? row_decode(1'b1, sweep_row) : s1_hot;
 
   for (genvar k = 0; k < 2; k++) begin : g_source
     logic [ROWS-1:0] debit_rows;
     assign stamp_hot[k] = row_decode(sq_valid[k], sq_row[k]);
-    assign debit_rows = row_decode(lane_debit_valid[k], lane_debit_row[7*k +: 7]);
+    assign debit_rows = lines_decode(dq_valid[k], dq_lines[k]);
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       for (genvar m = 0; m < MEMBERS; m++) begin : g_member
         assign depart_hot[k][MEMBERS*r + m] = stamp_hot[k][r] && (sq_member[k] == 2'(m));
-        assign debit_hot[k][MEMBERS*r + m] = debit_rows[r] && (lane_debit_member[2*k +: 2] == 2'(m));
+        assign debit_hot[k][MEMBERS*r + m] = debit_rows[r] && (dq_member[k] == 2'(m));
       end
     end
   end
@@ -370,16 +457,18 @@ module tacora_credit
   logic           s2_valid;
   logic [6:0]     s2_row;
   logic           s2_return;
-  logic [3:0][8:0] s2_delta;
+  logic [31:0]    s2_counts;
+  logic [15:0]    s2_debits;
   logic [7:0]     s2_ptime;
   logic [3:0]     s2_departed;
+  logic           s2_forward;
   logic           lw_valid;
-  logic [6:0]     lw_row;
 
-  logic [ROWS-1:0] s1_hot;
   logic [6:0]      scan_row;
   logic            scan_dirty;
   logic [7:0]      near_pick;
+  logic [7:0]      near_pick_q;
+  logic [ROWS-1:0] near_hot;
   logic            select_hold;
   logic            select_valid;
   logic [6:0]      select_row;
@@ -390,9 +479,21 @@ module tacora_credit
   assign ret_row = row_index(ret_entry[0][CRD_TRUNK_LSB +: TRUNK_BITS], ret_entry[0][CRD_VC_LSB +: VC_BITS]);
 
   // Select: a row near its limit, then a waiting return, then the scan
-  // pointer, which moves one row in every cycle left free
-  assign s1_hot = row_decode(s1_valid, s1_row);
-  assign near_pick = first_set(near & ~s1_hot);
+  // pointer, which moves one row in every cycle left free. The near row is
+  // found one cycle ahead from the store state, leaving out the rows that
+  // are being selected or cleared, so the select starts from flops. A near
+  // row named late only costs a slot, since every snapshot is exact.
+  assign s1_hot = lines_decode(s1_valid, s1_lines);
+  assign near_hot = row_decode(near_pick_q[7], near_pick_q[6:0]);
+  assign near_pick = first_set(near & ~s1_hot & ~near_hot);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      near_pick_q <= 8'd0;
+    end else begin
+      near_pick_q <= near_pick;
+    end
+  end
   /* verilator lint_off UNUSEDSIGNAL */
   logic [ROW_WORD-1:0] scan_word;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -408,10 +509,10 @@ module tacora_credit
     select_scan = 1'b0;
     if (select_hold) begin
       select_valid = 1'b0;
-    end else if (near_pick[7]) begin
+    end else if (near_pick_q[7]) begin
       select_valid = 1'b1;
-      select_row = near_pick[6:0];
-      select_return = (ret_count != 2'd0) && (ret_row == near_pick[6:0]);
+      select_row = near_pick_q[6:0];
+      select_return = (ret_count != 2'd0) && (ret_row == near_pick_q[6:0]);
     end else if (ret_count != 2'd0) begin
       select_valid = 1'b1;
       select_row = ret_row;
@@ -438,6 +539,7 @@ module tacora_credit
 
   always_ff @(posedge clk) begin
     s1_row <= select_row;
+    s1_lines <= row_lines(select_row);
     s1_return <= select_return;
     s1_counts <= ret_entry[0][31:0];
   end
@@ -445,9 +547,6 @@ module tacora_credit
   // Snapshot: take the row's pending change and clear it at the same edge
   // as the ctu read, so that every change is either in the snapshot or
   // stays in the store.
-  assign clear_en = sweep_active || s1_valid;
-  assign clear_row = sweep_active ? sweep_row : s1_row;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -456,20 +555,23 @@ module tacora_credit
     end
   end
 
+  // The snapshot leaves out the dirty and live bits
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [ROW_WORD-1:0] s1_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign s1_word = row_read(row_words, s1_row);
+  assign s1_word = lines_read(row_words, s1_lines);
 
+  // The net change is formed in the write cycle, beside the ctu read. The
+  // match with the write at the read edge is registered here.
   always_ff @(posedge clk) begin
     s2_row <= s1_row;
     s2_return <= s1_return;
+    s2_counts <= s1_return ? s1_counts : 32'd0;
+    s2_debits <= s1_word[15:0];
     s2_ptime <= s1_word[23:16];
     s2_departed <= s1_word[27:24];
-    for (int m = 0; m < MEMBERS; m++) begin
-      logic [8:0] returned;
-      returned = s1_return ? {1'b0, s1_counts[8*m +: 8]} : 9'd0;
-      s2_delta[m] <= returned - {5'd0, s1_word[4*m +: 4]};
-    end
+    s2_forward <= ct_wen && (ct_waddr == s1_row);
   end
 
   // ctu: read by the update pipeline or by a debug read
@@ -497,21 +599,31 @@ module tacora_credit
   logic [63:0] row_base;
   logic [63:0] row_word;
 
-  assign row_base = (lw_valid && (lw_row == s2_row)) ? lw_word : ctu_rdata;
+  assign row_base = s2_forward ? lw_word : ctu_rdata;
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
       logic [8:0] delta;
-      logic [9:0] sum;
+      logic [9:0] change;
+      logic [9:0] current;
+      logic [7:0] sum;
+      logic [9:0] high_limit;
+      logic [9:0] low_limit;
       logic [7:0] credit;
-      delta = s2_delta[m];
-      sum = {{2{row_base[16*m + 7]}}, row_base[16*m +: 8]} + {delta[8], delta};
-      if (!sum[9] && (sum[8:7] != 2'b00)) begin
+      delta = {1'b0, s2_counts[8*m +: 8]} - {5'd0, s2_debits[4*m +: 4]};
+      change = {delta[8], delta};
+      current = {{2{row_base[16*m + 7]}}, row_base[16*m +: 8]};
+      sum = current[7:0] + change[7:0];
+      // Saturation compares the credit with limits formed from the change
+      // alone, beside the add, so it adds no depth after the sum
+      high_limit = 10'sd127 - change;
+      low_limit = -10'sd128 - change;
+      if ($signed(current) > $signed(high_limit)) begin
         credit = 8'h7F;
-      end else if (sum[9] && (sum[8:7] != 2'b11)) begin
+      end else if ($signed(current) < $signed(low_limit)) begin
         credit = 8'h80;
       end else begin
-        credit = sum[7:0];
+        credit = sum;
       end
       row_word[16*m +: 8] = credit;
       row_word[16*m + 8 +: 8] = s2_departed[m] ? s2_ptime : row_base[16*m + 8 +: 8];
@@ -532,7 +644,6 @@ module tacora_credit
   end
 
   always_ff @(posedge clk) begin
-    lw_row <= ct_waddr;
     lw_word <= ct_wdata;
   end
 
@@ -617,6 +728,8 @@ module tacora_credit
               || (|lane_debit_valid)
               || (|lane_stamp_valid)
               || (|sq_valid)
+              || (|dq_valid)
+              || tick_q
               || (|dirty_q)
               || (ret_count != 2'd0)
               || !crd_empty

@@ -83,10 +83,13 @@ module tacora_lane
   // PICK holds on a full release queue or a nearly full pending entry; every
   // earlier stage holds with it. A debug read takes the macro read of CFG
   // for one cycle, which holds RD to CFG and sends a bubble into LOOK.
+  // POST sits between PICK and the RQ slot and holds while the slot holds.
   logic hold_back;
   logic hold_front;
   logic rq_keep;
   logic rq_load;
+  logic post_keep;
+  logic pick_load;
   logic near_stall;
   logic near_full;
   logic enq_ready;
@@ -98,13 +101,16 @@ module tacora_lane
   logic look_first;
   logic corr_valid;
   logic pick_valid;
+  logic post_valid;
   logic rq_valid;
 
   assign rq_keep = rq_valid && !enq_ready;
+  assign post_keep = post_valid && rq_keep;
   assign near_stall = pick_valid && pick_route && near_full;
-  assign hold_back = pick_valid && (rq_keep || near_stall);
+  assign hold_back = pick_valid && (post_keep || near_stall);
   assign hold_front = hold_back || dbg_read;
-  assign rq_load = pick_valid && !hold_back;
+  assign pick_load = pick_valid && !hold_back;
+  assign rq_load = post_valid && !rq_keep;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -114,6 +120,7 @@ module tacora_lane
       look_first <= 1'b0;
       corr_valid <= 1'b0;
       pick_valid <= 1'b0;
+      post_valid <= 1'b0;
       rq_valid <= 1'b0;
     end else begin
       if (!hold_front) begin
@@ -126,6 +133,7 @@ module tacora_lane
         corr_valid <= look_valid;
         pick_valid <= corr_valid;
       end
+      post_valid <= post_keep || pick_load;
       rq_valid <= rq_keep || rq_load;
     end
   end
@@ -157,6 +165,7 @@ module tacora_lane
   logic        route_valid_hit;
 
   tacora_hash u_hash (
+    .clk   (clk),
     .seed  (hash_seed),
     .s_id  (hash_desc[DESC_SID_LSB +: 24]),
     .d_id  (hash_desc[DESC_DID_LSB +: 24]),
@@ -299,7 +308,7 @@ module tacora_lane
   logic       xt_write;
   logic       xt_write_busy;
 
-  assign xt_write = rq_load && pick.uses_xt && (flag_hit || flag_bound);
+  assign xt_write = pick_load && pick.uses_xt && (flag_hit || flag_bound);
 
   tacora_xtable u_xtable (
     .clk             (clk),
@@ -339,6 +348,7 @@ module tacora_lane
 
   tacora_select u_select (
     .clk               (clk),
+    .rst               (rst),
     .now               (now),
     .hold_back         (hold_back),
     .look_first        (look_first),
@@ -379,36 +389,69 @@ module tacora_lane
     .near_full         (near_full)
   );
 
-  // Decision word
-  logic [63:0] pick_word;
-  logic [1:0]  pick_member;
-  logic [4:0]  pick_offset;
-  logic [19:0] pick_offsets;
-  logic [23:0] pick_ports;
+  // --------------------------------------------------------------------------
+  // POST: decision word
+  // --------------------------------------------------------------------------
+  // The member is registered at the end of PICK and the word, port and
+  // offset are selected here, which keeps them off the credit compare. POST
+  // adds the stamps of its own cycle to the limit, like every stage.
+  logic [40:0] post_carry;
+  logic [2:0]  post_vc;
+  logic [3:0]  post_trunk;
+  logic [6:0]  post_row;
+  logic        post_route;
+  logic [1:0]  post_member;
+  logic        post_hit;
+  logic        post_bound;
+  logic        post_static;
+  logic        post_frame;
+  logic [19:0] post_offsets;
+  logic [23:0] post_ports;
+  logic [8:0]  post_limit_q;
+  logic [8:0]  post_limit;
+  logic [63:0] post_word;
+  logic [4:0]  post_offset;
 
-  // Member fields are selected on plain copies of the struct members
-  assign pick_offsets = pick.offsets;
-  assign pick_ports = pick.ports;
-  assign pick_member = pick.route ? member : 2'd0;
-  assign pick_offset = pick_offsets[5*member +: 5];
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      post_carry <= pick.carry;
+      post_vc <= pick.vc;
+      post_trunk <= pick.trunk;
+      post_row <= pick.row;
+      post_route <= pick.route;
+      post_member <= member;
+      post_hit <= flag_hit;
+      post_bound <= flag_bound;
+      post_static <= flag_static;
+      post_frame <= flag_frame;
+      post_offsets <= pick.offsets;
+      post_ports <= pick.ports;
+      post_limit_q <= {limit_live, limit};
+    end else if (post_keep) begin
+      post_limit_q <= post_limit;
+    end
+  end
+
+  assign post_limit = stamp_limit(post_limit_q, post_row, peer_stamp_valid, peer_stamp_row, peer_stamp_time, now);
+  assign post_offset = post_offsets[5*post_member +: 5];
 
   always_comb begin
-    pick_word = 64'd0;
-    pick_word[DEC_HANDLE_LSB +: 9] = pick.carry[40:32];
-    pick_word[DEC_VC_LSB +: 3] = pick.vc;
-    pick_word[DEC_CLASS_LSB +: 4] = pick.carry[31:28];
-    pick_word[DEC_LENGTH_LSB +: 12] = pick.carry[27:16];
-    pick_word[DEC_OXID_LSB +: 16] = pick.carry[15:0];
-    if (pick.route) begin
-      pick_word[DEC_EGRESS_LSB +: 6] = pick_ports[6*member +: 6];
-      pick_word[DEC_TRUNK_LSB +: 4] = pick.trunk;
-      pick_word[DEC_MEMBER_LSB +: 2] = member;
-      pick_word[DEC_HIT] = flag_hit;
-      pick_word[DEC_BOUND] = flag_bound;
-      pick_word[DEC_STATIC] = flag_static;
-      pick_word[DEC_FRAME] = flag_frame;
+    post_word = 64'd0;
+    post_word[DEC_HANDLE_LSB +: 9] = post_carry[40:32];
+    post_word[DEC_VC_LSB +: 3] = post_vc;
+    post_word[DEC_CLASS_LSB +: 4] = post_carry[31:28];
+    post_word[DEC_LENGTH_LSB +: 12] = post_carry[27:16];
+    post_word[DEC_OXID_LSB +: 16] = post_carry[15:0];
+    if (post_route) begin
+      post_word[DEC_EGRESS_LSB +: 6] = post_ports[6*post_member +: 6];
+      post_word[DEC_TRUNK_LSB +: 4] = post_trunk;
+      post_word[DEC_MEMBER_LSB +: 2] = post_member;
+      post_word[DEC_HIT] = post_hit;
+      post_word[DEC_BOUND] = post_bound;
+      post_word[DEC_STATIC] = post_static;
+      post_word[DEC_FRAME] = post_frame;
     end else begin
-      pick_word[DEC_NOROUTE] = 1'b1;
+      post_word[DEC_NOROUTE] = 1'b1;
     end
   end
 
@@ -430,13 +473,13 @@ module tacora_lane
 
   always_ff @(posedge clk) begin
     if (rq_load) begin
-      rq_word <= pick_word;
-      rq_routed <= pick.route;
-      rq_hit <= pick.route && flag_hit;
-      rq_row <= pick.row;
-      rq_member <= pick_member;
-      rq_offset <= pick_offset;
-      rq_limit_q <= {limit_live, limit};
+      rq_word <= post_word;
+      rq_routed <= post_route;
+      rq_hit <= post_route && post_hit;
+      rq_row <= post_row;
+      rq_member <= post_route ? post_member : 2'd0;
+      rq_offset <= post_offset;
+      rq_limit_q <= post_limit;
     end else if (rq_keep) begin
       rq_limit_q <= enq_limit;
     end
@@ -497,20 +540,20 @@ module tacora_lane
       ev_noroute <= 1'b0;
       ev_stall <= 1'b0;
     end else begin
-      debit_valid <= rq_load && pick.route;
+      debit_valid <= pick_load && pick.route;
       ev_desc <= in_read;
       ev_misroute <= in_read && (in_data[DESC_PORT_LSB + 3] != 1'(LANE));
-      ev_hit <= rq_load && pick.route && flag_hit;
-      ev_bound <= rq_load && pick.route && flag_bound;
-      ev_static <= rq_load && pick.route && flag_static;
-      ev_frame <= rq_load && pick.route && flag_frame;
-      ev_noroute <= rq_load && !pick.route;
+      ev_hit <= pick_load && pick.route && flag_hit;
+      ev_bound <= pick_load && pick.route && flag_bound;
+      ev_static <= pick_load && pick.route && flag_static;
+      ev_frame <= pick_load && pick.route && flag_frame;
+      ev_noroute <= pick_load && !pick.route;
       ev_stall <= hold_back;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rq_load) begin
+    if (pick_load) begin
       debit_row <= pick.row;
       debit_member <= member;
     end
@@ -530,6 +573,7 @@ module tacora_lane
               || look_valid
               || corr_valid
               || pick_valid
+              || post_valid
               || rq_valid
               || rq_busy
               || xt_write_busy

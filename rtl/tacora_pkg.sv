@@ -124,9 +124,20 @@ package tacora_pkg;
     time_after = (limit - arrival) >= 8'd64;
   endfunction
 
-  // A limit counts only while it lies at or ahead of now
+  // A limit counts only while it lies at or ahead of now, that is when its
+  // rank is TIME_RANK_BASE or more
   function automatic logic time_ahead(input logic [7:0] value, input logic [7:0] now);
-    time_ahead = time_rank(value, now) >= TIME_RANK_BASE;
+    logic [7:0] distance;
+    distance = value - now;
+    time_ahead = (distance < 8'd64);
+  endfunction
+
+  // Two limits that both lie ahead of now are at most 63 apart, so the later
+  // one is found from their difference alone, without now
+  function automatic logic time_later(input logic [7:0] first, input logic [7:0] second);
+    logic [7:0] difference;
+    difference = first - second;
+    time_later = (difference[7:6] == 2'b00) && (difference[5:0] != 6'd0);
   endfunction
 
   // Later of two limits, each {live, time}; a limit behind now is dropped
@@ -141,7 +152,7 @@ package tacora_pkg;
       later_limit = {first_live, first[7:0]};
     end else if (!first_live) begin
       later_limit = second;
-    end else if (time_rank(second[7:0], now) > time_rank(first[7:0], now)) begin
+    end else if (time_later(second[7:0], first[7:0])) begin
       later_limit = second;
     end else begin
       later_limit = first;
@@ -149,26 +160,38 @@ package tacora_pkg;
   endfunction
 
   // Latest of up to six limits, each {live, time}. Every pair is compared at
-  // once on its rank, so the depth is one subtract and one compare.
+  // once on its difference, so the depth is one subtract and a few gates.
   function automatic logic [8:0] latest_limit(input logic [5:0][8:0] candidates,
                                               input logic [7:0]      now);
-    logic [8:0]      candidate;
-    logic [5:0]      live;
-    logic [5:0][7:0] rank;
-    logic [5:0]      best;
+    logic [8:0]  candidate;
+    logic [7:0]  other;
+    logic [5:0]  live;
+    logic [5:0]  best;
+    logic [7:0]  difference;
+    logic [35:0] later;
     latest_limit = 9'd0;
+    later = '0;
     for (int i = 0; i < 6; i++) begin
       candidate = candidates[i];
-      rank[i] = time_rank(candidate[7:0], now);
-      live[i] = candidate[8] & (rank[i] >= TIME_RANK_BASE);
+      live[i] = candidate[8] & time_ahead(candidate[7:0], now);
+    end
+    // later[6i + j]: candidate i lies 1 to 63 cycles after candidate j
+    for (int i = 0; i < 6; i++) begin
+      for (int j = i + 1; j < 6; j++) begin
+        candidate = candidates[i];
+        other = 8'(candidates[j]);
+        difference = candidate[7:0] - other;
+        later[6*i + j] = (difference[7:6] == 2'b00) && (difference[5:0] != 6'd0);
+        later[6*j + i] = (difference[7:6] == 2'b11) && (difference[5:0] != 6'd0);
+      end
     end
     for (int i = 0; i < 6; i++) begin
       best[i] = live[i];
       for (int j = 0; j < 6; j++) begin
-        if (j < i && live[j] && !(rank[i] > rank[j])) begin
+        if (j < i && live[j] && !later[6*i + j]) begin
           best[i] = 1'b0;
         end
-        if (j > i && live[j] && (rank[j] > rank[i])) begin
+        if (j > i && live[j] && later[6*j + i]) begin
           best[i] = 1'b0;
         end
       end

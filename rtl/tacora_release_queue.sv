@@ -43,7 +43,7 @@ module tacora_release_queue #(
   localparam int INDEX_BITS  = (RQ_DEPTH > 1) ? $clog2(RQ_DEPTH) : 1;
   localparam int PAIRS       = RQ_DEPTH * (RQ_DEPTH - 1) / 2;
 
-  // Released words not yet seen to depart: output register, decision FIFO
+  // Released words not yet seen to depart: release buffer, decision FIFO
   // (8), output stage (2) and the departure count's synchronizer lag.
   localparam int TRACK_DEPTH = 12;
 
@@ -60,6 +60,10 @@ module tacora_release_queue #(
     logic [6:0] difference;
     difference = {1'b0, ahead} - {2'b00, offset};
     return difference[6] ? 6'd0 : difference[5:0];
+  endfunction
+
+  function automatic logic [4:0] fall_short(input logic [4:0] time_left, input logic [4:0] offset);
+    return (time_left > offset) ? time_left - offset : 5'd0;
   endfunction
 
   function automatic logic [5:0] later(input logic [5:0] first, input logic [5:0] second);
@@ -94,8 +98,17 @@ module tacora_release_queue #(
   logic [6:0]             track_row    [TRACK_DEPTH];
   logic [1:0]             track_member [TRACK_DEPTH];
   logic [4:0]             track_offset [TRACK_DEPTH];
+  logic [RQ_DEPTH-1:0]    head_slower;
+  logic [4:0]             head_wait    [RQ_DEPTH];
   logic [3:0]             dep_taken;
   logic [3:0]             dep_seen;
+
+  // The limit of an entry enqueued at the last edge, merged into its hold
+  // in its first cycle in the queue
+  logic [RQ_DEPTH-1:0]   fresh_slot;
+  logic [5:0]            fresh_limit_wait;
+  logic [4:0]            fresh_recent_wait;
+  logic [4:0]            fresh_pop_wait;
 
   logic [STAMP_SPAN-1:0]  recent_valid;
   logic [6:0]             recent_row  [STAMP_SPAN];
@@ -136,7 +149,9 @@ module tacora_release_queue #(
   logic                  grant_any;
   logic [INDEX_BITS-1:0] grant_index;
 
-  assign release_open = (~rel_valid | rel_ready) & ~track_valid[TRACK_DEPTH-1];
+  logic [1:0] out_count;
+
+  assign release_open = ~out_count[1] & ~track_valid[TRACK_DEPTH-1];
 
   // entry_ready is the registered eligibility of each entry, so that the
   // select starts from flip-flops. A new entry is first considered in the
@@ -169,25 +184,28 @@ module tacora_release_queue #(
   // --------------------------------------------------------------------------
 
   logic                  enq_fire;
+  logic                  enq_ready_q;
   logic [RQ_DEPTH-1:0]   free_slot;
   logic [RQ_DEPTH-1:0]   row_tail;
+  logic [RQ_DEPTH-1:0]   tail_slower;
   logic                  row_queued;
   logic                  tail_leaving;
+  logic                  tail_leaving_slower;
   logic [INDEX_BITS-1:0] tail_index;
-  logic [4:0]            tail_offset;
   logic                  slower_now;
   logic                  slower_next;
-  logic [7:0]            limit_ahead;
   logic                  limit_near;
-  logic                  recent_any;
-  logic [4:0]            recent_ahead;
-  logic                  pop_same_row;
+  logic [7:0]            arrival;
+  logic [7:0]            limit_lead;
+  logic                  limit_hold;
+  logic                  recent_hold;
+  logic [4:0]            recent_wait;
+  logic [4:0]            pop_wait;
   logic                  time_clear;
-  logic [5:0]            hold_start;
   logic                  bypass;
 
-  assign enq_ready = ~&entry_valid;
-  assign enq_fire  = enq_valid & enq_ready;
+  assign enq_ready = enq_ready_q;
+  assign enq_fire  = enq_valid & enq_ready_q;
 
   always_comb begin
     free_slot = '0;
@@ -198,19 +216,20 @@ module tacora_release_queue #(
     end
   end
 
-  // Youngest queued entry of the row, which the new entry will follow
+  // Youngest queued entry of the row, which the new entry will follow. The
+  // offsets are compared beside the rows, so the row match is the last step.
   always_comb begin
-    tail_index  = '0;
-    tail_offset = '0;
+    tail_index = '0;
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      row_tail[i] = entry_valid[i] & entry_routed[i] & entry_youngest[i] & (entry_row[i] == enq_row);
+      row_tail[i]    = entry_valid[i] & entry_routed[i] & entry_youngest[i] & (entry_row[i] == enq_row);
+      tail_slower[i] = row_tail[i] & (entry_offset[i] > enq_offset);
       if (row_tail[i]) begin
-        tail_index  = tail_index | INDEX_BITS'(i);
-        tail_offset = tail_offset | entry_offset[i];
+        tail_index = tail_index | INDEX_BITS'(i);
       end
     end
-    row_queued   = |row_tail;
-    tail_leaving = |(row_tail & grant);
+    row_queued          = |row_tail;
+    tail_leaving        = |(row_tail & grant);
+    tail_leaving_slower = |(tail_slower & grant);
   end
 
   // Slower words of the row in flight, now and from the next cycle
@@ -220,53 +239,44 @@ module tacora_release_queue #(
       slower[s] = track_valid[s] & track_routed[s] & (track_row[s] == enq_row) & (track_offset[s] > enq_offset);
     end
     slower_now  = |slower;
-    slower_next = |slower[TRACK_DEPTH-1:1] | (slower[0] & ~pop) | (tail_leaving & (tail_offset > enq_offset));
+    slower_next = |slower[TRACK_DEPTH-1:1] | (slower[0] & ~pop) | tail_leaving_slower;
   end
 
   // Stamps of this lane from the last STAMP_SPAN cycles are merged here,
   // because the row limit taken at PICK may not hold them yet. A stamp that
   // the limit already holds changes nothing. The departure of this cycle
   // raises the new entry like every queued one.
+  // Each wait is worked out beside its row compare. A row has at most one
+  // recent slot.
   always_comb begin
-    limit_ahead  = enq_limit - now;
-    limit_near   = enq_limit_live & (limit_ahead[7:6] == 2'b00);
-    recent_any   = 1'b0;
-    recent_ahead = '0;
+    recent_hold = 1'b0;
+    recent_wait = '0;
     for (int h = 0; h < STAMP_SPAN; h++) begin
       if (recent_valid[h] & (recent_row[h] == enq_row)) begin
-        recent_any   = 1'b1;
-        recent_ahead = recent_ahead | recent_left[h];
+        recent_hold = recent_hold | (recent_left[h] >= enq_offset);
+        recent_wait = recent_wait | fall_short(recent_left[h], enq_offset);
       end
     end
-    pop_same_row = pop_routed & (track_row[0] == enq_row);
-  end
-
-  // A time that lies ahead cycles after now holds the word in this cycle
-  // while ahead >= offset
-  always_comb begin
-    time_clear  = ~(limit_near & (limit_ahead[5:0] >= {1'b0, enq_offset}))
-                & ~(recent_any & (recent_ahead >= enq_offset));
-  end
-
-  // Latest of the three times, ranked and reduced in parallel
-  always_comb begin
-    logic [5:0] limit_time;
-    logic [5:0] recent_time;
-    logic [5:0] pop_time;
-    limit_time  = limit_near ? limit_ahead[5:0] : 6'd0;
-    recent_time = recent_any ? {1'b0, recent_ahead} : 6'd0;
-    pop_time    = pop_same_row ? {1'b0, track_offset[0]} : 6'd0;
-    if ((limit_time >= recent_time) & (limit_time >= pop_time)) begin
-      hold_start = wait_after(limit_time, enq_offset);
-    end else if (recent_time >= pop_time) begin
-      hold_start = wait_after(recent_time, enq_offset);
-    end else begin
-      hold_start = wait_after(pop_time, enq_offset);
+    pop_wait = '0;
+    if (pop_routed & (track_row[0] == enq_row)) begin
+      pop_wait = fall_short(track_offset[0], enq_offset);
     end
+  end
+
+  // The limit arrives late, so it meets only two subtracts that run side by
+  // side. For a limit 0 to 63 cycles ahead of now and an offset below 32,
+  // the limit minus the arrival lies 0 to 63 ahead exactly when the limit
+  // holds the word, and it is then the wait.
+  always_comb begin
+    arrival     = now + {3'd0, enq_offset};
+    limit_near  = (enq_limit - now) < 8'd64;
+    limit_lead  = enq_limit - arrival;
+    limit_hold  = enq_limit_live & limit_near & (limit_lead[7:6] == 2'b00);
+    time_clear  = ~limit_hold & ~recent_hold;
   end
 
   // A hit with nothing of its row queued and eligible at once, or a
-  // no_route word, goes straight to the output register when no queued
+  // no_route word, goes straight to the release buffer when no queued
   // entry leaves in this cycle.
   assign bypass = enq_fire & release_open & ~grant_any
                 & (~enq_routed | (enq_hit & ~row_queued & ~slower_now & time_clear));
@@ -278,7 +288,13 @@ module tacora_release_queue #(
   logic [RQ_DEPTH-1:0] pred_gone;
   logic [RQ_DEPTH-1:0] blocked_next;
   logic [RQ_DEPTH-1:0] ready_next;
+  logic [RQ_DEPTH-1:0] valid_next;
+  logic [5:0]          fresh_wait;
+  logic [5:0]          hold_now  [RQ_DEPTH];
+  logic [5:0]          hold_less [RQ_DEPTH];
   logic [5:0]          hold_next [RQ_DEPTH];
+
+  assign fresh_wait = later(fresh_limit_wait, later({1'b0, fresh_recent_wait}, {1'b0, fresh_pop_wait}));
 
   // Eligibility is worked out anew in every cycle and not latched. Once
   // reached it cannot lapse, because no older entry of the row can arrive
@@ -286,12 +302,27 @@ module tacora_release_queue #(
   // its stamp never lies after this entry's arrival.
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
+      hold_now[i]     = fresh_slot[i] ? fresh_wait : entry_hold[i];
       pred_gone[i]    = entry_older[i] & grant_any & (grant_index == entry_pred[i]);
       blocked_next[i] = pred_gone[i] ? entry_slower[i] : (entry_blocked[i] & ~(raise[i] & pop_last));
-      hold_next[i]    = later(entry_hold[i] - {5'd0, entry_hold[i] != 6'd0},
-                              raise[i] ? wait_after({1'b0, track_offset[0]}, entry_offset[i]) : 6'd0);
+      hold_less[i]    = hold_now[i] - {5'd0, hold_now[i] != 6'd0};
+      hold_next[i]    = (raise[i] & ({1'b0, head_wait[i]} > hold_less[i])) ? {1'b0, head_wait[i]} : hold_less[i];
       ready_next[i]   = entry_valid[i] & ~grant[i] & ~(entry_older[i] & ~pred_gone[i]) & ~blocked_next[i]
-                      & (entry_hold[i] <= 6'd1) & ~(raise[i] & (track_offset[0] > entry_offset[i]));
+                      & (hold_now[i] <= 6'd1) & ~(raise[i] & head_slower[i]);
+    end
+  end
+
+  // enq_ready is a flop. It counts a word enqueued in this cycle as stored
+  // even when it bypasses, so a free entry is certain whenever it is 1.
+  always_comb begin
+    valid_next = (entry_valid & ~grant) | (free_slot & {RQ_DEPTH{enq_fire}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enq_ready_q <= 1'b1;
+    end else begin
+      enq_ready_q <= ~&valid_next;
     end
   end
 
@@ -310,6 +341,19 @@ module tacora_release_queue #(
     end
   end
 
+  // The fresh slot is cleared when nothing is enqueued, so that it never
+  // points at an entry after its first cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fresh_slot <= '0;
+    end else begin
+      fresh_slot <= free_slot & {RQ_DEPTH{enq_fire & enq_routed}};
+    end
+    fresh_limit_wait <= limit_hold ? limit_lead[5:0] : 6'd0;
+    fresh_recent_wait <= recent_wait;
+    fresh_pop_wait    <= pop_wait;
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
       if (enq_fire & free_slot[i]) begin
@@ -318,11 +362,11 @@ module tacora_release_queue #(
         entry_row[i]      <= enq_row;
         entry_member[i]   <= enq_member;
         entry_offset[i]   <= enq_offset;
-        entry_hold[i]     <= enq_routed ? hold_start : 6'd0;
+        entry_hold[i]     <= 6'd0;
         entry_older[i]    <= enq_routed & row_queued & ~tail_leaving;
         entry_youngest[i] <= enq_routed;
         entry_pred[i]     <= tail_index;
-        entry_slower[i]   <= tail_offset > enq_offset;
+        entry_slower[i]   <= |tail_slower;
         entry_blocked[i]  <= enq_routed & slower_next;
       end else begin
         entry_hold[i]    <= hold_next[i];
@@ -351,7 +395,7 @@ module tacora_release_queue #(
   end
 
   // --------------------------------------------------------------------------
-  // Output register and in-flight records
+  // Release buffer and in-flight records
   // --------------------------------------------------------------------------
 
   logic        push;
@@ -379,16 +423,39 @@ module tacora_release_queue #(
     end
   end
 
+  // Two-entry release buffer. Its fill is a register, so that the decision
+  // FIFO's ready, which comes late from the read pointer synchronizer and
+  // the reset, reaches only the buffer pointers and not the release select.
+  logic [63:0] out_word [2];
+  logic        out_write_index;
+  logic        out_read_index;
+  logic        out_take;
+
+  assign out_take = rel_valid & rel_ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rel_valid <= 1'b0;
+      out_count       <= 2'd0;
+      out_write_index <= 1'b0;
+      out_read_index  <= 1'b0;
     end else begin
-      rel_valid <= push | (rel_valid & ~rel_ready);
-    end
-    if (~rel_valid | rel_ready) begin
-      rel_word <= push_word;
+      out_count       <= out_count + {1'b0, push} - {1'b0, out_take};
+      out_write_index <= out_write_index ^ push;
+      out_read_index  <= out_read_index ^ out_take;
     end
   end
+
+  // The free slot takes the candidate word, and push alone counts it
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (~out_count[1] & (out_write_index == k[0]) & (grant_any | enq_valid)) begin
+        out_word[k] <= push_word;
+      end
+    end
+  end
+
+  assign rel_valid = out_count != 2'd0;
+  assign rel_word  = out_read_index ? out_word[1] : out_word[0];
 
   // Records shift toward slot 0 as departures are seen. The first empty
   // slot takes the candidate record in every cycle, and push alone marks
@@ -430,6 +497,19 @@ module tacora_release_queue #(
         track_member[s] <= track_member[(s < TRACK_DEPTH - 1) ? s + 1 : s];
         track_offset[s] <= track_offset[(s < TRACK_DEPTH - 1) ? s + 1 : s];
       end
+    end
+  end
+
+  // Oldest record against every entry, for the next cycle, so that a raise
+  // starts from flops
+  always_ff @(posedge clk) begin
+    logic [4:0] head_offset;
+    logic [4:0] offset;
+    head_offset = track_load[0] ? push_offset : (pop ? track_offset[1] : track_offset[0]);
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      offset         = (enq_fire & free_slot[i]) ? enq_offset : entry_offset[i];
+      head_slower[i] <= head_offset > offset;
+      head_wait[i]   <= fall_short(head_offset, offset);
     end
   end
 

@@ -7,6 +7,7 @@ module tacora_select
   import tacora_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst,
   input  logic [7:0]  now,
 
   // Stage control and rows
@@ -158,21 +159,31 @@ module tacora_select
   assign corr_ext = stamp_limit(corr_ext_q, corr_row, peer_stamp_valid, peer_stamp_row, peer_stamp_time, now);
 
   // Latest live time of the row: committed member times not superseded by
-  // a pending departure, and the pending departure time
+  // a pending departure, and the pending departure time. It is formed for
+  // the held word and for the row written at the edge, and the registered
+  // match selects.
   always_comb begin
     logic [3:0] live;
     logic [3:0] departed;
     logic [7:0] pending_time;
-    logic [5:0][8:0] candidates;
+    logic [5:0][8:0] held;
+    logic [5:0][8:0] written;
+    logic [8:0] held_max;
+    logic [8:0] written_max;
     live = corr_sample_q[15:12];
     departed = corr_sample_q[11:8];
     pending_time = corr_sample_q[7:0];
-    candidates = '0;
-    candidates[4] = {|(live & departed), pending_time};
+    held = '0;
+    written = '0;
+    held[4] = {|(live & departed), pending_time};
+    written[4] = {|(live & departed), pending_time};
     for (int m = 0; m < MEMBERS; m++) begin
-      candidates[m] = {live[m] && !departed[m], base_corr[16*m + 8 +: 8]};
+      held[m] = {live[m] && !departed[m], corr_base_q[16*m + 8 +: 8]};
+      written[m] = {live[m] && !departed[m], lw_word[16*m + 8 +: 8]};
     end
-    corr_max = latest_limit(candidates, now);
+    held_max = latest_limit(held, now);
+    written_max = latest_limit(written, now);
+    corr_max = lw_hit_corr ? written_max : held_max;
   end
 
   assign pick_ext = stamp_limit(pick_ext_q, pick_row, peer_stamp_valid, peer_stamp_row, peer_stamp_time, now);
@@ -206,26 +217,62 @@ module tacora_select
   // --------------------------------------------------------------------------
   // Credit view at PICK
   // --------------------------------------------------------------------------
-  // The store is sampled for the frame that holds PICK in the next cycle,
-  // including the debits entering the store at this edge. PICK then adds
-  // the debits entering at its own edge. This holds under any stall.
+  // The store is sampled for the frame that holds PICK in the next cycle.
+  // A debit enters the store two edges after the lanes send it, because the
+  // credit unit registers it first, so the sample adds the debits sent in
+  // this cycle and in the one before (a copy of the credit unit's register).
+  // PICK then adds the debits sent in its own cycle. This holds under any
+  // stall.
+  logic [1:0]      sent_valid_q;
+  logic [13:0]     sent_row_q;
+  logic [3:0]      sent_member_q;
   logic [3:0][4:0] pick_deb_q;
-  logic [3:0][1:0] feed_debits;
+  logic [3:0][1:0] feed_corr_now;
+  logic [3:0][1:0] feed_corr_sent;
+  logic [3:0][1:0] feed_pick_now;
+  logic [3:0][1:0] feed_pick_sent;
+  logic [3:0][2:0] feed_debits;
   logic [3:0][1:0] pick_debits;
-  logic [3:0][7:0] credit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid_q <= 2'b00;
+    end else begin
+      sent_valid_q <= peer_debit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_row_q <= peer_debit_row;
+    sent_member_q <= peer_debit_member;
+  end
 
   assign deb_row = pick_next;
-  assign feed_debits = debit_count(pick_next, peer_debit_valid, peer_debit_row, peer_debit_member);
-  assign pick_debits = debit_count(pick_row, peer_debit_valid, peer_debit_row, peer_debit_member);
+  assign feed_corr_now = debit_count(corr_row, peer_debit_valid, peer_debit_row, peer_debit_member);
+  assign feed_corr_sent = debit_count(corr_row, sent_valid_q, sent_row_q, sent_member_q);
+  assign feed_pick_now = debit_count(pick_row, peer_debit_valid, peer_debit_row, peer_debit_member);
+  assign feed_pick_sent = debit_count(pick_row, sent_valid_q, sent_row_q, sent_member_q);
+  assign pick_debits = feed_pick_now;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (hold_back) begin
+        feed_debits[m] = {1'b0, feed_pick_now[m]} + {1'b0, feed_pick_sent[m]};
+      end else begin
+        feed_debits[m] = {1'b0, feed_corr_now[m]} + {1'b0, feed_corr_sent[m]};
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < MEMBERS; m++) begin
-      pick_deb_q[m] <= {1'b0, deb_data[4*m +: 4]} + {3'd0, feed_debits[m]};
+      pick_deb_q[m] <= {1'b0, deb_data[4*m +: 4]} + {2'd0, feed_debits[m]};
     end
   end
 
   // A count of 12 can take two more debits from each lane before the
-  // store entry would pass 15
+  // store entry would pass 15, since the sample already holds every debit
+  // sent before the PICK cycle
   always_comb begin
     near_full = 1'b0;
     for (int m = 0; m < MEMBERS; m++) begin
@@ -235,17 +282,94 @@ module tacora_select
     end
   end
 
-  always_comb begin
+  // The view of member m is V - p, saturated at -128. V, the base less the
+  // sampled count, comes from flops, and p, the debits sent in this cycle,
+  // is 0 to 2. The members are compared on the differences of V against
+  // each possible difference of p, so the late debit match only selects
+  // results. A view at -128 never has more credit than another. Both bases
+  // are compared, the held one and the row written at the edge, and the
+  // registered match selects, which keeps the merge off the compare.
+  //
+  // Result bit 4i + j: member i has more credit than member j
+  function automatic logic [15:0] compare_views(input logic [31:0] bases,
+                                                input logic [19:0] counts,
+                                                input logic [7:0]  debits);
+    logic [3:0]  above;
+    logic [15:0] over;
     for (int m = 0; m < MEMBERS; m++) begin
+      logic [7:0] base;
+      logic [4:0] count;
       logic [9:0] value;
-      value = {{2{base_pick[8*m + 7]}}, base_pick[8*m +: 8]} - {5'd0, pick_deb_q[m]} - {8'd0, pick_debits[m]};
-      if (value[9] && (value[8:7] != 2'b11)) begin
-        credit[m] = 8'h80;
-      end else begin
-        credit[m] = value[7:0];
+      base = bases[8*m +: 8];
+      count = counts[5*m +: 5];
+      value = {{2{base[7]}}, base} - {5'd0, count};
+      case (debits[2*m +: 2])
+        2'd0:    above[m] = ($signed(value) > -10'sd128);
+        2'd1:    above[m] = ($signed(value) > -10'sd127);
+        default: above[m] = ($signed(value) > -10'sd126);
+      endcase
+    end
+    over = '0;
+    for (int i = 0; i < MEMBERS; i++) begin
+      for (int j = i + 1; j < MEMBERS; j++) begin
+        logic [7:0]  base_first;
+        logic [7:0]  base_second;
+        logic [4:0]  count_first;
+        logic [4:0]  count_second;
+        logic [10:0] difference;
+        logic [3:0]  pair_debits;
+        logic        first_more;
+        logic        second_more;
+        base_first = bases[8*i +: 8];
+        base_second = bases[8*j +: 8];
+        count_first = counts[5*i +: 5];
+        count_second = counts[5*j +: 5];
+        difference = {{3{base_first[7]}}, base_first} - {6'd0, count_first}
+                   - {{3{base_second[7]}}, base_second} + {6'd0, count_second};
+        pair_debits = {debits[2*i +: 2], debits[2*j +: 2]};
+        case (pair_debits)
+          4'b0010: begin
+            first_more = ($signed(difference) > -11'sd2);
+            second_more = ($signed(difference) < -11'sd2);
+          end
+          4'b0001, 4'b0110: begin
+            first_more = ($signed(difference) > -11'sd1);
+            second_more = ($signed(difference) < -11'sd1);
+          end
+          4'b0100, 4'b1001: begin
+            first_more = ($signed(difference) > 11'sd1);
+            second_more = ($signed(difference) < 11'sd1);
+          end
+          4'b1000: begin
+            first_more = ($signed(difference) > 11'sd2);
+            second_more = ($signed(difference) < 11'sd2);
+          end
+          default: begin
+            first_more = ($signed(difference) > 11'sd0);
+            second_more = ($signed(difference) < 11'sd0);
+          end
+        endcase
+        over[4*i + j] = first_more && above[i];
+        over[4*j + i] = second_more && above[j];
       end
     end
+    compare_views = over;
+  endfunction
+
+  logic [31:0] written_base;
+  logic [15:0] held_views;
+  logic [15:0] written_views;
+  logic [15:0] over;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      written_base[8*m +: 8] = lw_word[16*m +: 8];
+    end
   end
+
+  assign held_views = compare_views(pick_base_q, pick_deb_q, pick_debits);
+  assign written_views = compare_views(written_base, pick_deb_q, pick_debits);
+  assign over = lw_hit_pick ? written_views : held_views;
 
   // --------------------------------------------------------------------------
   // Member choice
@@ -264,11 +388,11 @@ module tacora_select
       best[i] = eligible[i];
       for (int j = 0; j < MEMBERS; j++) begin
         if (j < i) begin
-          if (eligible[j] && !($signed(credit[i]) > $signed(credit[j]))) begin
+          if (eligible[j] && !over[4*i + j]) begin
             best[i] = 1'b0;
           end
         end else if (j > i) begin
-          if (eligible[j] && ($signed(credit[j]) > $signed(credit[i]))) begin
+          if (eligible[j] && over[4*j + i]) begin
             best[i] = 1'b0;
           end
         end
