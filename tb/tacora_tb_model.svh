@@ -10,6 +10,18 @@
   localparam int WL_RETURN_DELAY  = 40;
   localparam int WL_FIRST_CHECKED = 16;
 
+  // Deskew release bound: the stamp at most three core edges after the port
+  // edge that follows the transfer, REL and WR two edges after the first
+  // eligible cycle. The write time taken from the port (last core edge
+  // before port edge s - 2) can lie two edges after the true write when the
+  // word is driven from the third port edge rather than sampled there, and
+  // one more edge is allowed for a registered eligibility, so LATE_MARGIN
+  // is 3. The RTL of this bench run is seen 1 to 3 edges past the bound.
+  localparam int STAMP_EDGES      = 3;
+  localparam int RELEASE_EDGES    = 2;
+  localparam int LATE_MARGIN      = 3;
+  localparam int DEPART_KEEP      = 400;
+
   // Key bits other than the domain (d_id bits 23:16, key bits 39:32).
   localparam bit [63:0] FREE_KEY_BITS = 64'hFFFF_FF00_FFFF_FFFF;
 
@@ -19,6 +31,8 @@
     bit        lat_check;
     bit        exact;
     int        deadline;
+    bit        late_check;
+    bit        strict;
   } ing_item;
 
   typedef struct {
@@ -63,6 +77,8 @@
     real             time_ns;
     bit              stop_requested;
     int              core_ps;
+    int              port_ps;
+    int              core_start_ps;
     longint unsigned rng_state;
 
     function new(string name, int seed, int core_period_ps);
@@ -82,6 +98,8 @@
       time_ns = 0.0;
       stop_requested = 1'b0;
       core_ps = core_period_ps;
+      port_ps = 1176;
+      core_start_ps = 100;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
       if (rng_state == 0) rng_state = 64'h1;
     endfunction
@@ -226,6 +244,8 @@
       item.lat_check = 1'b0;
       item.exact = 1'b0;
       item.deadline = 0;
+      item.late_check = 1'b0;
+      item.strict = 1'b0;
       ing_queue[lane].push_back(item);
       reference_set[lane][int'(word[95:87])] = 1'b1;
       reference_word[lane][int'(word[95:87])] = decision_word;
@@ -234,6 +254,16 @@
     // The same exchange n times, gap port cycles apart.
     function void repeat_send(int lane, exchange_t e, int n, int gap = 0, bit exact = 1'b0);
       for (int i = 0; i < n; i++) send(lane, e, gap, 1'b0, exact);
+    endfunction
+
+    // A descriptor on an idle lane whose release time is bounded (late) and
+    // whose member choice must be checked without open events (strict).
+    function void send_timed(int lane, exchange_t e, int gap, bit lat_check, bit late, bit strict = 1'b0);
+      ing_item item;
+      item = make_item(lane, e, gap, lat_check, 1'b1, -1, -1, -1);
+      item.late_check = late;
+      item.strict = strict;
+      ing_queue[lane].push_back(item);
     endfunction
 
     function void credit(int trunk, int vc, int c0, int c1, int c2, int c3, int gap = 0);
@@ -378,6 +408,8 @@
       item.lat_check = lat_check;
       item.exact = exact;
       item.deadline = deadline_limit;
+      item.late_check = 1'b0;
+      item.strict = 1'b0;
       return item;
     endfunction
 
@@ -400,6 +432,12 @@
     int         credit_checked;
     int         credit_skipped;
     int         credit_skipped_open;
+    int         credit_strict;
+    int         late_checked;
+    int         late_held;
+    int         late_excess_max;
+    int         late_cross;
+    int         row_departs [128][$];
 
     function void init_records();
       records.delete();
@@ -421,6 +459,12 @@
       credit_checked = 0;
       credit_skipped = 0;
       credit_skipped_open = 0;
+      credit_strict = 0;
+      late_checked = 0;
+      late_held = 0;
+      late_excess_max = -1000;
+      late_cross = 0;
+      for (int row = 0; row < 128; row++) row_departs[row].delete();
     endfunction
 
     // order per lane and row
@@ -503,6 +547,9 @@
       r.acc_core = acc_core;
       r.lat_check = item.lat_check;
       r.exact = item.exact;
+      r.late_check = item.late_check;
+      r.strict = item.strict;
+      r.offset = -1;
       r.deadline = item.deadline;
       r.may_drop = in_reset;
       r.detached = 1'b0;
@@ -614,6 +661,10 @@
 
       check_config(r, low, high);
       if (r.routed) check_order(r);
+      if (r.routed && r.offset >= 0) begin
+        if (r.late_check) check_late(r);
+        note_departure(r);
+      end
       if (workload_active && r.routed) workload_departed(r);
       if (r.detached) begin
         if (r.flag == FLAG_STATIC) check_static_alone(r, low, high);
@@ -701,7 +752,10 @@
                        r.lane, dec, dec[14:9], r.trunk, r.member, ports[ports.size() - 1]));
 
       if (offset_ambiguous) order_valid[r.lane][r.row] = 1'b0;
-      else r.arrival = real'(r.dec_ps) / real'(core_ps) + real'(offset);
+      else begin
+        r.arrival = real'(r.dec_ps) / real'(core_ps) + real'(offset);
+        r.offset = offset;
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -728,6 +782,80 @@
       order_seq[l][row] = r.seq;
       order_arrival[l][row] = r.arrival;
       order_id[l][row] = r.id;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Deskew release bound: a frame may leave no later than the last of its
+    // unheld latency, one edge after an earlier frame of its lane and row, and
+    // the first cycle in which its arrival passes the time of every earlier
+    // departure on the row (own lane, or other lane stamped before enqueue)
+    // -------------------------------------------------------------------------
+
+    function int edges_before(longint t);
+      if (t <= core_start_ps) return 0;
+      return int'((t - core_start_ps - 1) / core_ps) + 1;
+    endfunction
+
+    function void note_departure(desc_record r);
+      int keep_from;
+      row_departs[r.row].push_back(r.id);
+      keep_from = edges_before(r.dec_ps) - DEPART_KEEP;
+      while (row_departs[r.row].size() > 0 &&
+             edges_before(records[row_departs[r.row][0]].dec_ps) < keep_from)
+        void'(row_departs[r.row].pop_front());
+    endfunction
+
+    function void check_late(desc_record r);
+      int low;
+      int bound;
+      int excess;
+      int cause;
+      low = r.acc_core + 3;
+      bound = low + LATENCY_LIMIT;
+      cause = -1;
+      foreach (row_departs[r.row][k]) begin
+        desc_record j;
+        int stamp;
+        int candidate;
+        j = records[row_departs[r.row][k]];
+        if (j.lane == r.lane) begin
+          if (j.wmax_core + 1 > bound) begin
+            bound = j.wmax_core + 1;
+            cause = j.id;
+          end
+        end else begin
+          int earliest;
+          if (edges_before(j.dec_ps) + 2 > low + 7) continue;
+          // a time of the other lane stamped before the enqueue is in the
+          // limit, so the frame cannot be written before its arrival passes it
+          earliest = edges_before(j.dec_ps) + 2 + j.offset - r.offset + 2;
+          if (edges_before(j.dec_ps + port_ps) + STAMP_EDGES <= low + 4 && earliest > low + 6)
+            late_cross = late_cross + 1;
+          if (edges_before(j.dec_ps + port_ps) + STAMP_EDGES <= low + 4 && r.wmax_core < earliest)
+            fail($sformatf("lane %0d row %0d handle %0d (offset %0d): written by core edge %0d, before %0d, the first release after the time of lane %0d handle %0d (offset %0d, left at core edge %0d)",
+                           r.lane, r.row, r.dec[8:0], r.offset, r.wmax_core, earliest, j.lane, j.dec[8:0], j.offset,
+                           edges_before(j.dec_ps)));
+        end
+        stamp = edges_before(j.dec_ps + port_ps) + STAMP_EDGES;
+        candidate = stamp + j.offset - r.offset + 1 + RELEASE_EDGES;
+        if (candidate > bound) begin
+          bound = candidate;
+          cause = j.id;
+        end
+      end
+      excess = r.wmax_core - bound;
+      late_checked = late_checked + 1;
+      if (cause >= 0) late_held = late_held + 1;
+      if (excess > late_excess_max) late_excess_max = excess;
+      if (excess > LATE_MARGIN) begin
+        if (cause >= 0)
+          fail($sformatf("lane %0d row %0d handle %0d (offset %0d): written by core edge %0d, %0d after the latest release %0d behind lane %0d handle %0d (offset %0d, left at core edge %0d)",
+                         r.lane, r.row, r.dec[8:0], r.offset, r.wmax_core, excess, bound, records[cause].lane,
+                         records[cause].dec[8:0], records[cause].offset, edges_before(records[cause].dec_ps)));
+        else
+          fail($sformatf("lane %0d row %0d handle %0d (offset %0d): held without a live time, written by core edge %0d, %0d after the unheld bound %0d",
+                         r.lane, r.row, r.dec[8:0], r.offset, r.wmax_core, excess, bound));
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -976,6 +1104,8 @@
         if (!r.decided || r.detached || r.skip_credit) continue;
         if (r.flag != FLAG_BOUND && r.flag != FLAG_FRAME) continue;
         if (credit_unknown[r.row] || !r.count_known) begin
+          if (r.strict) fail($sformatf("bench: lane %0d handle %0d: credit of row %0d not known in a timed case",
+                                       r.lane, r.dec[8:0], r.row));
           credit_skipped = credit_skipped + 1;
           continue;
         end
@@ -1016,6 +1146,12 @@
           end
         end
         n = amb_delta.size();
+        if (r.strict) begin
+          credit_strict = credit_strict + 1;
+          if (n != 0)
+            fail($sformatf("bench: lane %0d handle %0d has %0d open credit events in a timed case",
+                           r.lane, r.dec[8:0], n));
+        end
         if (n > AMBIGUOUS_MAX) begin
           credit_skipped = credit_skipped + 1;
           credit_skipped_open = credit_skipped_open + 1;
@@ -1207,6 +1343,11 @@
       $display("SUMMARY %s: %0d descriptors, %0d decisions, %0d latency samples (bound max %0d), %0d credit choices checked, %0d skipped (%0d for open events), %0d loose exchange events, %0d open",
                test_name, records.size(), decisions_total, latency_samples, latency_max,
                credit_checked, credit_skipped, credit_skipped_open, xt_loose_events, outstanding());
+      if (late_checked > 0)
+        $display("SUMMARY %s: %0d release bounds checked (%0d held, %0d with a binding time of the other lane), latest release %0d core cycles from its bound (margin %0d)",
+                 test_name, late_checked, late_held, late_cross, late_excess_max, LATE_MARGIN);
+      if (credit_strict > 0)
+        $display("SUMMARY %s: %0d timed member choices checked without open events", test_name, credit_strict);
     endfunction
 
     // =========================================================================

@@ -291,6 +291,9 @@ package tacora_tb_pkg;
     int        count;
     bit        skip_credit;
     real       arrival;
+    bit        late_check;
+    bit        strict;
+    int        offset;
   endclass
 
   class credit_event;

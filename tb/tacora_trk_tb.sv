@@ -268,6 +268,8 @@ module tacora_trk_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     model.configure(test_name, seed, int'(period_ns * 1000.0 + 0.5));
+    model.port_ps = 1176;
+    model.core_start_ps = 100;
     links_init();
     axi_init();
     rst_core_n = 1'b0;

@@ -315,9 +315,122 @@
     axi_sync();
   endtask
 
+  // ===========================================================================
+  // Read-back of every read-write register
+  // ===========================================================================
+
+  function automatic void rw_addresses(ref bit [11:0] list[$]);
+    list.delete();
+    list.push_back(REG_HASH_SEED0);
+    list.push_back(REG_HASH_SEED1);
+    list.push_back(REG_AGE_CTRL);
+    for (int t = 0; t < 16; t++) begin
+      list.push_back(trunk_cfg_addr(t));
+      list.push_back(trunk_ports_addr(t));
+    end
+    for (int d = 0; d < 256; d++) list.push_back(route_addr(d));
+  endfunction
+
+  // Each byte is written with a new value and left unwritten at least once,
+  // and the reserved bits must read 0. The expected value is kept here from
+  // the register map, apart from the bench's register model.
+  task automatic axi_register_readback();
+    bit [11:0] list [$];
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit [31:0] flip;
+    bit [3:0]  strobe;
+
+    info("read-back of every RW register with full and partial strobes");
+    rw_addresses(list);
+    foreach (list[i]) begin
+      mask = cfg_mask(cfg_index(list[i]));
+      data = model.rand32();
+      value = data & mask;
+      model.write(list[i], data);
+      model.expect_value(list[i], value);
+      model.write(list[i], ~data, 4'b0101);
+      value = strobe_merge(value, ~data, 4'b0101) & mask;
+      model.expect_value(list[i], value);
+      flip = 32'h0101_0101 | model.rand32();
+      model.write(list[i], data ^ flip, 4'b1010);
+      value = strobe_merge(value, data ^ flip, 4'b1010) & mask;
+      model.expect_value(list[i], value);
+      strobe = 4'(model.rand_range(1, 14));
+      data = model.rand32();
+      model.write(list[i], data, strobe);
+      value = strobe_merge(value, data, strobe) & mask;
+      model.expect_value(list[i], value);
+    end
+    axi_sync();
+
+    info("reset values after rst_cfg_n");
+    foreach (list[i]) model.write(list[i], model.rand32() | 32'h0101_0101);
+    axi_sync();
+    after_port_edge();
+    reset_pulse(1'b0, 1'b0, 1'b1);
+    wait_cfg_ready();
+    foreach (list[i]) model.expect_value(list[i], cfg_reset_value(cfg_index(list[i])));
+    axi_sync();
+  endtask
+
+  // ===========================================================================
+  // Every domain routed
+  // ===========================================================================
+
+  // Four route patterns over all 256 domains, sent on both lanes. Patterns
+  // 1 and 3 complement the trunks of 0 and 2, so every route bit of every
+  // domain is seen at 0 and at 1, and 2 and 3 complement their valid bits.
+  // Every trunk has members and offsets 0, so a decision is no_route only
+  // by its route.
+  function automatic bit [4:0] route_pattern(int pattern, int domain);
+    bit [3:0] first;
+    bit [3:0] second;
+    bit       valid;
+    first = 4'((domain + (domain >> 4)) % 16);
+    second = 4'((7 * domain + 3 * (domain >> 4)) % 16);
+    valid = 1'(domain ^ (domain >> 4));
+    case (pattern)
+      0:       return {1'b1, first};
+      1:       return {1'b1, ~first};
+      2:       return {valid, second};
+      default: return {~valid, ~second};
+    endcase
+  endfunction
+
+  task automatic axi_route_all();
+    exchange_t e;
+    info("all 256 domains routed on both lanes, four patterns");
+    for (int t = 0; t < 16; t++) model.trunk_simple(t, 0, 0, 0, 0, 1 + t % 4, 1'b1);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      for (int d = 0; d < 256; d++) begin
+        bit [4:0] route;
+        route = route_pattern(pattern, d);
+        model.set_route(d, int'(route[3:0]), route[4]);
+      end
+      axi_sync();
+      for (int d = 0; d < 256; d++)
+        for (int lane = 0; lane < 2; lane++) begin
+          e = model.make_exchange(lane, d, model.rand_range(0, 7));
+          model.send(lane, e);
+        end
+      drain();
+    end
+    checkpoint();
+    for (int t = 0; t < 16; t++) begin
+      model.write(trunk_cfg_addr(t), 32'h0);
+      model.write(trunk_ports_addr(t), 32'h0);
+    end
+    for (int d = 0; d < 256; d++) model.write(route_addr(d), 32'h0);
+    axi_sync();
+  endtask
+
   task automatic test_axi();
     power_on();
     axi_register_map();
+    axi_register_readback();
+    axi_route_all();
     axi_counters();
     axi_meets_lanes();
     axi_debug_reads();

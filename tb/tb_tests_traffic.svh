@@ -524,6 +524,168 @@
     model.send(1, xb, 2);
     model.send(1, xa);
     checkpoint();
+
+    deskew_precision();
+    deskew_age_gaps();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release bounds at offsets 0 and 31
+  // ---------------------------------------------------------------------------
+
+  // Trunk t is frame-level with four members. Member slow_member(t) has offset
+  // 31 and fast_member(t) offset 0, and the credit of the rows makes every
+  // round pick the slow member first and the fast member second, so the
+  // second frame is held. Over the 16 trunks every ordered pair of members
+  // is used.
+  function automatic int pair_index(int trunk);
+    return (trunk < 12) ? trunk : (5 * trunk) % 12;
+  endfunction
+
+  function automatic int slow_member(int trunk);
+    return pair_index(trunk) / 3;
+  endfunction
+
+  function automatic int fast_member(int trunk);
+    int slow;
+    int rest;
+    slow = slow_member(trunk);
+    rest = pair_index(trunk) % 3;
+    return (rest >= slow) ? rest + 1 : rest;
+  endfunction
+
+  task automatic precision_configure();
+    int offsets [4];
+    int fill;
+    for (int t = 0; t < 16; t++) begin
+      fill = 10;
+      for (int m = 0; m < 4; m++) begin
+        if (m == slow_member(t)) offsets[m] = 31;
+        else if (m == fast_member(t)) offsets[m] = 0;
+        else begin
+          offsets[m] = fill;
+          fill = fill + 11;
+        end
+      end
+      model.trunk_simple(t, offsets[0], offsets[1], offsets[2], offsets[3], 4, 1'b1);
+    end
+    for (int d = 0; d < 16; d++) model.set_route(d, d);
+  endtask
+
+  // A tie goes to the lower index, so the slow member starts one credit
+  // ahead only when its index is the higher one.
+  task automatic precision_credit();
+    for (int t = 0; t < 16; t++)
+      for (int vc = 0; vc < 8; vc++) begin
+        int counts [4];
+        for (int m = 0; m < 4; m++) counts[m] = 0;
+        counts[slow_member(t)] = 20 + ((slow_member(t) > fast_member(t)) ? 1 : 0);
+        counts[fast_member(t)] = 20;
+        model.credit(t, vc, counts[0], counts[1], counts[2], counts[3]);
+      end
+  endtask
+
+  // Gap in port cycles between the slow and the fast frame. Window 0 puts
+  // the fast frame in the pipeline before the slow one departs, window 1
+  // around the stamp and the row write, window 2 after the row write and
+  // up to the time passing.
+  function automatic int precision_gap(int window, int index);
+    case (window % 3)
+      0:       return (7 * index) % 14;
+      1:       return 14 + (5 * index) % 12;
+      default: return 26 + (3 * index) % 13;
+    endcase
+  endfunction
+
+  function automatic void precision_pair(int lane, int row, int gap);
+    exchange_t e;
+    e = model.make_exchange(lane, row / 8, row % 8);
+    model.send_timed(lane, e, 2, 1'b1, 1'b1);
+    model.send_timed(lane, e, gap, 1'b0, 1'b1);
+  endfunction
+
+  task automatic deskew_precision();
+    info("release bounds: lane 0 alone, lane 1 alone, both lanes, one row from both lanes");
+    after_port_edge();
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    wait_ready();
+    precision_configure();
+    precision_credit();
+    checkpoint();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int row = 0; row < 128; row++) begin
+        precision_pair(lane, row, precision_gap(row + lane, row));
+        drain();
+      end
+      checkpoint();
+    end
+
+    for (int row = 0; row < 128; row++) begin
+      precision_pair(0, row, precision_gap(row + 2, row + 5));
+      precision_pair(1, (row + 64) % 128, precision_gap(row + 1, row + 9));
+      drain();
+    end
+    checkpoint();
+
+    // slow frame on one lane, fast frame on the other: the fast one is
+    // enqueued after the slow one's stamp and must wait for its time, taken
+    // from the stamp path in the first pass and from the store or the
+    // committed row in the second
+    for (int round = 0; round < 256; round++) begin
+      exchange_t e;
+      int row;
+      int other;
+      int gap;
+      row = round % 128;
+      other = (row + 64) % 128;
+      gap = (round < 128) ? 14 + (5 * row) % 24 : 22 + (7 * row) % 15;
+      e = model.make_exchange(0, row / 8, row % 8);
+      model.send_timed(0, e, 2, 1'b1, 1'b1);
+      e = model.make_exchange(1, other / 8, other % 8);
+      model.send_timed(1, e, 2, 1'b1, 1'b1);
+      e = model.make_exchange(1, row / 8, row % 8);
+      model.send_timed(1, e, gap, 1'b0, 1'b1);
+      e = model.make_exchange(0, other / 8, other % 8);
+      model.send_timed(0, e, gap, 1'b0, 1'b1);
+      drain();
+    end
+    checkpoint();
+
+    for (int t = 0; t < 16; t++) begin
+      precision_pair(0, 8 * t + t % 8, precision_gap(t, t));
+      precision_pair(1, 8 * t + t % 8, precision_gap(t + 1 + t / 8, t + 3));
+      drain();
+    end
+    checkpoint();
+  endtask
+
+  // DR-10 and DR-14: after an idle gap of G core cycles behind a frame on
+  // the slow member, the fast member's frame must leave unheld. For G from
+  // about 220 to 283 an 8-bit time whose flags never cleared would lie in
+  // the 64-cycle window again.
+  task automatic deskew_age_gaps();
+    int gaps [9];
+    exchange_t e0;
+    exchange_t e1;
+    info("fast frame after idle gaps of 150 to 300 core cycles");
+    gaps = '{150, 200, 222, 234, 246, 258, 270, 282, 300};
+    for (int k = 0; k < 9; k++) begin
+      int row0;
+      int row1;
+      row0 = 8 * (k + 1) + 6;
+      row1 = 8 * ((k + 6) % 16) + 7;
+      e0 = model.make_exchange(0, row0 / 8, row0 % 8);
+      e1 = model.make_exchange(1, row1 / 8, row1 % 8);
+      model.send_timed(0, e0, 2, 1'b1, 1'b1);
+      model.send_timed(1, e1, 2, 1'b1, 1'b1);
+      drain();
+      core_cycles(gaps[k]);
+      model.send_timed(0, e0, 0, 1'b1, 1'b1);
+      model.send_timed(1, e1, 0, 1'b1, 1'b1);
+      drain();
+    end
+    checkpoint();
   endtask
 
   // ===========================================================================
@@ -639,10 +801,48 @@
     model.repeat_send(1, e, 10, 0);
     checkpoint();
 
+    credit_cross_lane();
+
     // DR-6: the first credit word after a 150-cycle idle gap, and a burst of
     // words that fills the credit FIFO
     info("DR-6: first credit word after idle, then a burst");
     model.credit(0, 7, 3, 4, 5, 6, 150);
     for (int k = 0; k < 40; k++) model.credit(k % 4, 7, 1, 2, 3, 4);
+    checkpoint();
+  endtask
+
+  // Timed picks across lanes. Rows of trunks 4 to 11 (two members, offsets
+  // 0, even trunks frame-level, odd trunks exchange mode with new exchanges
+  // that bind) start at credit 2 and 1, or 2 and 2. Lane A picks member 0,
+  // and lane B picks 0 to 30 port cycles later on the same row. From one
+  // core cycle later on, B must see A's debit and nothing else: at 2 and 1
+  // a phantom debit of A's member turns B to member 1, at 2 and 2 a missed
+  // debit keeps B on member 0. The lanes are idle between rounds, so every
+  // pick is known to the core cycle and checked without open events.
+  task automatic credit_cross_lane();
+    int delays [9];
+    info("timed picks across lanes on one row");
+    delays = '{0, 1, 2, 3, 4, 5, 8, 16, 30};
+    for (int t = 4; t < 12; t++) model.trunk_simple(t, 0, 0, 0, 0, 2, t % 2 == 0);
+    for (int d = 4; d < 12; d++) model.set_route(d, d);
+    for (int t = 4; t < 12; t++)
+      for (int vc = 0; vc < 8; vc++) model.credit(t, vc, 2, 1 + (vc + t) % 2, 0, 0);
+    checkpoint();
+    for (int k = 0; k < 64; k++) begin
+      int first;
+      int trunk;
+      int vc;
+      exchange_t ea;
+      exchange_t eb;
+      trunk = 4 + k / 8;
+      vc = k % 8;
+      first = (k / 2) % 2;
+      ea = model.make_exchange(first, trunk, vc);
+      eb = model.make_exchange(1 - first, trunk, vc);
+      model.send_timed(first, ea, 2, 1'b0, 1'b0, 1'b1);
+      model.send_timed(1 - first, eb, 2 + delays[k % 9], 1'b0, 1'b0, 1'b1);
+      drain();
+      port_cycles(4);
+    end
     checkpoint();
   endtask
