@@ -7,9 +7,9 @@ SHELL       := /bin/bash
 
 FLOW_HOME  ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-NUM_CORES := 8
-RTL_DIR   ?= rtl
-BUILD     ?= build/flow
+NUM_CORES  := 8
+RTL_DIR    ?= rtl
+BUILD      ?= build/flow
 
 # ----------------------------------------------------------------------------
 # Synthesis (ORFS)
@@ -81,6 +81,39 @@ check-floorplan: $(CHECK_DB)
 .PHONY: ci-flow
 ci-flow: $(BUILD)/gpl.odb
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/gpl.odb
+
+# ----------------------------------------------------------------------------
+# Models, bench and sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/tacora_trk.toml
+
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi model
+
+.PHONY: refmodel
+refmodel:
+	cd model && python3 -m unittest -v test_model
+
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench -j 4
+
+.PHONY: mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants -j 8
+
+.PHONY: xcheck
+xcheck:
+	bash tb/xcheck/run_xcheck.sh
+
+.PHONY: early
+early: $(BUILD)/gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/gpl.odb --out build/signoff_early -j 8
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 .PHONY: clean-flow
 clean-flow:

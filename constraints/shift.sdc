@@ -52,14 +52,15 @@ set_output_delay {*}$scan_clock -min    0 $scan_data_out
 # ----------------------------------------------------------------------------
 # Functional ports
 # ----------------------------------------------------------------------------
-# In shift the functional ports face the neighbours' flops, which shift on the
-# same clock, so they take the tester budget as well.
+# In shift every flop takes SI, so the functional ports carry no data and have
+# no budget. Each is bounded to one core period, as in func, so that no path
+# is left untimed, and hold has no meaning on them.
 set functional_in  [get_ports -filter "direction == input"  {ing* crd* dec* cfg_*}]
 set functional_out [get_ports -filter "direction == output" {ing* crd* dec* cfg_*}]
-set_input_delay  {*}$scan_clock -max 3300 $functional_in
-set_input_delay  {*}$scan_clock -min    0 $functional_in
-set_output_delay {*}$scan_clock -max 3300 $functional_out
-set_output_delay {*}$scan_clock -min    0 $functional_out
+set_max_delay 888.8 -ignore_clock_latency -from $functional_in
+set_max_delay 888.8 -ignore_clock_latency -to   $functional_out
+set_false_path -hold -from $functional_in
+set_false_path -hold -to   $functional_out
 
 # ----------------------------------------------------------------------------
 # Resets

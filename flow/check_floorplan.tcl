@@ -152,6 +152,8 @@ foreach blockage [[block] getBlockages] {
 }
 set buffer_master [[ord::get_db] findMaster $hold_buffer_cell]
 set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+set site_width [um [[[lindex [[block] getRows] 0] getSite] getWidth]]
+set zone_gap [expr {(ceil([um [[[ord::get_db] findMaster $tap_cell] getWidth]] / $site_width) + 1) * $site_width}]
 
 foreach inst [macros] {
   lassign [box_um [$inst getBBox]] xl yl xh yh
@@ -172,8 +174,8 @@ foreach inst [macros] {
   }
   set need [expr {$hold_buffers_per_pin * $inputs * $buffer_area / (($yh - $yl) * $hold_zone_density)}]
   set west [expr {[tcl::mathfunc::max {*}$pin_x] < ($xl + $xh) / 2}]
-  set zone [expr {$west ? [list [expr {$xl - $macro_halo - $need}] $yl [expr {$xl - $macro_halo}] $yh]
-                        : [list [expr {$xh + $macro_halo}] $yl [expr {$xh + $macro_halo + $need}] $yh]}]
+  set zone [expr {$west ? [list [expr {$xl - $macro_halo - $zone_gap - $need}] $yl [expr {$xl - $macro_halo - $zone_gap}] $yh]
+                        : [list [expr {$xh + $macro_halo + $zone_gap}] $yl [expr {$xh + $macro_halo + $zone_gap + $need}] $yh]}]
   set zone_area [overlap $zone $zone]
   set found 0
   foreach box [concat $hard $soft] {
@@ -250,6 +252,26 @@ result [expr {[llength $wrong] == 0 && $unplaced == 0}] pin_edges \
 # ----------------------------------------------------------------------------
 lassign $scan_swap plain_cell scan_cell
 set scan_enable_net [[[block] findBTerm $scan_enable] getNet]
+
+# repair_design buffers scan_en, so a test enable is followed back through
+# buffers to the port.
+set enable_nets [dict create [$scan_enable_net getName] 1]
+proc on_scan_enable {net} {
+  global enable_nets
+  if {$net eq "NULL"} { return 0 }
+  set name [$net getName]
+  if {[dict exists $enable_nets $name]} { return [dict get $enable_nets $name] }
+  set found 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [on_scan_enable [[$inst findITerm A] getNet]]
+    }
+  }
+  dict set enable_nets $name $found
+  return $found
+}
 set scan_flops 0
 set plain_flops {}
 set loose {}
@@ -258,7 +280,7 @@ foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   if {[string match $gate_master_pattern [$master getName]]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable_net} { lappend gates_off [$inst getName] }
+    if {![on_scan_enable [[$inst findITerm SE] getNet]]} { lappend gates_off [$inst getName] }
     continue
   }
   if {![string match ${scan_cell}_* [$master getName]]} {
@@ -266,7 +288,7 @@ foreach inst [[block] getInsts] {
     continue
   }
   incr scan_flops
-  if {[[$inst findITerm SE] getNet] ne $scan_enable_net || [[$inst findITerm SI] getNet] eq "NULL"} {
+  if {![on_scan_enable [[$inst findITerm SE] getNet]] || [[$inst findITerm SI] getNet] eq "NULL"} {
     lappend loose [$inst getName]
   }
 }

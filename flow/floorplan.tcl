@@ -99,12 +99,15 @@ check_macros
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# A halo surrounds every macro. Beyond it, a second blockage on the pin edge
-# keeps the room for the hold buffers that are added after the clock tree,
-# where the hold stage releases it. A soft blockage there was filled to 12 %
-# by legalization and repair.
+# A halo surrounds every macro. Beyond it and the endcaps, a second blockage on
+# the pin edge keeps the room for the hold buffers that are added after the
+# clock tree, where the hold stage releases it. A soft blockage there was
+# filled to 12 % by legalization and repair.
 set buffer_master [[ord::get_db] findMaster $hold_buffer_cell]
 set buffer_area   [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+
+# The row ends beside the halo hold endcaps, which a blockage must not cover.
+set zone_gap [expr {(ceil([um [[[ord::get_db] findMaster $tap_cell] getWidth]] / $site_width) + 1) * $site_width}]
 
 foreach inst [macros] {
   set box [$inst getBBox]
@@ -129,9 +132,11 @@ foreach inst [macros] {
     [dbu [expr {max($xmin - $macro_halo, $core_xmin)}]] [dbu [expr {max($ymin - $macro_halo, $core_ymin)}]] \
     [dbu [expr {min($xmax + $macro_halo, $core_xmax)}]] [dbu [expr {min($ymax + $macro_halo, $core_ymax)}]]
   if {$pins_west} {
-    set zone_box [list [expr {$xmin - $macro_halo - $zone}] $ymin [expr {$xmin - $macro_halo}] $ymax]
+    set zone_box [list [expr {$xmin - $macro_halo - $zone_gap - $zone}] $ymin \
+                       [expr {$xmin - $macro_halo - $zone_gap}] $ymax]
   } else {
-    set zone_box [list [expr {$xmax + $macro_halo}] $ymin [expr {$xmax + $macro_halo + $zone}] $ymax]
+    set zone_box [list [expr {$xmax + $macro_halo + $zone_gap}] $ymin \
+                       [expr {$xmax + $macro_halo + $zone_gap + $zone}] $ymax]
   }
   odb::dbBlockage_create [block] {*}[lmap value $zone_box {dbu $value}]
   puts [format "keep-out %-40s %d inputs, pins %s, hold zone %.2f um" \

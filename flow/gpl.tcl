@@ -5,11 +5,7 @@
 source flow/load.tcl
 read_stage scan
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max \
-  -clock $clock_layer_min-$clock_layer_max
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}]
+prepare_placement
 
 # The target density follows the cells' share of the free core, which scan and
 # the keep-outs raise above the starting utilization.

@@ -82,6 +82,16 @@ proc macros {} {
   return $found
 }
 
+# Wire parasitics, routing layers and cells kept from repair, for every stage
+# that places or repairs
+proc prepare_placement {} {
+  global platform_dir signal_layer_min signal_layer_max clock_layer_min clock_layer_max dont_use_cells
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max \
+    -clock $clock_layer_min-$clock_layer_max
+  set_dont_use [get_lib_cells $dont_use_cells]
+}
+
 # New cells from placement and repair need their supplies.
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -92,14 +102,30 @@ proc connect_supplies {} {
 # ----------------------------------------------------------------------------
 # Stage checks
 # ----------------------------------------------------------------------------
+# An output driven straight by a tie cell carries no path.
+proc tied_output {port} {
+  global tie_low_cell tie_high_cell
+  set net [[[block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [list $tie_low_cell $tie_high_cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # An endpoint that check_setup lists is accepted only when a path delay bounds
-# it, as on the reset synchronizers, whose inputs are unclocked ports.
+# it, as on the reset synchronizers, whose inputs are unclocked ports, or when
+# it is an output tied to a constant. After repair_timing, check_setup listed
+# the 18 tied outputs (cfg_bresp, cfg_rresp, dec*_data[63:61], scan_out),
+# which it had not listed after global placement.
 proc check_endpoints {} {
   with_output_to_variable text {
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   }
   set failures {}
   set bounded 0
+  set constant 0
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
@@ -109,6 +135,10 @@ proc check_endpoints {} {
       set endpoint [get_pins -quiet $name]
       if {![llength $endpoint]} {
         set endpoint [get_ports -quiet $name]
+        if {[llength $endpoint] && [tied_output $name]} {
+          incr constant
+          continue
+        }
       }
       set path_ends [find_timing_paths -to $endpoint -path_delay max]
       if {[llength $path_ends] && [[lindex $path_ends 0] is_path_delay]} {
@@ -122,7 +152,7 @@ proc check_endpoints {} {
     puts [join $failures "\n"]
     utl::error FLW 702 "check_setup is not clean ([llength $failures] items)"
   }
-  puts "check: every endpoint constrained ($bounded bounded by path delay only)"
+  puts "check: every endpoint constrained ($bounded bounded by path delay only, $constant tied outputs)"
 }
 
 proc check_macros {} {

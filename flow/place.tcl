@@ -7,11 +7,7 @@
 source flow/load.tcl
 read_stage gpl
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max \
-  -clock $clock_layer_min-$clock_layer_max
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}]
+prepare_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,7 @@
 source flow/load.tcl
 read_stage place
 read_constraints $func_sdc
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $signal_layer_min-$signal_layer_max \
-  -clock $clock_layer_min-$clock_layer_max
+prepare_placement
 estimate_parasitics -placement
 
 set reports $build_dir/reports
@@ -37,6 +35,7 @@ puts $file [join $summary "\n"]
 close $file
 
 report_checks -path_delay max -corner slow -group_path_count 3 -format end > $reports/place_timing_ends.rpt
+file delete -force $reports/place_timing_paths.rpt
 foreach group {clk_core clk_cfg clk_port {path delay}} {
   report_checks -path_delay max -corner slow -path_group [list $group] \
     -fields {slew cap fanout} -digits 1 >> $reports/place_timing_paths.rpt
@@ -59,7 +58,11 @@ foreach blockage [[block] getBlockages] {
   set box [$blockage getBBox]
   set kind hold_zone
   foreach inst [macros] {
-    if {[$box contains [$inst getBBox]]} { set kind halo }
+    set macro [$inst getBBox]
+    if {[$box xMin] <= [$macro xMin] && [$box yMin] <= [$macro yMin] &&
+        [$box xMax] >= [$macro xMax] && [$box yMax] >= [$macro yMax]} {
+      set kind halo
+    }
   }
   puts $boxes "$kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }

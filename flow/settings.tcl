@@ -109,6 +109,7 @@ set tie_high_cell TIEHIx1_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 set place_density     0.62
 set place_density_margin 0.05
 set setup_margin      0.0
