@@ -527,6 +527,7 @@
 
     deskew_precision();
     deskew_age_gaps();
+    deskew_kept_times();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -686,6 +687,100 @@
       drain();
     end
     checkpoint();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Deskew times kept in the store and the credit row
+  // ---------------------------------------------------------------------------
+
+  // In pass j member j of every trunk has offset 31 and the next two members
+  // offset 0. A frame on member j (A) departs, a frame of its lane on the
+  // next member (B) enters right after the departure, and a frame of the
+  // other lane on the member after that (C) enters 5 to 11 port cycles after
+  // B. A's stamp has then left the stamp registers, so B and C must take its
+  // time from the pending-change store or the credit row, and B's debit
+  // lands on the row between A's stamp and C's sample. B is checked by the
+  // order check, C by the cross-lane release bound.
+  function automatic int kept_member(int pass, int role);
+    return (pass + role) % 4;
+  endfunction
+
+  // Credits of the three members for the picks A, B, C in two rounds of a
+  // row, the lowest index winning a tie; the fourth member stays at 0.
+  function automatic bit kept_credit(int pass, output int counts [4]);
+    int trial [4];
+    bit ok;
+    for (int a = 1; a <= 8; a++)
+      for (int b = 1; b <= 8; b++)
+        for (int c = 1; c <= 8; c++) begin
+          trial = '{0, 0, 0, 0};
+          trial[kept_member(pass, 0)] = a;
+          trial[kept_member(pass, 1)] = b;
+          trial[kept_member(pass, 2)] = c;
+          counts = trial;
+          ok = 1'b1;
+          for (int k = 0; k < 6 && ok; k++) begin
+            int best;
+            best = 0;
+            for (int m = 1; m < 4; m++) if (trial[m] > trial[best]) best = m;
+            if (best != kept_member(pass, k % 3)) ok = 1'b0;
+            trial[best] = trial[best] - 1;
+          end
+          if (ok) return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  task automatic kept_round(int lane, int row, int gap_c);
+    exchange_t e;
+    int moved;
+    int waited;
+    e = model.make_exchange(lane, row / 8, row % 8);
+    moved = dec_transfers[lane];
+    model.send_timed(lane, e, 0, 1'b1, 1'b1);
+    waited = 0;
+    while (dec_transfers[lane] == moved && waited < 200) begin
+      after_port_edge();
+      waited = waited + 1;
+    end
+    if (dec_transfers[lane] == moved) begin
+      fail($sformatf("kept times: lane %0d row %0d frame not decided in 200 port cycles", lane, row));
+      return;
+    end
+    e = model.make_exchange(lane, row / 8, row % 8);
+    model.send_timed(lane, e, 0, 1'b0, 1'b1);
+    e = model.make_exchange(1 - lane, row / 8, row % 8);
+    model.send_timed(1 - lane, e, gap_c, 1'b0, 1'b1);
+    drain();
+  endtask
+
+  task automatic deskew_kept_times();
+    int offsets [4];
+    int counts [4];
+    info("deskew times kept after the stamp path: every row, member and lane");
+    for (int pass = 0; pass < 4; pass++) begin
+      after_port_edge();
+      reset_pulse(1'b1, 1'b0, 1'b0);
+      wait_ready();
+      offsets = '{10, 10, 10, 10};
+      offsets[kept_member(pass, 0)] = 31;
+      offsets[kept_member(pass, 1)] = 0;
+      offsets[kept_member(pass, 2)] = 0;
+      for (int t = 0; t < 16; t++)
+        model.trunk_simple(t, offsets[0], offsets[1], offsets[2], offsets[3], 4, 1'b1);
+      for (int d = 0; d < 16; d++) model.set_route(d, d);
+      if (!kept_credit(pass, counts)) begin
+        fail($sformatf("kept times: no credit gives the picks of pass %0d", pass));
+        return;
+      end
+      for (int row = 0; row < 128; row++)
+        model.credit(row / 8, row % 8, counts[0], counts[1], counts[2], counts[3]);
+      checkpoint();
+      for (int lane = 0; lane < 2; lane++)
+        for (int row = 0; row < 128; row++)
+          kept_round(lane, row, 5 + (2 * pass + lane + row) % 7);
+      checkpoint();
+    end
   endtask
 
   // ===========================================================================
