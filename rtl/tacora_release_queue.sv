@@ -55,15 +55,15 @@ module tacora_release_queue #(
     return low * (2 * RQ_DEPTH - low - 1) / 2 + high - low - 1;
   endfunction
 
-  // Wait from the next cycle for a time ahead cycles after now
-  function automatic logic [5:0] wait_after(input logic [5:0] ahead, input logic [4:0] offset);
-    logic [6:0] difference;
-    difference = {1'b0, ahead} - {2'b00, offset};
-    return difference[6] ? 6'd0 : difference[5:0];
-  endfunction
-
   function automatic logic [4:0] fall_short(input logic [4:0] time_left, input logic [4:0] offset);
     return (time_left > offset) ? time_left - offset : 5'd0;
+  endfunction
+
+  // Shortfall one cycle on, that is fall_short less one and never below zero
+  function automatic logic [4:0] fall_short_next(input logic [4:0] time_left, input logic [4:0] offset);
+    logic [5:0] difference;
+    difference = {1'b0, time_left} - {1'b0, offset} - 6'd1;
+    return difference[5] ? 5'd0 : difference[4:0];
   endfunction
 
   function automatic logic [5:0] later(input logic [5:0] first, input logic [5:0] second);
@@ -84,7 +84,6 @@ module tacora_release_queue #(
   logic [RQ_DEPTH-1:0]   entry_youngest;
   logic [RQ_DEPTH-1:0]   entry_slower;
   logic [RQ_DEPTH-1:0]   entry_blocked;
-  logic [RQ_DEPTH-1:0]   entry_ready;
   logic [63:0]           entry_word   [RQ_DEPTH];
   logic [6:0]            entry_row    [RQ_DEPTH];
   logic [1:0]            entry_member [RQ_DEPTH];
@@ -102,13 +101,14 @@ module tacora_release_queue #(
   logic [4:0]             head_wait    [RQ_DEPTH];
   logic [3:0]             dep_taken;
   logic [3:0]             dep_seen;
+  logic                   dep_pending;
 
-  // The limit of an entry enqueued at the last edge, merged into its hold
-  // in its first cycle in the queue
+  // The waits of an entry enqueued at the last edge, merged into its hold
+  // in its first cycle in the queue. They are kept one cycle on, as the
+  // hold will be after that cycle.
   logic [RQ_DEPTH-1:0]   fresh_slot;
-  logic [5:0]            fresh_limit_wait;
-  logic [4:0]            fresh_recent_wait;
-  logic [4:0]            fresh_pop_wait;
+  logic [5:0]            fresh_limit_next;
+  logic [4:0]            fresh_other_next;
 
   logic [STAMP_SPAN-1:0]  recent_valid;
   logic [6:0]             recent_row  [STAMP_SPAN];
@@ -127,7 +127,7 @@ module tacora_release_queue #(
   // never fall in release order, so once the row's last word has left, no
   // queued entry of the row waits on a slower word any more.
   always_comb begin
-    pop        = (dep_taken != dep_seen) & track_valid[0];
+    pop        = dep_pending & track_valid[0];
     pop_routed = pop & track_routed[0];
     pop_last   = 1'b1;
     for (int s = 1; s < TRACK_DEPTH; s++) begin
@@ -147,36 +147,56 @@ module tacora_release_queue #(
   logic                  release_open;
   logic [RQ_DEPTH-1:0]   grant;
   logic                  grant_any;
-  logic [INDEX_BITS-1:0] grant_index;
+  logic [RQ_DEPTH-1:0]   grant_data;
+  logic                  grant_data_any;
+  logic [RQ_DEPTH-1:0]   release_slot;
+  logic                  release_any;
+  logic [RQ_DEPTH-1:0]   ready_next;
+  logic [RQ_DEPTH-1:0]   grant_next;
 
   logic [1:0] out_count;
 
   assign release_open = ~out_count[1] & ~track_valid[TRACK_DEPTH-1];
+  assign release_slot = grant & {RQ_DEPTH{release_open}};
+  assign release_any  = grant_any & release_open;
 
-  // entry_ready is the registered eligibility of each entry, so that the
-  // select starts from flip-flops. A new entry is first considered in the
-  // second cycle after its enqueue, which keeps the enqueue checks out of
-  // the select path.
+  // The oldest entry that will be eligible in the next cycle is picked one
+  // cycle ahead and held in grant, so that the word and record selects and
+  // the buffer updates start from flip-flops. The room check stays in the
+  // release cycle. A new entry is first eligible in the second cycle after
+  // its enqueue, which keeps the enqueue checks out of the select path.
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
       logic passed;
       passed = 1'b0;
       for (int j = 0; j < RQ_DEPTH; j++) begin
         if (j < i) begin
-          passed = passed | (entry_ready[j] & age_first[pair(j, i)]);
+          passed = passed | (ready_next[j] & age_first[pair(j, i)]);
         end else if (j > i) begin
-          passed = passed | (entry_ready[j] & ~age_first[pair(i, j)]);
+          passed = passed | (ready_next[j] & ~age_first[pair(i, j)]);
         end
       end
-      grant[i] = entry_ready[i] & ~passed & release_open;
+      grant_next[i] = ready_next[i] & ~passed;
     end
-    grant_any   = (|entry_ready) & release_open;
-    grant_index = '0;
-    for (int i = 0; i < RQ_DEPTH; i++) begin
-      if (grant[i]) begin
-        grant_index = grant_index | INDEX_BITS'(i);
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant     <= '0;
+      grant_any <= 1'b0;
+    end else begin
+      grant     <= grant_next;
+      grant_any <= |ready_next;
     end
+  end
+
+  // Copy of the grant for the word and record selects, so that their fan-out
+  // stays off the select loop. It has no reset, which also keeps synthesis
+  // from merging it with grant, and it equals grant from the second reset
+  // edge on.
+  always_ff @(posedge clk) begin
+    grant_data     <= grant_next;
+    grant_data_any <= |ready_next;
   end
 
   // --------------------------------------------------------------------------
@@ -194,13 +214,15 @@ module tacora_release_queue #(
   logic [INDEX_BITS-1:0] tail_index;
   logic                  slower_now;
   logic                  slower_next;
+  logic [7:0]            limit_ahead;
   logic                  limit_near;
-  logic [7:0]            arrival;
-  logic [7:0]            limit_lead;
+  logic [5:0]            limit_lead;
   logic                  limit_hold;
+  logic [5:0]            limit_next;
   logic                  recent_hold;
-  logic [4:0]            recent_wait;
-  logic [4:0]            pop_wait;
+  logic [4:0]            recent_next;
+  logic [4:0]            pop_next;
+  logic [4:0]            other_next;
   logic                  time_clear;
   logic                  bypass;
 
@@ -228,8 +250,8 @@ module tacora_release_queue #(
       end
     end
     row_queued          = |row_tail;
-    tail_leaving        = |(row_tail & grant);
-    tail_leaving_slower = |(tail_slower & grant);
+    tail_leaving        = |(row_tail & release_slot);
+    tail_leaving_slower = |(tail_slower & release_slot);
   end
 
   // Slower words of the row in flight, now and from the next cycle
@@ -250,34 +272,36 @@ module tacora_release_queue #(
   // recent slot.
   always_comb begin
     recent_hold = 1'b0;
-    recent_wait = '0;
+    recent_next = '0;
     for (int h = 0; h < STAMP_SPAN; h++) begin
       if (recent_valid[h] & (recent_row[h] == enq_row)) begin
         recent_hold = recent_hold | (recent_left[h] >= enq_offset);
-        recent_wait = recent_wait | fall_short(recent_left[h], enq_offset);
+        recent_next = recent_next | fall_short_next(recent_left[h], enq_offset);
       end
     end
-    pop_wait = '0;
+    pop_next = '0;
     if (pop_routed & (track_row[0] == enq_row)) begin
-      pop_wait = fall_short(track_offset[0], enq_offset);
+      pop_next = fall_short_next(track_offset[0], enq_offset);
     end
+    other_next = (recent_next > pop_next) ? recent_next : pop_next;
   end
 
-  // The limit arrives late, so it meets only two subtracts that run side by
-  // side. For a limit 0 to 63 cycles ahead of now and an offset below 32,
-  // the limit minus the arrival lies 0 to 63 ahead exactly when the limit
-  // holds the word, and it is then the wait.
+  // The limit holds the word when it lies 0 to 63 cycles ahead of now and
+  // no nearer than the offset. The wait is then the limit minus the
+  // arrival, and the compare and the subtract run side by side.
   always_comb begin
-    arrival     = now + {3'd0, enq_offset};
-    limit_near  = (enq_limit - now) < 8'd64;
-    limit_lead  = enq_limit - arrival;
-    limit_hold  = enq_limit_live & limit_near & (limit_lead[7:6] == 2'b00);
+    limit_ahead = enq_limit - now;
+    limit_near  = enq_limit_live & (limit_ahead[7:6] == 2'b00);
+    limit_lead  = limit_ahead[5:0] - {1'b0, enq_offset};
+    limit_hold  = limit_near & (limit_ahead[5:0] >= {1'b0, enq_offset});
+    limit_next  = (limit_near & (limit_ahead[5:0] > {1'b0, enq_offset})) ? limit_lead - 6'd1 : 6'd0;
     time_clear  = ~limit_hold & ~recent_hold;
   end
 
   // A hit with nothing of its row queued and eligible at once, or a
   // no_route word, goes straight to the release buffer when no queued
-  // entry leaves in this cycle.
+  // entry leaves in this cycle. bypass comes late, so every register it
+  // reaches takes it in the last gate.
   assign bypass = enq_fire & release_open & ~grant_any
                 & (~enq_routed | (enq_hit & ~row_queued & ~slower_now & time_clear));
 
@@ -287,14 +311,15 @@ module tacora_release_queue #(
 
   logic [RQ_DEPTH-1:0] pred_gone;
   logic [RQ_DEPTH-1:0] blocked_next;
-  logic [RQ_DEPTH-1:0] ready_next;
-  logic [RQ_DEPTH-1:0] valid_next;
-  logic [5:0]          fresh_wait;
-  logic [5:0]          hold_now  [RQ_DEPTH];
+  logic [RQ_DEPTH-1:0] valid_kept;
+  logic [RQ_DEPTH-1:0] hold_clear;
+  logic [5:0]          fresh_less;
+  logic                fresh_clear;
   logic [5:0]          hold_less [RQ_DEPTH];
   logic [5:0]          hold_next [RQ_DEPTH];
 
-  assign fresh_wait = later(fresh_limit_wait, later({1'b0, fresh_recent_wait}, {1'b0, fresh_pop_wait}));
+  assign fresh_less  = later(fresh_limit_next, {1'b0, fresh_other_next});
+  assign fresh_clear = (fresh_limit_next == 6'd0) & (fresh_other_next == 5'd0);
 
   // Eligibility is worked out anew in every cycle and not latched. Once
   // reached it cannot lapse, because no older entry of the row can arrive
@@ -302,42 +327,35 @@ module tacora_release_queue #(
   // its stamp never lies after this entry's arrival.
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      hold_now[i]     = fresh_slot[i] ? fresh_wait : entry_hold[i];
-      pred_gone[i]    = entry_older[i] & grant_any & (grant_index == entry_pred[i]);
+      pred_gone[i]    = entry_older[i] & release_slot[entry_pred[i]];
       blocked_next[i] = pred_gone[i] ? entry_slower[i] : (entry_blocked[i] & ~(raise[i] & pop_last));
-      hold_less[i]    = hold_now[i] - {5'd0, hold_now[i] != 6'd0};
+      hold_clear[i]   = fresh_slot[i] ? fresh_clear : (entry_hold[i] <= 6'd1);
+      hold_less[i]    = fresh_slot[i] ? fresh_less : entry_hold[i] - {5'd0, entry_hold[i] != 6'd0};
       hold_next[i]    = (raise[i] & ({1'b0, head_wait[i]} > hold_less[i])) ? {1'b0, head_wait[i]} : hold_less[i];
-      ready_next[i]   = entry_valid[i] & ~grant[i] & ~(entry_older[i] & ~pred_gone[i]) & ~blocked_next[i]
-                      & (hold_now[i] <= 6'd1) & ~(raise[i] & head_slower[i]);
+      ready_next[i]   = entry_valid[i] & ~release_slot[i] & ~(entry_older[i] & ~pred_gone[i]) & ~blocked_next[i]
+                      & hold_clear[i] & ~(raise[i] & head_slower[i]);
     end
   end
 
   // enq_ready is a flop. It counts a word enqueued in this cycle as stored
   // even when it bypasses, so a free entry is certain whenever it is 1.
-  always_comb begin
-    valid_next = (entry_valid & ~grant) | (free_slot & {RQ_DEPTH{enq_fire}});
-  end
+  assign valid_kept = entry_valid & ~release_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enq_ready_q <= 1'b1;
+    end else if (enq_fire) begin
+      enq_ready_q <= ~&(valid_kept | free_slot);
     end else begin
-      enq_ready_q <= ~&valid_next;
+      enq_ready_q <= ~&valid_kept;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < RQ_DEPTH; i++) begin
-      if (rst) begin
-        entry_valid[i] <= 1'b0;
-        entry_ready[i] <= 1'b0;
-      end else if (enq_fire & free_slot[i]) begin
-        entry_valid[i] <= ~bypass;
-        entry_ready[i] <= 1'b0;
-      end else begin
-        entry_valid[i] <= entry_valid[i] & ~grant[i];
-        entry_ready[i] <= ready_next[i];
-      end
+    if (rst) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= valid_kept | (free_slot & {RQ_DEPTH{enq_fire & ~bypass}});
     end
   end
 
@@ -349,9 +367,8 @@ module tacora_release_queue #(
     end else begin
       fresh_slot <= free_slot & {RQ_DEPTH{enq_fire & enq_routed}};
     end
-    fresh_limit_wait <= limit_hold ? limit_lead[5:0] : 6'd0;
-    fresh_recent_wait <= recent_wait;
-    fresh_pop_wait    <= pop_wait;
+    fresh_limit_next <= limit_next;
+    fresh_other_next <= other_next;
   end
 
   always_ff @(posedge clk) begin
@@ -398,22 +415,22 @@ module tacora_release_queue #(
   // Release buffer and in-flight records
   // --------------------------------------------------------------------------
 
-  logic        push;
   logic [63:0] push_word;
   logic        push_routed;
   logic [6:0]  push_row;
   logic [1:0]  push_member;
   logic [4:0]  push_offset;
 
+  // The word and record of the granted entry are taken whether or not it
+  // leaves, because push alone counts them
   always_comb begin
-    push        = grant_any | bypass;
-    push_word   = grant_any ? '0 : enq_word;
-    push_routed = grant_any ? 1'b0 : enq_routed;
-    push_row    = grant_any ? '0 : enq_row;
-    push_member = grant_any ? '0 : enq_member;
-    push_offset = grant_any ? '0 : enq_offset;
+    push_word   = grant_data_any ? '0 : enq_word;
+    push_routed = grant_data_any ? 1'b0 : enq_routed;
+    push_row    = grant_data_any ? '0 : enq_row;
+    push_member = grant_data_any ? '0 : enq_member;
+    push_offset = grant_data_any ? '0 : enq_offset;
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      if (grant[i]) begin
+      if (grant_data[i]) begin
         push_word   = push_word | entry_word[i];
         push_routed = push_routed | entry_routed[i];
         push_row    = push_row | entry_row[i];
@@ -433,14 +450,24 @@ module tacora_release_queue #(
 
   assign out_take = rel_valid & rel_ready;
 
+  logic [1:0] count_base;
+  logic [1:0] count_kept;
+  logic [1:0] count_added;
+
+  always_comb begin
+    count_base  = out_count + {1'b0, release_any};
+    count_kept  = out_take ? count_base - 2'd1 : count_base;
+    count_added = out_take ? count_base : count_base + 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_count       <= 2'd0;
       out_write_index <= 1'b0;
       out_read_index  <= 1'b0;
     end else begin
-      out_count       <= out_count + {1'b0, push} - {1'b0, out_take};
-      out_write_index <= out_write_index ^ push;
+      out_count       <= bypass ? count_added : count_kept;
+      out_write_index <= (out_write_index ^ release_any) ^ bypass;
       out_read_index  <= out_read_index ^ out_take;
     end
   end
@@ -448,7 +475,7 @@ module tacora_release_queue #(
   // The free slot takes the candidate word, and push alone counts it
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (~out_count[1] & (out_write_index == k[0]) & (grant_any | enq_valid)) begin
+      if (~out_count[1] & (out_write_index == k[0]) & (grant_data_any | enq_valid)) begin
         out_word[k] <= push_word;
       end
     end
@@ -480,7 +507,7 @@ module tacora_release_queue #(
     if (rst) begin
       track_valid <= '0;
     end else begin
-      track_valid <= track_valid_shifted | (track_load & {TRACK_DEPTH{push}});
+      track_valid <= track_valid_shifted | (track_load & {TRACK_DEPTH{release_any}}) | (track_load & {TRACK_DEPTH{bypass}});
     end
   end
 
@@ -501,11 +528,13 @@ module tacora_release_queue #(
   end
 
   // Oldest record against every entry, for the next cycle, so that a raise
-  // starts from flops
+  // starts from flops. A record loaded into an empty slot 0 is compared one
+  // cycle late, because its word cannot depart before it has been written,
+  // so no pop reads the compare in that cycle.
   always_ff @(posedge clk) begin
     logic [4:0] head_offset;
     logic [4:0] offset;
-    head_offset = track_load[0] ? push_offset : (pop ? track_offset[1] : track_offset[0]);
+    head_offset = pop ? track_offset[1] : track_offset[0];
     for (int i = 0; i < RQ_DEPTH; i++) begin
       offset         = (enq_fire & free_slot[i]) ? enq_offset : entry_offset[i];
       head_slower[i] <= head_offset > offset;
@@ -515,13 +544,16 @@ module tacora_release_queue #(
 
   // The departure count may jump by two. It is registered once, because it
   // arrives late from the synchronizer and a late departure only delays.
-  // Departures are taken one a cycle, and the difference is the backlog.
+  // Departures are taken one a cycle, and the difference is the backlog,
+  // which is compared before the edge so that pop starts from a flop.
   always_ff @(posedge clk) begin
     dep_taken <= dep_count;
     if (rst) begin
-      dep_seen <= dep_count;
+      dep_seen    <= dep_count;
+      dep_pending <= 1'b0;
     end else begin
-      dep_seen <= dep_seen + {3'd0, pop};
+      dep_seen    <= dep_seen + {3'd0, pop};
+      dep_pending <= dep_count != (dep_seen + {3'd0, pop});
     end
   end
 
@@ -584,7 +616,7 @@ module tacora_release_queue #(
   // Activity
   // --------------------------------------------------------------------------
 
-  assign busy = (|entry_valid) | track_valid[0] | (dep_taken != dep_seen) | (dep_count != dep_taken) | rel_valid
+  assign busy = (|entry_valid) | track_valid[0] | dep_pending | (dep_count != dep_taken) | rel_valid
               | stamp_valid | (|recent_valid);
 
 endmodule

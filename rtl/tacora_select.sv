@@ -217,70 +217,107 @@ module tacora_select
   // --------------------------------------------------------------------------
   // Credit view at PICK
   // --------------------------------------------------------------------------
-  // The store is sampled for the frame that holds PICK in the next cycle.
-  // A debit enters the store two edges after the lanes send it, because the
-  // credit unit registers it first, so the sample adds the debits sent in
-  // this cycle and in the one before (a copy of the credit unit's register).
-  // PICK then adds the debits sent in its own cycle. This holds under any
-  // stall.
+  // A frame entering PICK takes its count from the store, read for the CORR
+  // row. A debit enters the store two edges after the lanes send it, because
+  // the credit unit registers it first, so the sample adds the debits sent
+  // in this cycle and in the one before (a copy of the credit unit's
+  // register). PICK then adds the debits sent in its own cycle.
+  //
+  // A held frame does not read the store again, which keeps the hold off
+  // the store read. Its count grows by the debits sent in the held cycle.
+  // When the row is written at this edge, the row was cleared one edge
+  // earlier, and the store then holds only the debits of the cycle before
+  // that clear, so the count restarts from the last three cycles of debits.
   logic [1:0]      sent_valid_q;
   logic [13:0]     sent_row_q;
   logic [3:0]      sent_member_q;
+  logic [1:0]      early_valid_q;
+  logic [13:0]     early_row_q;
+  logic [3:0]      early_member_q;
   logic [3:0][4:0] pick_deb_q;
+  logic [3:0][4:0] pick_deb_next;
+  logic [3:0][4:0] first_count;
+  logic [3:0][4:0] held_count;
+  logic            near_full_q;
+  logic            pick_cleared;
   logic [3:0][1:0] feed_corr_now;
   logic [3:0][1:0] feed_corr_sent;
   logic [3:0][1:0] feed_pick_now;
   logic [3:0][1:0] feed_pick_sent;
-  logic [3:0][2:0] feed_debits;
+  logic [3:0][1:0] feed_pick_early;
   logic [3:0][1:0] pick_debits;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sent_valid_q <= 2'b00;
+      early_valid_q <= 2'b00;
     end else begin
       sent_valid_q <= peer_debit_valid;
+      early_valid_q <= sent_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     sent_row_q <= peer_debit_row;
     sent_member_q <= peer_debit_member;
+    early_row_q <= sent_row_q;
+    early_member_q <= sent_member_q;
   end
 
-  assign deb_row = pick_next;
+  assign deb_row = corr_row;
+  assign pick_cleared = ct_wen && (ct_waddr == pick_row);
   assign feed_corr_now = debit_count(corr_row, peer_debit_valid, peer_debit_row, peer_debit_member);
   assign feed_corr_sent = debit_count(corr_row, sent_valid_q, sent_row_q, sent_member_q);
   assign feed_pick_now = debit_count(pick_row, peer_debit_valid, peer_debit_row, peer_debit_member);
   assign feed_pick_sent = debit_count(pick_row, sent_valid_q, sent_row_q, sent_member_q);
+  assign feed_pick_early = debit_count(pick_row, early_valid_q, early_row_q, early_member_q);
   assign pick_debits = feed_pick_now;
 
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
-      if (hold_back) begin
-        feed_debits[m] = {1'b0, feed_pick_now[m]} + {1'b0, feed_pick_sent[m]};
+      first_count[m] = {1'b0, deb_data[4*m +: 4]} + {3'd0, feed_corr_now[m]} + {3'd0, feed_corr_sent[m]};
+      if (pick_cleared) begin
+        held_count[m] = {3'd0, feed_pick_now[m]} + {3'd0, feed_pick_sent[m]} + {3'd0, feed_pick_early[m]};
       end else begin
-        feed_debits[m] = {1'b0, feed_corr_now[m]} + {1'b0, feed_corr_sent[m]};
+        held_count[m] = pick_deb_q[m] + {3'd0, feed_pick_now[m]};
       end
     end
   end
 
+  assign pick_deb_next = hold_back ? held_count : first_count;
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < MEMBERS; m++) begin
-      pick_deb_q[m] <= {1'b0, deb_data[4*m +: 4]} + {2'd0, feed_debits[m]};
-    end
+    pick_deb_q <= pick_deb_next;
   end
 
   // A count of 12 can take two more debits from each lane before the
   // store entry would pass 15, since the sample already holds every debit
-  // sent before the PICK cycle
+  // sent before the PICK cycle. The test is registered with the count. For
+  // a new sample the store count is compared with 12 less the debits to be
+  // added, which are known early, so the test adds little after the read.
+  logic [3:0] first_full;
+  logic [3:0] held_full;
+
   always_comb begin
-    near_full = 1'b0;
     for (int m = 0; m < MEMBERS; m++) begin
-      if (pick_deb_q[m] >= 5'd12) begin
-        near_full = 1'b1;
-      end
+      logic [3:0] stored;
+      stored = deb_data[4*m +: 4];
+      case ({1'b0, feed_corr_now[m]} + {1'b0, feed_corr_sent[m]})
+        3'd0:    first_full[m] = stored[3] && stored[2];
+        3'd1:    first_full[m] = stored[3] && (stored[2] || (stored[1] && stored[0]));
+        3'd2:    first_full[m] = stored[3] && (stored[2] || stored[1]);
+        3'd3:    first_full[m] = stored[3] && (stored[2] || stored[1] || stored[0]);
+        default: first_full[m] = stored[3];
+      endcase
+      held_full[m] = (held_count[m] >= 5'd12);
     end
   end
+
+  always_ff @(posedge clk) begin
+    near_full_q <= hold_back ? |held_full : |first_full;
+  end
+
+  assign near_full = near_full_q;
 
   // The view of member m is V - p, saturated at -128. V, the base less the
   // sampled count, comes from flops, and p, the debits sent in this cycle,
