@@ -28,6 +28,11 @@ global_placement -timing_driven -routability_driven -density $density \
   -pad_left 1 -pad_right 1
 connect_supplies
 
+# Global placement leaves some cells over the macro halos, so the cells are
+# legalized here and the keep-out checks read a legal placement.
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
 # ----------------------------------------------------------------------------
 # Gate checks
 # ----------------------------------------------------------------------------

@@ -22,6 +22,11 @@
   localparam int LATE_MARGIN      = 3;
   localparam int DEPART_KEEP      = 400;
 
+  // Release slot: a word offered right behind the previous word of its lane
+  // follows it by one port cycle, at most two core edges with 1176 ps
+  // against 889 ps.
+  localparam int PORT_EDGES       = 2;
+
   // Key bits other than the domain (d_id bits 23:16, key bits 39:32).
   localparam bit [63:0] FREE_KEY_BITS = 64'hFFFF_FF00_FFFF_FFFF;
 
@@ -438,6 +443,10 @@
     int         late_excess_max;
     int         late_cross;
     int         row_departs [128][$];
+    bit         slot_chain;
+    int         slot_bound_used;
+    int         last_wmax [2];
+    int         last_id [2];
 
     function void init_records();
       records.delete();
@@ -465,6 +474,10 @@
       late_excess_max = -1000;
       late_cross = 0;
       for (int row = 0; row < 128; row++) row_departs[row].delete();
+      slot_chain = 1'b0;
+      slot_bound_used = 0;
+      last_wmax = '{-1000, -1000};
+      last_id = '{-1, -1};
     endfunction
 
     // order per lane and row
@@ -665,6 +678,8 @@
         if (r.late_check) check_late(r);
         note_departure(r);
       end
+      last_wmax[lane] = r.wmax_core;
+      last_id[lane] = r.id;
       if (workload_active && r.routed) workload_departed(r);
       if (r.detached) begin
         if (r.flag == FLAG_STATIC) check_static_alone(r, low, high);
@@ -842,6 +857,14 @@
           bound = candidate;
           cause = j.id;
         end
+      end
+      // REL releases one word per core cycle, the oldest eligible first, so
+      // a frame that waits for the slot behind eligible frames of other rows
+      // is written at the latest one slot after the word ahead of it
+      if (slot_chain && last_id[r.lane] >= 0 && last_wmax[r.lane] + PORT_EDGES > bound) begin
+        bound = last_wmax[r.lane] + PORT_EDGES;
+        cause = last_id[r.lane];
+        slot_bound_used = slot_bound_used + 1;
       end
       excess = r.wmax_core - bound;
       late_checked = late_checked + 1;
@@ -1346,6 +1369,9 @@
       if (late_checked > 0)
         $display("SUMMARY %s: %0d release bounds checked (%0d held, %0d with a binding time of the other lane), latest release %0d core cycles from its bound (margin %0d)",
                  test_name, late_checked, late_held, late_cross, late_excess_max, LATE_MARGIN);
+      if (slot_bound_used > 0)
+        $display("SUMMARY %s: %0d release bounds set by the word ahead in the release slot",
+                 test_name, slot_bound_used);
       if (credit_strict > 0)
         $display("SUMMARY %s: %0d timed member choices checked without open events", test_name, credit_strict);
     endfunction

@@ -528,6 +528,7 @@
     deskew_precision();
     deskew_age_gaps();
     deskew_kept_times();
+    deskew_release_slot();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -781,6 +782,96 @@
           kept_round(lane, row, 5 + (2 * pass + lane + row) % 7);
       checkpoint();
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Release slot and drain behind back-pressure
+  // ---------------------------------------------------------------------------
+
+  localparam int SLOT_FRAMES  = 8;
+  localparam int DRAIN_FRAMES = 48;
+
+  // Slow frame k leaves k port cycles after the first, 1.32k core cycles,
+  // so its offset is reduced by the whole cycles of that spacing. The times
+  // of all eight rows then pass within about one core cycle, and the eight
+  // fast frames become eligible together.
+  function automatic int slot_offset(int k);
+    return 31 - (k * 1176) / 889;
+  endfunction
+
+  task automatic slot_round(int vc);
+    exchange_t e;
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < SLOT_FRAMES; k++) begin
+        e = model.make_exchange(lane, 8 * lane + k, vc);
+        model.send_timed(lane, e, 0, 1'b0, 1'b1);
+      end
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < SLOT_FRAMES; k++) begin
+        e = model.make_exchange(lane, 8 * lane + k, vc);
+        model.send_timed(lane, e, 0, 1'b0, 1'b1);
+      end
+    drain();
+  endtask
+
+  // Transfers at dec{n} after dec_ready rises with the release queue full of
+  // eligible frames. The 12 in-flight records cover the release buffer, the
+  // decision FIFO and the output stage, so the link runs at one word per port
+  // cycle from the first edge. DRAIN_SLACK allows two port cycles for the
+  // ready register of the bench and the first transfer edge.
+  localparam int DRAIN_SLACK = 2;
+
+  task automatic deskew_release_slot();
+    exchange_t e;
+    int base [2];
+    bit late [2];
+    info("release slot: eight rows eligible together, then a full queue drained at the port rate");
+    after_port_edge();
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    wait_ready();
+    for (int t = 0; t < 16; t++)
+      model.trunk_simple(t, slot_offset(t % 8), 0, 0, 0, 2, 1'b1);
+    for (int d = 0; d < 16; d++) model.set_route(d, d);
+    for (int row = 0; row < 128; row++) model.credit(row / 8, row % 8, 1, 1, 0, 0);
+    checkpoint();
+
+    model.slot_chain = 1'b1;
+    for (int vc = 0; vc < 8; vc++) slot_round(vc);
+    model.slot_chain = 1'b0;
+    checkpoint();
+
+    // Every row idle for more than 128 core cycles, so no time is live and
+    // each queued frame, the first of its row, is eligible at once.
+    core_cycles(300);
+    set_ready(0, READY_LOW);
+    set_ready(1, READY_LOW);
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < DRAIN_FRAMES; k++) begin
+        e = model.make_exchange(lane, 8 * lane + k / 8, k % 8);
+        model.send(lane, e);
+      end
+    port_cycles(120);
+    if (ing_ready[0] || ing_ready[1])
+      fail("release slot: ingress ready still 1 with dec_ready low and 48 frames sent per lane");
+    set_ready(0, READY_ALWAYS);
+    set_ready(1, READY_ALWAYS);
+    @(posedge clk_port);
+    base = '{dec_transfers[0], dec_transfers[1]};
+    late = '{1'b0, 1'b0};
+    for (int t = 1; t <= DRAIN_FRAMES + DRAIN_SLACK; t++) begin
+      after_port_edge();
+      for (int lane = 0; lane < 2; lane++) begin
+        int moved;
+        moved = dec_transfers[lane] - base[lane];
+        if (!late[lane] && moved < DRAIN_FRAMES && moved < t - DRAIN_SLACK) begin
+          late[lane] = 1'b1;
+          fail($sformatf("release slot: dec%0d moved %0d words in the %0d port cycles after dec%0d_ready rose",
+                         lane, moved, t, lane));
+        end
+      end
+    end
+    drain();
+    checkpoint();
   endtask
 
   // ===========================================================================
