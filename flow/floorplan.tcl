@@ -4,6 +4,15 @@
 
 source flow/load.tcl
 read_stage synth
+
+# The synthesized database holds only the RVT cells. The other repair
+# flavours join it here, and every later stage reads them from the database.
+foreach flavour $repair_vt_flavours {
+  set lef [dict get $vt_lefs $flavour]
+  if {[[ord::get_db] findLib $lef] eq "NULL"} {
+    read_lef -library $lef_dir/$lef.lef
+  }
+}
 read_constraints $func_sdc
 
 # ----------------------------------------------------------------------------

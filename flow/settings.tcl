@@ -13,11 +13,27 @@ set lib_dir       $platform_dir/lib/NLDM
 set macro_master  fakeregfile_128x64
 set macro_lib     $lib_dir/$macro_master.lib
 set cell_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+
+# Synthesis maps in RVT alone. Repair may also size critical cells into LVT,
+# while SLVT stays out for its cell share limit and its idle leakage.
+set repair_vt_flavours {RVT LVT}
+if {[info exists ::env(REPAIR_VT)]} {
+  set repair_vt_flavours $::env(REPAIR_VT)
+}
+set vt_lefs {
+  RVT  asap7sc7p5t_28_R_1x_220121a
+  LVT  asap7sc7p5t_28_L_1x_220121a
+  SLVT asap7sc7p5t_28_SL_1x_220121a
+}
+set lef_dir $platform_dir/lef
+
 set corner_libs {}
 foreach {corner process} {slow SS fast FF} {
   set files {}
-  foreach {family release} $cell_families {
-    lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_RVT_${process}_nldm_${release}.lib*]
+  foreach flavour $repair_vt_flavours {
+    foreach {family release} $cell_families {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${family}_${flavour}_${process}_nldm_${release}.lib*]
+    }
   }
   dict set corner_libs $corner [concat $files $macro_lib]
 }

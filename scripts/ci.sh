@@ -40,6 +40,7 @@ mkdir -p build
 
 step model     python3 -m unittest discover -s model -p "test_*.py"
 step function  signoff_step build/ci_function --only lock,design,bench,mutants
+step xcheck    make --no-print-directory xcheck
 step flow      make --no-print-directory gpl
 step early     signoff_step build/ci_early --early build/flow/gpl.odb
 step floorplan make --no-print-directory check-floorplan CHECK_DB=build/flow/gpl.odb
