@@ -14,9 +14,10 @@ set macro_master  fakeregfile_128x64
 set macro_lib     $lib_dir/$macro_master.lib
 set cell_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 
-# Synthesis maps in RVT alone. Repair may also size critical cells into LVT,
-# while SLVT stays out for its cell share limit and its idle leakage.
-set repair_vt_flavours {RVT LVT}
+# Synthesis maps in RVT alone. Repair may size critical cells into LVT and
+# SLVT. Run P5 put 2.3% of the cells in SLVT, far inside the limit of 35%,
+# and its leakage is measured against the idle-power target later.
+set repair_vt_flavours {RVT LVT SLVT}
 if {[info exists ::env(REPAIR_VT)]} {
   set repair_vt_flavours $::env(REPAIR_VT)
 }
