@@ -40,8 +40,12 @@ SLVT cells         0            2,519 (2.3%)
 ================== ============ ============
 
 The cell shares count every placed standard cell except taps (109,272). The
-clk_cfg and clk_port groups and the fast-corner figures are in the report of
-this run, and the README's table quotes them.
+other groups at the slow corner are clk_cfg +157.3 ps, clk_port +277.9 ps and
+the crossing bounds +520.5 ps, with every group positive at the fast corner
+and hold +1.4 ps there before the clock tree. The design area is 18,613 um2
+(62%). A global route of this placement shows no overflow (28.0% of the M2 to
+M7 resources), and with its parasitics clk_core reads -50.0 ps (1,382
+endpoints), so the margin to the bound is thin once wires are routed.
 
 3 What was not checked
 ======================

@@ -21,7 +21,7 @@ P1    a287238    place     -695.8    -1,541.0   +1.4     0     17,758    p1_firs
 P2    a8f47dd    place     -369.5    -197.4     +1.5     --    --        p2_retimed_placement.rst
 P3    a8f47dd    place     -169.6    -165.5     +1.4     --    --        p3_lvt_repair.rst
 P4    8876bde    place     -79.9     -9.0       +1.4     0     18,698    p4_second_retiming.rst
-P5    8876bde    place     -27.4     -0.48      P5H      P5O   P5A       p5_slvt_repair.rst
+P5    8876bde    place     -27.4     -0.48      +1.4     0     18,613      p5_slvt_repair.rst
 ===== ========== ========= ========= ========== ======== ===== ========= ====================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
