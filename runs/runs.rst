@@ -14,18 +14,19 @@ placement, and area the design area that report_design_area gives
 (standard cells, taps and macros). No run has reached detailed routing, so
 no DRC count exists yet. The clk_cfg and clk_port groups met in every run.
 
-===== ========== ========= ========= ========== ======== ===== ========= ====================================
+===== ========== ========= ========= ========== ======== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  Area um2  Record
-===== ========== ========= ========= ========== ======== ===== ========= ====================================
-P1    a287238    place     -695.8    -1,541.0   +1.4     0     17,758    p1_first_placement.rst
-P2    a8f47dd    place     -369.5    -197.4     +1.5     --    --        p2_retimed_placement.rst
-P3    a8f47dd    place     -169.6    -165.5     +1.4     --    --        p3_lvt_repair.rst
-P4    8876bde    place     -79.9     -9.0       +1.4     0     18,698    p4_second_retiming.rst
-P5    8876bde    place     -27.4     -0.48      +1.4     0     18,613      p5_slvt_repair.rst
-===== ========== ========= ========= ========== ======== ===== ========= ====================================
+===== ========== ========= ========= ========== ======== ===== ========= ===========================================
+P1    a287238    place     -695.8    -1,541.0   +1.4     0     17,758    Run P1, first synthesis and placement
+P2    a8f47dd    place     -369.5    -197.4     +1.5     --    --        Run P2, placement of retimed RTL
+P3    a8f47dd    place     -169.6    -165.5     +1.4     --    --        Run P3, LVT cells in placement repair
+P4    8876bde    place     -79.9     -9.0       +1.4     0     18,698    Run P4, second retiming with LVT repair
+P5    8876bde    place     -27.4     -0.48      +1.4     0     18,613    Run P5, SLVT cells in placement repair
+===== ========== ========= ========= ========== ======== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
 taken through the global route of the report stage). P3 is the netlist of P2
 with LVT cells allowed in placement repair; P4 is the RTL of the second
-retiming with the P3 flow, and P5 the netlist of P4 with SLVT cells allowed as well. The model sweep that set RQ_DEPTH is recorded in
-rq_depth_model.rst.
+retiming with the P3 flow, and P5 the netlist of P4 with SLVT cells allowed
+as well. The model sweep that set RQ_DEPTH is the record 'Release-queue
+depth, model sweep'.

@@ -13,7 +13,8 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Placed layout](runs/layout.png)
 
-The picture is the placed design of run P5 (runs/p5_slvt_repair.rst): logic
+The picture is the placed design of run P5 (record 'Run P5, SLVT cells in
+placement repair'): logic
 in blue, flops in green, buffers in red, clock gates in purple, the seven
 macros dark with their hold-buffer zones in yellow, pins red on the edges.
 Lane 0 holds the north edge (xt0a, xt0b, ct0), lane 1 the south edge, and
@@ -78,7 +79,7 @@ Closed:
   table (doc/design_review.rst, DR-1 to DR-15).
 - Murphi message and pipeline models (`make model`, outside CI), Python
   reference model with its self-test and the release-queue sizing
-  (runs/rq_depth_model.rst, RQ_DEPTH 16).
+  (record 'Release-queue depth, model sweep', RQ_DEPTH 16).
 - The full-size RTL of every unit, the self-checking bench (eleven runs,
   BENCH PASS in about 16 s), the four-state check in Icarus, and mutants in CI.
 - Constraints for func and shift, and the flow through placement with scan
