@@ -852,7 +852,24 @@ release queue's entry state to every CORR and PICK register, failed by 389 ps,
 and the 32-bit counters by up to 506 ps. The RTL now takes the seed part of
 the CRC at RD, registers the debits and stamps in the credit unit, selects
 the near row a cycle ahead, registers enq_ready, adds POST and splits the
-counters into bytes (section 1). It has not been placed again.
+counters into bytes (section 1). Two more rounds followed (run records Run
+P2, placement of retimed RTL, and Run P4, second retiming with LVT repair):
+PICK carries a held frame's debit count from registers, and the release
+queue chooses its grant a cycle ahead. Placement repair may size cells into
+LVT and SLVT. The present RTL places as follows (record Run P5, SLVT cells
+in placement repair), with 2.3% of the cells in SLVT.
+
+=========== ======= ============== =================
+Group       WNS ps  TNS ps         Failing endpoints
+=========== ======= ============== =================
+clk_core    -27.4   -476           99
+clk_cfg     +157.3  0              0
+clk_port    +277.9  0              0
+path delay  +520.5  0              0
+=========== ======= ============== =================
+
+Every clock lies within 5% of its period after placement. With the
+parasitics of a global route, clk_core reads -50.0 ps.
 
 8.1 LOOK stage
 --------------
@@ -1126,17 +1143,15 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 
 The points below are open.
 
-* clk_core timing. Run P1 missed clk_core by 696 ps, and the retimed RTL has
-  not been placed. Mapped estimates of the retimed units, at zero wire load
-  and without derate, leave PICK about 107 ps short (section 8.1) and the
-  credit row write with 0 to 80 ps before wires (section 8.2). A whole-design
-  estimate with the SDC's derates and loads is worse, down to about -257 ps at
-  the debit member. The row write, the credit unit's read of the stamp row and
-  the member choice at PICK are expected to fail at placement.
-* Cell count. Run P1 leaves 2,083 cells below the ceiling of 100,000 before
-  the clock tree and hold repair. In an estimate mapping the retimed
-  selection stage grows by about 1,900 cells in each lane and the credit unit
-  falls by about 1,300, which takes more than that margin.
+* clk_core timing. Run P5 meets the 5% bound after placement (-27.4 ps) but
+  reads -50.0 ps with global-route parasitics. The held PICK debit count,
+  the trunk register at CFG, the exchange entry written back, the credit
+  unit's near-limit pick and the lanes' credit-copy write data are the
+  deepest remaining paths (record Run P4, second retiming with LVT repair).
+* Cell count. The present RTL maps to 106,426 cells with ABC's buffers
+  (run P4), about twice the estimate and above the 100,000 of the
+  specification's size figure, within the 1.5 times that the size check
+  allows with buffers aside.
 * Throughput over 64 rows. The block gives 1998 to 1999 descriptors per 1,000
   clk_port cycles on the RTL against 2000 (section 8.8), with RQ_DEPTH at
   16.
