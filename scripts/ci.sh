@@ -39,7 +39,7 @@ check_refuses_bad_input() {
 mkdir -p build
 
 step model     python3 -m unittest discover -s model -p "test_*.py"
-step function  signoff_step build/ci_function --only lock,design,bench,mutants
+step function  signoff_step build/ci_function --only lock,design,bench,mutants,coverage
 step xcheck    make --no-print-directory xcheck
 step flow      make --no-print-directory gpl
 step early     signoff_step build/ci_early --early build/flow/gpl.odb

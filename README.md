@@ -44,7 +44,7 @@ through scan stitching, the clock tree, routing and GDS yet.
 | about 50,000 cells | 106,426 at synthesis with ABC's buffers; 19,156 flops after placement | run P4 |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core at 53.0%, 62% after placement | runs P4, P5 |
 | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | `signoff --only mutants`, commit d915cb7 |
-| coverage 90% of lines and branches | not run yet | |
+| coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit 4581d52 |
 
 ## Tools
 
@@ -59,7 +59,7 @@ outside CI). The ASAP7 kit is read from the installed flow and never copied.
     make ci
 
 This runs, in order: the reference model's self-test; `signoff run
-signoff/tacora_trk.toml --only lock,design,bench,mutants`; the flow through
+signoff/tacora_trk.toml --only lock,design,bench,mutants,coverage`; the flow through
 global placement (`make gpl`), which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply;
 `signoff run --early` on the placed database; and the floorplan and scan check
@@ -81,7 +81,8 @@ Closed:
   reference model with its self-test and the release-queue sizing
   (record 'Release-queue depth, model sweep', RQ_DEPTH 16).
 - The full-size RTL of every unit, the self-checking bench (eleven runs,
-  BENCH PASS in about 16 s), the four-state check in Icarus, and mutants in CI.
+  BENCH PASS in about 16 s), the four-state check in Icarus, and mutants and
+  coverage in CI.
 - Constraints for func and shift, and the flow through placement with scan
   flops, clock gates, OCV and uncertainty, placed within 5% of every period
   at SS (run P5).
@@ -100,7 +101,7 @@ Open:
 - Not built yet: scan chain stitching with lockup latches, the clock trees,
   hold repair, routing, GDS, the whole sign-off in both modes, the target
   scripts (hold-cell share, idle power, SLVT share, utilization, flat
-  timing), coverage in CI, and the RTL freeze.
+  timing), and the RTL freeze.
 - `make -C model/murphi model-fault` fails on purpose: one seeded fault is
   caught only at a model size that exceeds the five-minute limit (spec
   section 9).
