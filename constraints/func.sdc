@@ -87,6 +87,19 @@ set_max_delay 888.8 -ignore_clock_latency -from $reset_in
 set_false_path -hold -from $reset_in
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The chains carry no data in func, yet scan_in reaches the first SI pin of
+# its chain and scan_out follows the last flop. Both are bounded to one core
+# period so that no path is left untimed, and hold has no meaning on them.
+set scan_data_in  [get_ports {scan_in[*]}]
+set scan_data_out [get_ports {scan_out[*]}]
+set_max_delay 888.8 -ignore_clock_latency -from $scan_data_in
+set_max_delay 888.8 -ignore_clock_latency -to   $scan_data_out
+set_false_path -hold -from $scan_data_in
+set_false_path -hold -to   $scan_data_out
+
+# ----------------------------------------------------------------------------
 # clk_port crossings
 # ----------------------------------------------------------------------------
 # clk_port is asynchronous to clk_core. Every crossing goes through a

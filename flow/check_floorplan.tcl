@@ -283,6 +283,7 @@ foreach inst [[block] getInsts] {
     if {![on_scan_enable [[$inst findITerm SE] getNet]]} { lappend gates_off [$inst getName] }
     continue
   }
+  if {[$master getName] eq $lockup_cell} continue
   if {![string match ${scan_cell}_* [$master getName]]} {
     lappend plain_flops [$inst getName]
     continue
@@ -296,7 +297,104 @@ result [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] scan_flops \
   "$scan_flops scan flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [lrange $plain_flops 0 4]" : ""}]"
 result [expr {[llength $loose] == 0}] scan_enable "[llength $loose] scan flops with SE off scan_en or SI open"
 result [expr {[llength $gates_off] == 0}] gate_test_enable "[llength $gates_off] clock gates with SE off scan_en"
-puts "NOTE scan_chains: chains are stitched in a later stage and are not judged here"
+
+# Each chain is followed from scan_in through buffers, flops and lockup
+# latches to scan_out. A change of clock tree must pass a lockup latch, and
+# a chain must not end on a synchronizer stage that feeds another stage.
+proc chain_successors {net} {
+  global scan_cell lockup_cell
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*\]} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ${scan_cell}_* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {$master eq $lockup_cell && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set last_stage {}
+foreach inst [[block] getInsts] {
+  if {![string match ${scan_cell}_* [[$inst getMaster] getName]]} continue
+  set key [group_key [$inst getName]]
+  if {$key eq ""} continue
+  lassign $key group stage
+  if {![dict exists $last_stage $group] || [dict get $last_stage $group] < $stage} {
+    dict set last_stage $group $stage
+  }
+}
+
+set chain_faults {}
+set chained 0
+set lengths {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set bterm [[block] findBTerm scan_in\[$index\]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$index\] open"
+    continue
+  }
+  set net [$bterm getNet]
+  set domain ""
+  set latch_seen 0
+  set length 0
+  set last ""
+  while {1} {
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $index forks or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$index\]"} { lappend chain_faults "chain $index ends at $object" }
+      break
+    }
+    if {$kind eq "latch"} {
+      set latch_seen 1
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set flop_domain [clock_port [[$object findITerm CLK] getNet]]
+    if {$domain ne "" && $flop_domain ne $domain && !$latch_seen} {
+      lappend chain_faults "chain $index passes from $domain to $flop_domain without a lockup at [$object getName]"
+    }
+    if {[info exists visited([$object getName])]} {
+      lappend chain_faults "chain $index visits [$object getName] twice"
+      break
+    }
+    set visited([$object getName]) 1
+    set domain $flop_domain
+    set latch_seen 0
+    set last $object
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$last ne ""} {
+    set key [group_key [$last getName]]
+    if {$key ne "" && [lindex $key 1] < [dict get $last_stage [lindex $key 0]]} {
+      lappend chain_faults "chain $index ends on synchronizer stage [$last getName]"
+    }
+  }
+  lappend lengths $length
+  incr chained $length
+}
+result [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] scan_chains \
+  "$scan_chains chains of [join $lengths {, }] flops, $chained of $scan_flops flops chained[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Routing layers

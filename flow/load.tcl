@@ -211,3 +211,61 @@ proc check_supplies {{legal 1}} {
   }
   puts "check: every supply pin on its net, grid connected"
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The clock net is followed back through gates and buffers to its port.
+proc clock_port {net} {
+  global clock_root_cache
+  set start $net
+  set seen {}
+  while {1} {
+    set key [$net getName]
+    if {[info exists clock_root_cache($key)]} {
+      set port $clock_root_cache($key)
+      break
+    }
+    lappend seen $key
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set port [[lindex $bterms 0] getName]
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 731 "clock net [$start getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      utl::error FLW 732 "clock net [$start getName] ends at [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  foreach key $seen {
+    set clock_root_cache($key) $port
+  }
+  return $port
+}
+
+# Group members are found by name: stage1 and stage2 of the two-flop
+# synchronizers, chain[0] to chain[2] of the reset synchronizers.
+proc group_key {name} {
+  if {[regexp {^(.*)\.stage[12](.*)$} $name -> prefix suffix]} {
+    return [list $prefix|$suffix [expr {[string match *.stage1* $name] ? 0 : 1}]]
+  }
+  if {[regexp {^(.*u_rst_[a-z_]+)\.chain\\?\[([0-2])\\?\](.*)$} $name -> prefix stage suffix]} {
+    return [list $prefix|$suffix $stage]
+  }
+  return {}
+}

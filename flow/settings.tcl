@@ -123,6 +123,11 @@ set gate_master_pattern ICG*
 set tie_low_cell  TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 
+# Chains, lockup latch (transparent while the clock is low) and port buffer
+set scan_chains      8
+set lockup_cell      DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx4_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
@@ -131,3 +136,44 @@ set place_density     0.62
 set place_density_margin 0.05
 set setup_margin      0.0
 set max_displacement  {50 20}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# LVT tree buffers keep the insertion delay under 350 ps at SS. Small leaf
+# clusters keep the clock-pin slew under 60 ps at TT.
+set clock_wire_layer     M5
+set macro_clock_pins     {wclk rclk}
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_cluster_size     20
+set cts_cluster_diameter 40
+set cts_repair_tns       100
+
+# Clock gates by the registers that they drive straight, and the gate that
+# drives a tree
+set direct_gate_cells {
+   8 ICGx2_ASAP7_75t_L
+  16 ICGx3_ASAP7_75t_L
+  24 ICGx4_ASAP7_75t_L
+  32 ICGx5_ASAP7_75t_L
+}
+set tree_gate_cell ICGx5_ASAP7_75t_L
+
+# Root delay for balancing the trees, and its delay at SS
+set balance_buffer       BUFx12_ASAP7_75t_L
+set balance_buffer_delay 20.0
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+set hold_margin 10.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustment    0.25
+set congestion_iterations 100
+set route_iterations      64
+set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells        {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

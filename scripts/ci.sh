@@ -33,7 +33,7 @@ signoff_step() {
 
 # The floorplan check must refuse a layout that breaks its rules.
 check_refuses_bad_input() {
-    ! make --no-print-directory check-floorplan CHECK_DB=build/flow/gpl.odb CHECK_CASE=tests/cases/floorplan_bad.tcl
+    ! make --no-print-directory check-floorplan CHECK_DB=build/flow/chains.odb CHECK_CASE=tests/cases/floorplan_bad.tcl
 }
 
 mkdir -p build
@@ -41,9 +41,9 @@ mkdir -p build
 step model     python3 -m unittest discover -s model -p "test_*.py"
 step function  signoff_step build/ci_function --only lock,design,bench,mutants,coverage
 step xcheck    make --no-print-directory xcheck
-step flow      make --no-print-directory gpl
-step early     signoff_step build/ci_early --early build/flow/gpl.odb
-step floorplan make --no-print-directory check-floorplan CHECK_DB=build/flow/gpl.odb
+step flow      make --no-print-directory chains
+step early     signoff_step build/ci_early --early build/flow/chains.odb
+step floorplan make --no-print-directory check-floorplan CHECK_DB=build/flow/chains.odb
 step refuses   check_refuses_bad_input
 
 echo

@@ -7,10 +7,13 @@ design  = "design.json"
 # clk_cfg is the divide-by-2 of the core PLL, edge-aligned at the pin
 related_clocks = [["clk_core", "clk_cfg"]]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb   = "$flow/final.odb"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,6 +41,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and the eight chains stitched after synthesis"
+
+# The chains pass between clock trees through lockup latches.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 # ----------------------------------------------------------------------------
 # Crossings

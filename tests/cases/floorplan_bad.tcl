@@ -26,3 +26,12 @@ foreach bpin [$bterm getBPins] {
 
 # A plain flop without a scan twin
 odb::dbInst_create [block] [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain_flop
+
+
+# One scan flop taken off its chain
+foreach inst [[block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
