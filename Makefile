@@ -58,6 +58,12 @@ $(eval $(call stage,pdn,floorplan))
 $(eval $(call stage,scan,pdn))
 $(eval $(call stage,gpl,scan))
 $(eval $(call stage,place,gpl))
+$(eval $(call stage,chains,place))
+$(eval $(call stage,cts,chains))
+$(eval $(call stage,hold,cts))
+$(eval $(call stage,grt,hold))
+$(eval $(call stage,route,grt))
+$(eval $(call stage,final,route))
 
 # ----------------------------------------------------------------------------
 # Reports and checks
@@ -115,6 +121,19 @@ early: $(BUILD)/gpl.odb
 ci:
 	bash scripts/ci.sh
 
+# The whole sign-off on the routed layout, in both modes at both corners,
+# then the targets that the command does not measure. The figures go to
+# runs/signoff.csv.
+.PHONY: signoff
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
+	$(MAKE) targets
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Hand-off views, target scripts and scan simulation
+# ----------------------------------------------------------------------------
+include $(sort $(wildcard mk/*.mk))
