@@ -57,25 +57,6 @@ puts "chains: [llength $flops] scan flops, $groups synchronizer groups kept in o
 # ----------------------------------------------------------------------------
 # Order along a Hilbert curve, domain by domain
 # ----------------------------------------------------------------------------
-proc hilbert_index {order x y} {
-  set index 0
-  for {set s [expr {1 << ($order - 1)}]} {$s > 0} {set s [expr {$s >> 1}]} {
-    set rx [expr {($x & $s) > 0}]
-    set ry [expr {($y & $s) > 0}]
-    incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
-    if {$ry == 0} {
-      if {$rx == 1} {
-        set x [expr {$s - 1 - $x}]
-        set y [expr {$s - 1 - $y}]
-      }
-      set t $x
-      set x $y
-      set y $t
-    }
-  }
-  return $index
-}
-
 set core [[block] getCoreArea]
 set curve_order 10
 set cells_per_side [expr {1 << $curve_order}]

@@ -35,6 +35,83 @@ foreach inst [macros] {
 # registers, few enough for one cluster, is sized to drive them and keeps no
 # tree of its own. Larger gates, the root gates among them, drive a tree.
 lassign $scan_swap plain_cell scan_cell
+
+# A gate with more registers than one cluster is cloned, each copy on the
+# same enable and clocking a compact group of them, so that no tree is left
+# below any leaf gate.
+proc gate_registers {inst} {
+  global scan_cell
+  set registers {}
+  set other 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match ${scan_cell}_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers [$iterm getInst]
+    } else {
+      incr other
+    }
+  }
+  return [list $registers $other]
+}
+
+set core [[block] getCoreArea]
+set clones 0
+foreach inst [[block] getInsts] {
+  if {![string match $gate_master_pattern [[$inst getMaster] getName]]} continue
+  lassign [gate_registers $inst] registers other
+  set size [llength $registers]
+  if {$other || $size <= $gate_clone_size} continue
+  set ordered {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    lappend ordered [list [hilbert_index 10 \
+      [expr {int(($x - [$core xMin]) * 1024 / [$core dx])}] \
+      [expr {int(($y - [$core yMin]) * 1024 / [$core dy])}]] $register]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set groups [expr {int(ceil(double($size) / $gate_clone_size))}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set first [expr {$group * $size / $groups}]
+    set last [expr {($group + 1) * $size / $groups - 1}]
+    set name [$inst getName]_clone_$group
+    set clone [odb::dbInst_create [block] [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry [lrange $ordered $first $last] {
+      set register [lindex $entry 1]
+      set clock [$register findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+      lassign [$register getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [expr {$last - $first + 1}]
+    $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  # The original keeps the first group, and moves to its centre.
+  set sum_x 0
+  set sum_y 0
+  set count [expr {$size / $groups}]
+  foreach entry [lrange $ordered 0 [expr {$count - 1}]] {
+    lassign [[lindex $entry 1] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+puts "cts: $clones clock gate clones"
+connect_supplies
+detailed_placement -max_displacement $max_displacement
+
 set direct_nets {}
 set sized {}
 foreach inst [[block] getInsts] {

@@ -213,8 +213,28 @@ proc check_supplies {{legal 1}} {
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Scan chains and clock gates
 # ----------------------------------------------------------------------------
+# Index along a Hilbert curve of 2^order cells a side, for ordering by place
+proc hilbert_index {order x y} {
+  set index 0
+  for {set s [expr {1 << ($order - 1)}]} {$s > 0} {set s [expr {$s >> 1}]} {
+    set rx [expr {($x & $s) > 0}]
+    set ry [expr {($y & $s) > 0}]
+    incr index [expr {$s * $s * ((3 * $rx) ^ $ry)}]
+    if {$ry == 0} {
+      if {$rx == 1} {
+        set x [expr {$s - 1 - $x}]
+        set y [expr {$s - 1 - $y}]
+      }
+      set t $x
+      set x $y
+      set y $t
+    }
+  }
+  return $index
+}
+
 # The clock net is followed back through gates and buffers to its port.
 proc clock_port {net} {
   global clock_root_cache

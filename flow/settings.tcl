@@ -140,12 +140,12 @@ set max_displacement  {50 20}
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# LVT tree buffers keep the insertion delay under 350 ps at SS. Small leaf
-# clusters keep the clock-pin slew under 60 ps at TT.
+# SLVT tree buffers, for the insertion delay at SS. Small leaf clusters keep
+# the clock-pin slew under 60 ps at TT.
 set clock_wire_layer     M5
 set macro_clock_pins     {wclk rclk}
-set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer      BUFx12_ASAP7_75t_SL
 set cts_cluster_size     20
 set cts_cluster_diameter 40
 set cts_repair_tns       100
@@ -159,9 +159,10 @@ set direct_gate_cells {
   32 ICGx5_ASAP7_75t_L
 }
 set tree_gate_cell ICGx5_ASAP7_75t_L
+set gate_clone_size 32
 
 # Root delay for balancing the trees, and its delay at SS
-set balance_buffer       BUFx12_ASAP7_75t_L
+set balance_buffer       BUFx12_ASAP7_75t_SL
 set balance_buffer_delay 20.0
 
 # ----------------------------------------------------------------------------
