@@ -126,8 +126,9 @@ ci:
 # runs/signoff.csv.
 .PHONY: signoff
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record
-	$(MAKE) targets
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) --record; verdict=$$?; \
+	  $(MAKE) -k targets BUILD=$(BUILD); targets=$$?; \
+	  exit $$((verdict || targets))
 
 .PHONY: clean-flow
 clean-flow:

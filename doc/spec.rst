@@ -499,6 +499,27 @@ scan_en is 1 by case analysis. Every clock gate, root or leaf, takes scan_en
 on its test enable, so every flop shifts. The block has no internal clock
 mux. In functional mode scan_en is 0.
 
+2.5 Scan chains
+---------------
+
+The 19,156 scan flops (SDFHx1) form eight chains of 2,394 or 2,395 flops,
+from scan_in[n] to scan_out[n], with a BUFx4 at each port. The flops are
+ordered along a Hilbert curve over the core, the clk_port flops first, then
+clk_core and clk_cfg, each domain running the curve in the direction that
+starts where the last one ended, and the order is cut into eight equal parts.
+Two chains pass from one clock tree to another, and each passage has a
+DLLx1 lockup latch on the launching flop's clock. The latch is open while
+the clock is low, so it adds no shift cycle and holds the launched bit
+through the next rising edge on the far tree. The stages of every
+synchronizer stay next to each other in their own order, so a first stage
+feeds only its second stage and no chain ends on a first stage.
+
+SDFHx1 has only the QN output, so each flop inverts. A bit shifted into a
+chain of L flops leaves it L cycles later, inverted when L is odd. In
+functional mode scan_in and scan_out are bounded to one core period like the
+other asynchronous paths, and in shift they have tester budgets of a third
+of the shift period.
+
 3 Resets
 ========
 
@@ -659,6 +680,34 @@ ICGx1_ASAP7_75t_R. clk_cfg has no root gate. Because gated and ungated
 subtrees are balanced coarsely by the tree builder, the skew between them is
 the main hold cost of the gating, and the tree is built per domain to keep it
 within 80 ps.
+
+4.1 Clock trees
+---------------
+
+The trees are built in the clock-tree stage from the placed, stitched design.
+The steps below keep leaf gates from adding tree levels of their own and keep
+the three trees at one mean latency.
+
+* A leaf gate with more than 32 registers is cloned, each copy on the same
+  enable and clocking a compact group of up to 32 registers (174 copies).
+* Every leaf gate that clocks registers only is sized for its load (ICGx2 up
+  to 8 registers, ICGx3 to 16, ICGx4 to 24, ICGx5 to 32, all LVT) and drives
+  its registers without a tree. Root gates and gates that also clock macros
+  are ICGx5 and drive a tree.
+* The macro clock pins are taken off before the tree and joined afterwards to
+  the leaf net of the nearest register on the tree of their own gate, so a
+  macro is clocked with the registers that read and write it.
+* The tree buffers are SLVT BUFx4, BUFx8 and BUFx12, with leaf clusters of at
+  most 20 sinks within 40 um, and the clock wires are estimated with the
+  resistance and capacitance of M5.
+* clk_cfg and clk_port get a chain of BUFx12 at their root, so that their
+  mean register latency matches that of clk_core. clk_cfg is timed with
+  clk_core, and in shift all three trees carry one clock.
+
+After the tree the SDC is read again, so that the port budgets count from
+the new mean register latency, and setup is repaired with propagated clocks.
+Hold is repaired after that with scan_en left free, so the shift paths from
+each flop to the next SI pin are repaired with the functional paths.
 
 5 Memories
 ==========
