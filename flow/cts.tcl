@@ -78,7 +78,7 @@ foreach inst [[block] getInsts] {
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_gclk]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
     set sum_x 0
