@@ -62,17 +62,22 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+# Reserved and fixed fields of the interface
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp", "cfg_rresp", "dec0_data[61]", "dec0_data[62]", "dec0_data[63]",
+          "dec1_data[61]", "dec1_data[62]", "dec1_data[63]"]
+reason = "every AXI response is OKAY and decision bits 63 to 61 are reserved and 0 (Tacora-TRK interface, sections 2.2 and 4.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]",
+          "crd_data[39]", "crd_data[40]", "crd_data[41]", "crd_data[42]", "crd_data[43]", "crd_data[44]", "crd_data[45]", "crd_data[46]", "crd_data[47]", "crd_data[48]", "crd_data[49]", "crd_data[50]", "crd_data[51]", "crd_data[52]", "crd_data[53]", "crd_data[54]", "crd_data[55]", "crd_data[56]", "crd_data[57]", "crd_data[58]", "crd_data[59]", "crd_data[60]", "crd_data[61]", "crd_data[62]", "crd_data[63]"]
+reason = "registers are word aligned, so address bits 1 and 0 are ignored, and credit-return bits 63 to 39 are reserved (Tacora-TRK interface, sections 2.3 and 4.1)"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
-# Shift mode runs every flop on clk_scan; the reset inputs then reach the
-# synchronizers as in func, with scan_en forcing no bypass.
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_cfg_n", "rst_port_n"]
-modes  = ["shift"]
-reason = "reset inputs are held inactive by the tester during shift"
-
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_cfg_n", "rst_port_n"]
