@@ -260,7 +260,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     for {set index 0} {$index < $count} {incr index} {
       set name ${clock}_balance_[dict get $inserted $clock]
       insert_buffer -buffer_cell $balance_buffer -net $clock -location $location \
-        -buffer_name $name -net_name $name
+        -buffer_name $name -net_name ${name}_net
       dict incr inserted $clock
     }
   }

@@ -174,6 +174,8 @@ set hold_margin 10.0
 # Routing
 # ----------------------------------------------------------------------------
 set routing_adjustment    0.25
+set pin_access_clearance  3.0
+set pin_strip_width       2.16
 set congestion_iterations 100
 set route_iterations      64
 set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,65 @@
+.. ===========================================================================
+.. p7_cloned_gates.rst : cloned clock gates, SLVT tree, pin access
+.. ===========================================================================
+
+===================================================
+Run P7, cloned clock gates and macro pin access
+===================================================
+
+1 Run
+=====
+
+The stitched placement of the present RTL (commit 8876bde), rebuilt by
+``make chains`` from synthesis, was taken through the clock tree, hold
+repair, global route and detailed route in ``build/flow6`` with the scripts
+of commit 7d6d8bc (clock tree at four threads, global route at seven,
+detailed route at twelve). Two fixes of later commits were applied to its
+global-route database by one-off scripts, because the netlist reader of
+sign-off refused the names: the 174 clone nets and the 11 balance-buffer
+nets had taken the name of their own cell. The clock-tree stage now names
+them with a suffix (commit 075ac21 for the clones, and the commit of the
+route stage for the balance buffers).
+
+2 Clock tree
+============
+
+Every leaf gate with more than 32 registers was cloned (174 copies), so no
+leaf gate keeps a tree below it, and the tree buffers are SLVT. target-clocks
+on the clock-tree database (SS, placement parasitics) compares the two trees
+as follows.
+
+================== ================= =================
+Figure (SS)        Run P6            Run P7
+================== ================= =================
+clk_core latency   up to 483.5 ps    231.7 to 354.7 ps
+clk_core skew      180.0 ps          123.0 ps
+clk_cfg skew       75.2 ps           28.9 ps
+clk_port skew      75.5 ps           54.4 ps
+clk_scan skew      198.1 ps          123.0 ps
+worst clock slew   --                84.1 ps
+setup after tree   -41.0 ps          -50.8 ps
+hold buffers       5,724             5,089
+================== ================= =================
+
+At FF the clk_core skew is 81.3 ps and every insertion delay is below
+221 ps. clk_core still misses both limits at SS: its register latencies
+spread over 123 ps, with the latest 4.7 ps over 350 ps.
+
+3 Global route
+==============
+
+No overflow (31.0% of the M2 to M7 resources). Repair with routed
+parasitics ended at -35.3 ps on clk_core (TNS -0.49 ns) and +9.4 ps of hold,
+against -61.2 ps and -1.87 ns in run P6.
+
+4 Detailed route
+================
+
+The first two tries stopped with DRT-0255 on nets into ct0, as in run P6
+(record 'Run P6, first clock tree and routing'), the second after the cells
+beside each pin edge had been moved out of a 2.16 um strip. The router's
+warning DRT-0418 gave the cause: the macro pins, 24 nm squares on M4, lay
+half a track off the M4 grid, since the track pattern starts at 0.012 um.
+The route stage now moves each macro by half a track onto the grid (away
+from the core edge), together with the supply vias on its pins, before the
+strip is cleared and the global route made again.
