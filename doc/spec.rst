@@ -1192,11 +1192,19 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 
 The points below are open.
 
-* clk_core timing. Run P5 meets the 5% bound after placement (-27.4 ps) but
-  reads -50.0 ps with global-route parasitics. The held PICK debit count,
-  the trunk register at CFG, the exchange entry written back, the credit
-  unit's near-limit pick and the lanes' credit-copy write data are the
-  deepest remaining paths (record Run P4, second retiming with LVT repair).
+* clk_core timing. After the clock tree and the global route of run P7,
+  clk_core reads -35.3 ps at SS (TNS -0.49 ns). The held PICK debit count,
+  the release-queue tracking flags, the trunk register at CFG and the
+  exchange entry written back are the deepest paths (record Run P4, second
+  retiming with LVT repair).
+* Clock tree. clk_core registers spread over 123 ps at SS, against the skew
+  limit of 80 ps, and the latest reaches 354.7 ps, against 350 ps (run P7).
+  The gates with their own enables reach the registers one gate delay later
+  than the registers on the tree buffers, and the tree builder balances
+  them coarsely.
+* Macro pins. The macros are placed half an M4 track off the routing grid
+  by the floorplan and moved onto it in the route stage; the floorplan
+  should place them on the grid.
 * Cell count. The present RTL maps to 106,426 cells with ABC's buffers
   (run P4), about twice the estimate and above the 100,000 of the
   specification's size figure, within the 1.5 times that the size check

@@ -199,6 +199,7 @@ detailed_route \
   -verbose 1
 
 check_antennas -report_file $reports/route_antennas.rpt
+write_db $build_dir/route_unfilled.odb
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -43,13 +43,13 @@ set func_sdc      constraints/func.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The outline follows the synthesized netlist at the starting utilization
-# until RTL freeze, when core_size is fixed.
+# The outline followed the synthesized netlist at the starting utilization
+# until RTL freeze (commit 8876bde), and is fixed since.
 set core_utilization  0.53
 set core_aspect       1.0
 set core_aspect_range {1.0 1.3}
 set core_margin       1.08
-set core_size         {}
+set core_size         {172.80 172.80}
 set site_name         asap7sc7p5t
 
 # Macro roles, found by instance name. Columns: name pattern, edge, centre x
@@ -178,5 +178,7 @@ set pin_access_clearance  3.0
 set pin_strip_width       2.16
 set congestion_iterations 100
 set route_iterations      64
-set filler_cells          {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set physical_cells        {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant, so each needs its own fillers.
+set filler_cells   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $filler_cells]

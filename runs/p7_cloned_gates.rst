@@ -63,3 +63,13 @@ half a track off the M4 grid, since the track pattern starts at 0.012 um.
 The route stage now moves each macro by half a track onto the grid (away
 from the core edge), together with the supply vias on its pins, before the
 strip is cleared and the global route made again.
+
+The fourth try routed with zero violations after 15 iterations (52 minutes
+at twelve threads, 39 GB at its peak), and its filler step then stopped::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The fillers were RVT only, while repair had put LVT and SLVT cells in the
+rows. The filler list now holds the fillers of every flavour (tried on the
+global-route database: 356,910 fillers placed, check_placement clean), and
+the route stage writes its database before fill.
