@@ -23,6 +23,7 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 foreach corner {slow fast} {
@@ -56,5 +57,5 @@ close $file
 report_checks -path_delay max -corner slow -group_path_count 3 -format end > $reports/final_timing_ends.rpt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $reports/final_timing_setup.rpt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $reports/final_timing_hold.rpt
-report_clock_skew -setup -corner slow > $reports/final_clock_skew.rpt
+report_clock_skew -setup > $reports/final_clock_skew.rpt
 report_design_area
