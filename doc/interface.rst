@@ -68,6 +68,8 @@ exceptions (section 4.1).
 
 In functional mode ``scan_en`` must be 0. The scan chains are stitched by the
 physical flow, so ``scan_in`` is not read and ``scan_out`` is 0 in the RTL.
+In the netlist each ``scan_out[n]`` follows the last flop of chain n, so its
+value in functional mode carries no meaning and must be ignored.
 
 2 Word formats
 ==============

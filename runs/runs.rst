@@ -13,9 +13,11 @@ corner before the clock tree, overflow that of a global route after
 placement, and area the design area that report_design_area gives
 (standard cells, taps and macros). From run P6 on, timing is read after
 the clock tree with propagated clocks and global-route parasitics, and hold
-after hold repair. The detailed route of P7 reached zero router violations
-in its fourth try (record P7), so no DRC count of a finished layout exists
-yet. The clk_cfg and clk_port groups met in every run through P5.
+after hold repair; for P7 they are sign-off's figures on the routed layout
+with extracted parasitics, hold being the worst of both modes (-9.9 ps in
+func at FF, -29.7 ps in shift). P7 routed with zero router violations, and
+the kit's deck found 148 DRC markers in its GDS. The clk_cfg and clk_port
+groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  Area um2  Record
@@ -26,7 +28,7 @@ P3    a8f47dd    place     -169.6    -165.5     +1.4     --    --        Run P3,
 P4    8876bde    place     -79.9     -9.0       +1.4     0     18,698    Run P4, second retiming with LVT repair
 P5    8876bde    place     -27.4     -0.48      +1.4     0     18,613    Run P5, SLVT cells in placement repair
 P6    8876bde    grt       -61.2     -1.87      +9.5     0     --        Run P6, first clock tree and routing
-P7    8876bde    grt       -35.3     -0.49      +9.4     0     19,388    Run P7, cloned clock gates and macro pin access
+P7    8876bde    route     -56.1     -1.69      -29.7    0     19,388    Run P7, cloned clock gates and macro pin access
 ===== ========== ========= ========= ========== ======== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

@@ -205,8 +205,6 @@
       if (dec_valid[0] || dec_valid[1])
         fail($sformatf("decision valid is 1 during %s reset", core_effect ? "core" : "port"));
     end
-    if (rst_core_n && rst_port_n && port_count - port_release_port > 8 && scan_out != 8'h00)
-      fail($sformatf("scan_out is %h in functional mode", scan_out));
     if (rst_core_n && core_release_core > 0 && core_count - core_release_core < 128) begin
       if (ing_ready[0] || ing_ready[1] || crd_ready)
         fail($sformatf("ready is 1 only %0d core cycles after rst_core_n, before the sweep ends",

@@ -13,34 +13,38 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Layout](runs/layout.png)
 
-The picture is the placed design of run P5 (record 'Run P5, SLVT cells in
-placement repair'): logic in blue, flops in green, buffers in red, clock
-gates in purple, the seven macros dark with their hold-buffer zones in
-yellow, pins red on the edges. Lane 0 holds the north edge (xt0a, xt0b,
-ct0), lane 1 the south edge, and ctu sits in the centre.
+The picture is the routed layout of run P7, drawn from its GDS (metal M2
+to M9): the M8 and M9 supply straps cross the die, the M5 and M6 straps run
+beneath them, and the signal wires are densest around the lane logic. Lane 0
+holds the north edge (xt0a, xt0b, ct0), lane 1 the south edge, and ctu sits
+in the centre. The register-file macros have no layout in the kit and show
+as their outlines only.
 
 ## Targets
 
 The RTL is frozen at commit 8876bde (see below). The back-end figures come
 from run P7 (record 'Run P7, cloned clock gates and macro pin access'),
-made with the flow scripts of commit c832556 on that RTL. Nothing is signed off. No whole `signoff run` has
-reached a verdict yet: the detailed route of run P7 reached zero violations
-in its fourth try, whose filler step then stopped (DPL-0050, no filler for
-the LVT implant), and the fifth try, with fillers of every flavour, was
-running when these figures were written.
+made with the flow scripts of commit c832556 and the fixes of the route
+stage that followed (fillers of every flavour, the final stage), on that
+RTL. Nothing is signed off. The whole `signoff run` on the routed GDS of
+run P7 in both modes ended SIGNOFF FAIL: 20 checks passed, and gatesim,
+rtl, power, ir, drc, slack, clocks and electrical failed. Every miss has a
+row in signoff/pending with its figure (record 'Run P7, cloned clock gates
+and macro pin access', section 5).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative slack at SS | -35.3 ps after the tree and the global route (TNS -0.49 ns), global-route parasitics; not yet extracted | run P7 |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | not reported apart from clk_core yet; both met by more than 100 ps after placement (run P5) | run P7 |
-| hold at FF in both modes | +9.4 ps at FF after hold repair, with scan_en free so that the shift paths are repaired too; global-route parasitics | run P7 |
-| skew 80 ps or less within each domain | clk_core 123.0 ps at SS and 81.3 ps at FF (miss); clk_cfg 28.9, clk_port 54.4; clk_scan in shift 123.0 ps (miss) | target-clocks on the clock-tree database of run P7, placement parasitics |
-| insertion delay 350 ps or less on every clock | clk_core 354.7 ps at SS (miss by 4.7 ps), clk_cfg 330.1, clk_port 318.7 | same |
-| hold-repair cells at most 8% of standard-cell area | 2.44% (5,784 BUFx2, 421.7 um2) | target-hold on the global-route database of run P7 |
+| clk_core 1.125 GHz, no negative slack at SS | -56.1 ps (94 endpoints, TNS -1.69 ns), extracted (miss) | signoff slack, run P7 |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +84.2 ps and +95.3 ps, extracted | final stage, run P7 |
+| hold in both modes at every corner | func -9.9 ps at FF (7 endpoints); shift -22.0 to -29.7 ps on the crd FIFO pointer crossing (miss) | signoff slack, run P7 |
+| skew 80 ps or less within each domain | clk_core 172.9 ps at SS and 132.2 ps at FF (miss); clk_cfg 45.3, clk_port 63.4; clk_scan in shift 172.9 ps (miss) | target-clocks on the routed layout of run P7, extracted |
+| insertion delay 350 ps or less on every clock | clk_core 475.0, clk_cfg 385.2, clk_port 408.6 ps at SS (miss); clock-pin slew up to 245.7 ps at TT against sign-off's 60 ps | same, and signoff clocks |
+| hold-repair cells at most 8% of standard-cell area | 2.44% (5,784 BUFx2, 421.7 um2) | target-hold on the routed layout of run P7 |
 | idle power at most 15% of the workload's | 6.07% on the placed netlist (no tree, placement parasitics); not yet measured on the routed netlist | target-power, run P5 netlist |
 | SLVT at most 35% of cells | 6.52% (7,622 of 116,869) | target-slvt, run P7 |
+| routing and DRC | zero router violations, LVS clean; 148 DRC markers of the kit's deck (M6.W.2 120, M6.AUX.3 24, M8.L.1 4), none in stock blocks (miss) | signoff routing, lvs, drc, run P7 |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core, aspect 1.000, 53.0% at floorplan, 64.9% placed | target-outline, run P7 |
-| static IR drop 2% per rail | not measured yet (sign-off ir) | |
+| static IR drop 2% per rail | not measured in the whole run: its power workload stopped on the bench's scan_out check (section 5 of record P7) | signoff ir |
 | latency at most 13 core cycles | 10 cycles by design; the bench's port-level bound, which never under-estimates, reads at most 13 | bench, commit d915cb7 |
 | 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row sustained workload; 1998 over 64 rows (open) | bench runs workload and rows64, commit d915cb7 |
 | about 50,000 cells | 106,426 at synthesis with ABC's buffers; 116,869 standard cells placed with the tree and repairs | run P4, run P7 |
@@ -115,15 +119,16 @@ Closed:
 
 Open:
 
-- The whole sign-off on the routed GDS in both modes, and the targets on the
-  routed layout (idle power, clocks with extracted parasitics): not run yet.
-- Clock skew and insertion delay: clk_core misses both (123.0 ps and 354.7 ps
-  at SS, run P7, signoff/pending).
-- clk_core setup: -35.3 ps at the global route (run P7).
-- The `rtl` check of sign-off, run on the global-route database of run P7,
-  found 1,016 registers whose next state differs from the RTL's and 2,748
-  registers without a partner, while `equiv` against the synthesized netlist
-  passed (6 of 6). The cause is not found yet.
+- Sign-off of run P7 fails (signoff/pending lists every miss): clk_core
+  setup -56.1 ps; hold -9.9 ps in func and -29.7 ps in shift; clock-pin slew
+  up to 245.7 ps at TT; 148 DRC markers; two enable pins 2 ps over the slew
+  limit and five inputs without a buffer; and the `rtl` check, which finds
+  3,764 registers whose next state differs from the RTL's while `equiv`
+  against the synthesized netlist passes (cause not found).
+- Clock skew and insertion delay miss on the routed layout: clk_core 172.9 ps
+  of skew and 475.0 ps of insertion at SS (target-clocks). Two tree versions
+  were built (runs P6 and P7); the third attempt should buffer the leaf
+  gates' nets and estimate clock wires from the routed layers.
 - The floorplan places the macros half an M4 track off the routing grid; the
   route stage moves them onto it.
 - The sustained rate over 64 rows is 1998 per 1000 clk_port cycles, below two
