@@ -1192,16 +1192,21 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 
 The points below are open.
 
-* clk_core timing. After the clock tree and the global route of run P7,
-  clk_core reads -35.3 ps at SS (TNS -0.49 ns). The held PICK debit count,
+* clk_core timing. On the routed layout of run P7, clk_core reads -56.1 ps
+  at SS with extracted parasitics (94 endpoints), against -35.3 ps at the
+  global route. The held PICK debit count,
   the release-queue tracking flags, the trunk register at CFG and the
   exchange entry written back are the deepest paths (record Run P4, second
   retiming with LVT repair).
-* Clock tree. clk_core registers spread over 123 ps at SS, against the skew
-  limit of 80 ps, and the latest reaches 354.7 ps, against 350 ps (run P7).
-  The gates with their own enables reach the registers one gate delay later
-  than the registers on the tree buffers, and the tree builder balances
-  them coarsely.
+* Clock tree. On the routed layout of run P7 clk_core registers spread over
+  172.9 ps at SS against the skew limit of 80 ps, the latest at 475.0 ps
+  against 350 ps, and clock pins see up to 245.7 ps of slew at TT against
+  60 ps. The leaf gates that drive up to 32 registers straight are slow on
+  their routed nets, which the M5 estimate of the tree stage (354.7 ps at
+  most) did not show. Their nets need a buffer level or smaller groups.
+* Hold in shift. The crd FIFO Gray pointer into its synchronizer misses
+  hold by up to 29.7 ps in shift, where one clock reaches both trees; hold
+  is repaired with the func SDC, in which the crossing has no hold check.
 * Macro pins. The macros are placed half an M4 track off the routing grid
   by the floorplan and moved onto it in the route stage; the floorplan
   should place them on the grid.

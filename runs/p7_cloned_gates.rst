@@ -129,3 +129,38 @@ below, each with its row in signoff/pending.
 
 The figures went to runs/signoff.csv (setup -56.1 ps, hold -29.7 ps, wire
 length 766,888 um, 1,351,091 vias, utilization 64.9%).
+
+6 Sign-off after the bench fix
+==============================
+
+``signoff run ... --only bench,gatesim,power,ir`` on the same layout with
+the bench fixed passed bench (16 of 16), gatesim (22 of 22, the RTL and the
+final netlist from three random starts and from all ones) and power, and
+failed ir::
+
+   fail drop/VSS: 2.79 % (at most 2), 19.5 mV at g_lane[0].u_lane.u_xtable.u_xt_a.u_macro (54.67, 156.816)
+   fail drop/VDD: 2.6217 % (at most 2), 18.4 mV at g_lane[0].u_lane.u_xtable.u_xt_a.u_macro (54.67, 157.2)
+
+Power in the sustained workload is 74.3 mW, of which 47.9 mW is the macros'
+stated figure at full activity, 7.9 mW clock and 1.06 mW leakage (TT). The
+target scripts on the routed layout give the figures below.
+
+================ ================================================== ======
+Target           Figure                                             Result
+================ ================================================== ======
+target-clocks    clk_core skew 172.9 ps, insertion 475.0 ps at SS   FAIL
+target-hold      2.44% of standard-cell area                        PASS
+target-slvt      6.52% of cells                                     PASS
+target-outline   aspect 1.000, 64.9% placed                         PASS
+target-flat      one level                                          PASS
+target-power     idle 9.66% of the workload's                       PASS
+scan-sim         eight chains, no mismatch                          PASS
+================ ================================================== ======
+
+7 What was not done
+===================
+
+``make signoff`` was not run from a clean checkout in one piece: the stages
+were run one by one on build/flow6, with the two one-off renames of section
+1, and the sign-off and target scripts were then run on that build. The
+hand-off views (``make views``) were not written from the routed layout.

@@ -28,9 +28,12 @@ made with the flow scripts of commit c832556 and the fixes of the route
 stage that followed (fillers of every flavour, the final stage), on that
 RTL. Nothing is signed off. The whole `signoff run` on the routed GDS of
 run P7 in both modes ended SIGNOFF FAIL: 20 checks passed, and gatesim,
-rtl, power, ir, drc, slack, clocks and electrical failed. Every miss has a
-row in signoff/pending with its figure (record 'Run P7, cloned clock gates
-and macro pin access', section 5).
+rtl, power, ir, drc, slack, clocks and electrical failed. gatesim, power and ir had stopped on a
+check of the bench that held scan_out at 0, which is true of the RTL only;
+with that check removed, a run of bench, gatesim, power and ir on the same
+layout passed the first three (gatesim 22 of 22, power 74.3 mW) and failed
+ir (2.79%). Every miss has a row in signoff/pending with its figure (record
+'Run P7, cloned clock gates and macro pin access', sections 5 and 6).
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -40,17 +43,17 @@ and macro pin access', section 5).
 | skew 80 ps or less within each domain | clk_core 172.9 ps at SS and 132.2 ps at FF (miss); clk_cfg 45.3, clk_port 63.4; clk_scan in shift 172.9 ps (miss) | target-clocks on the routed layout of run P7, extracted |
 | insertion delay 350 ps or less on every clock | clk_core 475.0, clk_cfg 385.2, clk_port 408.6 ps at SS (miss); clock-pin slew up to 245.7 ps at TT against sign-off's 60 ps | same, and signoff clocks |
 | hold-repair cells at most 8% of standard-cell area | 2.44% (5,784 BUFx2, 421.7 um2) | target-hold on the routed layout of run P7 |
-| idle power at most 15% of the workload's | 6.07% on the placed netlist (no tree, placement parasitics); not yet measured on the routed netlist | target-power, run P5 netlist |
+| idle power at most 15% of the workload's | 9.66% (3.981 mW idle against 41.203 mW in the sustained workload, standard cells, TT, extracted) | target-power on the routed netlist of run P7 |
 | SLVT at most 35% of cells | 6.52% (7,622 of 116,869) | target-slvt, run P7 |
 | routing and DRC | zero router violations, LVS clean; 148 DRC markers of the kit's deck (M6.W.2 120, M6.AUX.3 24, M8.L.1 4), none in stock blocks (miss) | signoff routing, lvs, drc, run P7 |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core, aspect 1.000, 53.0% at floorplan, 64.9% placed | target-outline, run P7 |
-| static IR drop 2% per rail | not measured in the whole run: its power workload stopped on the bench's scan_out check (section 5 of record P7) | signoff ir |
+| static IR drop 2% per rail | 2.79% on VSS and 2.62% on VDD at the xt0a macro, at 74.3 mW (47.9 mW of it the macros' figure at full activity) (miss) | signoff ir, run P7 |
 | latency at most 13 core cycles | 10 cycles by design; the bench's port-level bound, which never under-estimates, reads at most 13 | bench, commit d915cb7 |
 | 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row sustained workload; 1998 over 64 rows (open) | bench runs workload and rows64, commit d915cb7 |
 | about 50,000 cells | 106,426 at synthesis with ABC's buffers; 116,869 standard cells placed with the tree and repairs | run P4, run P7 |
 | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | `signoff --only mutants`, commit d915cb7 |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit 4581d52, in CI |
-| scan chains, every flop on one of eight | 19,156 flops on eight chains of 2,394 and 2,395, two lockup latches; the shift simulation passes every chain | tb/scan on the stitched netlist |
+| scan chains, every flop on one of eight | 19,156 flops on eight chains of 2,394 and 2,395, two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim on the final netlist of run P7 |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 
 ## RTL freeze
@@ -119,7 +122,8 @@ Closed:
 
 Open:
 
-- Sign-off of run P7 fails (signoff/pending lists every miss): clk_core
+- Sign-off of run P7 fails (signoff/pending lists every miss): static IR
+  drop 2.79% against 2%; clk_core
   setup -56.1 ps; hold -9.9 ps in func and -29.7 ps in shift; clock-pin slew
   up to 245.7 ps at TT; 148 DRC markers; two enable pins 2 ps over the slew
   limit and five inputs without a buffer; and the `rtl` check, which finds
