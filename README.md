@@ -24,11 +24,12 @@ as their outlines only.
 
 The RTL is frozen at commit 8876bde (see below). The back-end figures come
 from run P7 (record 'Run P7, cloned clock gates and macro pin access'),
-made with the flow scripts of commit c832556 and the fixes of the route
-stage that followed (fillers of every flavour, the final stage), on that
-RTL. Nothing is signed off. The whole `signoff run` on the routed GDS of
+made on that RTL with the flow scripts as they stand at commit 233c4d0, stage
+by stage in one build folder (the record lists two one-off renames applied
+to its global-route database). Nothing is signed off. The whole `signoff run` on the routed GDS of
 run P7 in both modes ended SIGNOFF FAIL: 20 checks passed, and gatesim,
-rtl, power, ir, drc, slack, clocks and electrical failed. gatesim, power and ir had stopped on a
+rtl, power, ir, drc, slack, clocks and electrical failed.
+gatesim, power and ir had stopped on a
 check of the bench that held scan_out at 0, which is true of the RTL only;
 with that check removed, a run of bench, gatesim, power and ir on the same
 layout passed the first three (gatesim 22 of 22, power 74.3 mW) and failed
@@ -123,8 +124,7 @@ Closed:
 Open:
 
 - Sign-off of run P7 fails (signoff/pending lists every miss): static IR
-  drop 2.79% against 2%; clk_core
-  setup -56.1 ps; hold -9.9 ps in func and -29.7 ps in shift; clock-pin slew
+  drop 2.79% against 2%; clk_core setup -56.1 ps; hold -9.9 ps in func and -29.7 ps in shift; clock-pin slew
   up to 245.7 ps at TT; 148 DRC markers; two enable pins 2 ps over the slew
   limit and five inputs without a buffer; and the `rtl` check, which finds
   3,764 registers whose next state differs from the RTL's while `equiv`
@@ -147,7 +147,12 @@ Open:
 - Four mutants of each draw survive: a macro write clock and the sweep
   gate's clock inverted, a clock gate held open and a one-cycle limit shift
   cannot be seen at the ports; the bench's notes give each reason.
-- CI on a clean clone ran its model, function (559 s) and four-state steps
-  this session; its flow, early and floorplan steps were run separately on
-  the stitched database (SIGNOFF PARTIAL, 60 of 60 floorplan items) but not
-  end to end in one CI run after the move to the chains stage.
+- CI on a clean clone ran its model, function (559 s) and four-state steps;
+  its flow, early and floorplan steps were run separately on the stitched
+  database (SIGNOFF PARTIAL, 60 of 60 floorplan items) but not end to end in
+  one CI run after the move to the chains stage. The function step was run
+  again after the bench change of the scan_out check (SIGNOFF PARTIAL, 5
+  passed).
+- `make signoff` has not been run from a clean checkout in one piece; the
+  stages of run P7 were run one by one, and the hand-off views (`make
+  views`) were not written from the routed layout.
