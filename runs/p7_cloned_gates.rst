@@ -163,4 +163,6 @@ scan-sim         eight chains, no mismatch                          PASS
 ``make signoff`` was not run from a clean checkout in one piece: the stages
 were run one by one on build/flow6, with the two one-off renames of section
 1, and the sign-off and target scripts were then run on that build. The
-hand-off views (``make views``) were not written from the routed layout.
+hand-off views were written from the routed layout afterwards (``make
+views``, 3 minutes; the slowest clock-to-output is 555.9 ps at SS and
+374.8 ps at FF, each model from a session of its own corner).

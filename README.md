@@ -154,5 +154,8 @@ Open:
   again after the bench change of the scan_out check (SIGNOFF PARTIAL, 5
   passed).
 - `make signoff` has not been run from a clean checkout in one piece; the
-  stages of run P7 were run one by one, and the hand-off views (`make
-  views`) were not written from the routed layout.
+  stages of run P7 were run one by one. The hand-off views were written
+  from the routed layout of run P7 (`make views`: LEF, Liberty for SS and FF
+  each in its own session, netlist, SPEF, both SDCs; all 523 signal pins
+  agree), but the SDCs source the sign-off command's helper file, which a
+  top level elsewhere would need as well.
