@@ -147,12 +147,10 @@ Open:
 - Four mutants of each draw survive: a macro write clock and the sweep
   gate's clock inverted, a clock gate held open and a one-cycle limit shift
   cannot be seen at the ports; the bench's notes give each reason.
-- CI on a clean clone ran its model, function (559 s) and four-state steps;
-  its flow, early and floorplan steps were run separately on the stitched
-  database (SIGNOFF PARTIAL, 60 of 60 floorplan items) but not end to end in
-  one CI run after the move to the chains stage. The function step was run
-  again after the bench change of the scan_out check (SIGNOFF PARTIAL, 5
-  passed).
+- CI (`.ci/run`) on a clean clone of commit b9b8fdb with an empty HOME:
+  7 passed, 0 failed in about 41 minutes, with the flow through the chains
+  stage, its early sign-off (SIGNOFF PARTIAL) and the floorplan and scan
+  check (60 of 60, the damaged copy refused).
 - `make signoff` has not been run from a clean checkout in one piece; the
   stages of run P7 were run one by one. The hand-off views were written
   from the routed layout of run P7 (`make views`: LEF, Liberty for SS and FF
