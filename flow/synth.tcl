@@ -12,7 +12,29 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # ----------------------------------------------------------------------------
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
+synth -flatten -run :coarse {*}$synth_args
+
+# The coarse steps of synth are written out so that memory runs with
+# -nowiden. A widened flop array (the release queue) gets new word and bit
+# indices, so its flops no longer match the RTL registers by name. proc is
+# called through yosys because Tcl owns the name.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
