@@ -32,8 +32,10 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The kit's rules want cuts farther apart than the default via arrays on V6
-# and V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# and V8. The M6 pad of an M5 to M8 stack is as tall as its cut array, and M6
+# may be at most 0.64 um tall (M6.W.2), so the stacks under the 1.2 um M8
+# straps keep eight rows (0.60 um).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------

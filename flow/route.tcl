@@ -107,9 +107,13 @@ proc clear_pin_access {} {
 # each needs an off-track jog, and beside the crowded ct edges some find no
 # room. Each macro is moved by half a track onto the grid, away from the core
 # edge, and the supply vias on its pins move with it.
+# Only the M4 to M5 vias move. The M5 to M6 and M5 to M8 stacks over a macro
+# sit on straps that stay put, and in run P7 the moved ones stuck out of the
+# M6 and M8 straps by the shift (M6.AUX.3, M8.L.1).
 proc snap_macros_to_tracks {} {
   set tech [[ord::get_db] getTech]
-  set grid [[block] findTrackGrid [$tech findLayer M4]]
+  set pin_layer [$tech findLayer M4]
+  set grid [[block] findTrackGrid $pin_layer]
   set tracks [$grid getGridY]
   set core [[block] getCoreArea]
   foreach inst [macros] {
@@ -134,6 +138,7 @@ proc snap_macros_to_tracks {} {
           if {[$shape yMin] < [$macro_box yMin] || [$shape yMax] > [$macro_box yMax]} continue
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getBlockVia] }
+          if {[[$via getBottomLayer] getName] ne [$pin_layer getName]} continue
           lappend vias [list $swire $via [expr {([$shape xMin] + [$shape xMax]) / 2}] \
             [expr {([$shape yMin] + [$shape yMax]) / 2}] [$shape getWireShapeType]]
           odb::dbSBox_destroy $shape

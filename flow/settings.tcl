@@ -104,11 +104,15 @@ set clock_layer_max  M7
 # Power grid
 # ----------------------------------------------------------------------------
 # Columns: layer, width, spacing, pitch, offset (um)
+# M8 runs at half the M9 pitch, so that every macro row is crossed by three
+# M8 pairs. At 21.6 um one pair crossed the north row and none the top 17 um
+# of the core, where run P7 had its worst static drop. The M5 to M8 stacks,
+# held to eight cuts in pdn.tcl, keep the cut count of the coarser grid.
 set pdn_rails  {M1 M2}
 set pdn_straps {
   M5 0.12  0.072  5.40  0.300
   M6 0.288 0.096  5.40  0.513
-  M8 1.20  1.00  21.60  1.850
+  M8 1.20  1.00  10.80  1.850
   M9 1.20  1.00  21.60  3.000
 }
 set pdn_pin_layer M9
