@@ -61,7 +61,9 @@ $(eval $(call stage,place,gpl))
 $(eval $(call stage,chains,place))
 $(eval $(call stage,cts,chains))
 $(eval $(call stage,hold,cts))
-$(eval $(call stage,grt,hold))
+$(eval $(call stage,hold_shift,hold))
+$(eval $(call stage,grt,hold_shift))
+$(BUILD)/hold_shift.odb: constraints/shift.sdc
 $(eval $(call stage,route,grt))
 $(eval $(call stage,final,route))
 

@@ -685,15 +685,18 @@ within 80 ps.
 ---------------
 
 The trees are built in the clock-tree stage from the placed, stitched design.
-The steps below keep leaf gates from adding tree levels of their own and keep
+The steps below keep the gates from adding tree levels of their own and keep
 the three trees at one mean latency.
 
-* A leaf gate with more than 32 registers is cloned, each copy on the same
-  enable and clocking a compact group of up to 32 registers (174 copies).
-* Every leaf gate that clocks registers only is sized for its load (ICGx2 up
-  to 8 registers, ICGx3 to 16, ICGx4 to 24, ICGx5 to 32, all LVT) and drives
-  its registers without a tree. Root gates and gates that also clock macros
-  are ICGx5 and drive a tree.
+* A leaf gate that clocks registers only is cloned until each copy clocks at
+  most 16 registers within a box of 30 um half-perimeter. The registers are
+  halved across the longer side of their box until every group fits, and each
+  copy sits at its group's centre on the original's enable. Registers of one
+  enable can be spread over the die, and groups taken in placement order had
+  stretched over 145 um.
+* A leaf gate with up to 8 registers is an ICGx2 and with up to 16 an ICGx3
+  (LVT), and drives its registers without a tree. Other gates are ICGx5 and
+  drive a tree.
 * The macro clock pins are taken off before the tree and joined afterwards to
   the leaf net of the nearest register on the tree of their own gate, so a
   macro is clocked with the registers that read and write it.
@@ -701,13 +704,17 @@ the three trees at one mean latency.
   most 20 sinks within 40 um, and the clock wires are estimated with the
   resistance and capacitance of M5.
 * clk_cfg and clk_port get a chain of BUFx12 at their root, so that their
-  mean register latency matches that of clk_core. clk_cfg is timed with
-  clk_core, and in shift all three trees carry one clock.
+  mean register latency, taken over their register clock pins, matches that
+  of clk_core. clk_cfg is timed with clk_core, and in shift all three trees
+  carry one clock.
 
 After the tree the SDC is read again, so that the port budgets count from
 the new mean register latency, and setup is repaired with propagated clocks.
-Hold is repaired after that with scan_en left free, so the shift paths from
-each flop to the next SI pin are repaired with the functional paths.
+Hold is then repaired twice. The first pass uses the func SDC with scan_en
+left free, so the shift paths from each flop to the next SI pin are repaired
+with the functional paths. The second uses the shift SDC, in which one clock
+reaches all three trees, so the crossings of func, which have no hold check
+there, become hold paths between trees.
 
 5 Memories
 ==========
@@ -864,15 +871,19 @@ M1, M2 VDD and VSS rails along every row
 M4     macro supply pins, joined to M5 by the macro grid
 M5, M6 straps at a pitch of 5.4 um
 M7     signals only, crossed by the stacked vias from M5 to M8
-M8, M9 power straps 1.2 um wide at a pitch of 21.6 um, fed on M9
+M8     power straps 1.2 um wide at a pitch of 10.8 um
+M9     power straps 1.2 um wide at a pitch of 21.6 um, fed on M9
 ====== ================================================================
 
 Signals use M2 to M7. The static drop must stay within 2% of the supply on
 each rail, with 3 mW for each macro at full activity. The block is one level,
 so the whole limit applies from its M9 straps to the rails. Each M8 strap pair
-sits in the gap between two M6 strap pairs, so its stacked vias reach M5. The
-via arrays from M5 to M8 use a cut pitch of 0.078 um and those from M8 to M9
-0.114 um to meet the kit's spacing rules. M8 and M9 get a layer resistance in
+sits in the gap between two M6 strap pairs, so its stacked vias reach M5. M8
+runs at half the M9 pitch, so every macro row is crossed by three M8 pairs
+and no band of the core is left without one. The via arrays from M5 to M8 use
+a cut pitch of 0.078 um and at most eight rows of cuts, because their M6 pad
+is as tall as the array and M6 may be at most 0.64 um tall. Those from M8 to
+M9 use 0.114 um. Both pitches meet the kit's spacing rules. M8 and M9 get a layer resistance in
 the flow's drop analysis, which otherwise stops on them.
 
 8 Sizes and margins

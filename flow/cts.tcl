@@ -36,9 +36,11 @@ foreach inst [macros] {
 # tree of its own. Larger gates, the root gates among them, drive a tree.
 lassign $scan_swap plain_cell scan_cell
 
-# A gate with more registers than one cluster is cloned, each copy on the
-# same enable and clocking a compact group of them, so that no tree is left
-# below any leaf gate.
+# A gate whose registers are too many or too far apart for one unbuffered
+# net is cloned, each copy on the same enable. The registers are split in
+# halves across the longer side of their box until every group is small and
+# compact. Groups taken in a space-filling order stretched up to 145 um on
+# enables that are spread over the die, and their nets reached 245 ps of slew.
 proc gate_registers {inst} {
   global scan_cell
   set registers {}
@@ -54,26 +56,44 @@ proc gate_registers {inst} {
   return [list $registers $other]
 }
 
-set core [[block] getCoreArea]
+proc split_registers {points size span} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set dx [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set dy [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $points] <= $size && $dx + $dy <= $span} {
+    return [list $points]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [split_registers [lrange $sorted $half end] $size $span]]
+}
+
+proc move_to_centre {inst points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength $points]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+set clone_span [expr {int($gate_clone_span * [[block] getDbUnitsPerMicron])}]
 set clones 0
 foreach inst [[block] getInsts] {
   if {![string match $gate_master_pattern [[$inst getMaster] getName]]} continue
   lassign [gate_registers $inst] registers other
-  set size [llength $registers]
-  if {$other || $size <= $gate_clone_size} continue
-  set ordered {}
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    lappend ordered [list [hilbert_index 10 \
-      [expr {int(($x - [$core xMin]) * 1024 / [$core dx])}] \
-      [expr {int(($y - [$core yMin]) * 1024 / [$core dy])}]] $register]
-  }
-  set ordered [lsort -integer -index 0 $ordered]
-  set groups [expr {int(ceil(double($size) / $gate_clone_size))}]
-  for {set group 1} {$group < $groups} {incr group} {
-    set first [expr {$group * $size / $groups}]
-    set last [expr {($group + 1) * $size / $groups - 1}]
-    set name [$inst getName]_clone_$group
+  if {$other || ![llength $registers]} continue
+  set points [lmap register $registers {concat [$register getLocation] $register}]
+  set groups [split_registers $points $gate_clone_size $clone_span]
+  if {[llength $groups] == 1} continue
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name [$inst getName]_clone_[incr index]
     set clone [odb::dbInst_create [block] [$inst getMaster] $name]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -81,34 +101,18 @@ foreach inst [[block] getInsts] {
     set net [odb::dbNet_create [block] ${name}_gclk]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach entry [lrange $ordered $first $last] {
-      set register [lindex $entry 1]
-      set clock [$register findITerm CLK]
+    foreach point $group {
+      set clock [[lindex $point 2] findITerm CLK]
       $clock disconnect
       $clock connect $net
-      lassign [$register getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
     }
-    set count [expr {$last - $first + 1}]
-    $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-    $clone setPlacementStatus PLACED
+    move_to_centre $clone $group
     incr clones
   }
-  # The original keeps the first group, and moves to its centre.
-  set sum_x 0
-  set sum_y 0
-  set count [expr {$size / $groups}]
-  foreach entry [lrange $ordered 0 [expr {$count - 1}]] {
-    lassign [[lindex $entry 1] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  move_to_centre $inst [lindex $groups 0]
 }
 puts "cts: $clones clock gate clones"
+
 connect_supplies
 detailed_placement -max_displacement $max_displacement
 
@@ -226,16 +230,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # The trees are built one clock at a time. clk_cfg is timed with clk_core,
 # and in shift all three trees take one clock, so the smaller trees are
-# delayed at their roots to the mean register latency of clk_core.
+# delayed at their roots to the mean register latency of clk_core. The mean
+# is taken over the register clock pins, as the clock target measures it.
+# Means over the worst path of each endpoint had read up to 60 ps later on
+# clk_core, and clk_cfg was delayed that much too far.
 proc mean_latencies {} {
-  global gate_master_pattern
   set sums {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 -endpoint_path_count 1] {
-    set clock [$path_end target_clk]
-    if {$clock eq "NULL" || [$path_end is_check] == 0} continue
-    set master [get_property [get_cells -of_objects [$path_end pin]] ref_name]
-    if {[string match $gate_master_pattern $master]} continue
-    dict lappend sums [get_name $clock] [sta::time_sta_ui [$path_end target_clk_delay]]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    dict lappend sums [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]
   }
   set means {}
   dict for {clock values} $sums {
@@ -282,7 +286,7 @@ write_db $build_dir/cts_tree.odb
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 connect_supplies
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement

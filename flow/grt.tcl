@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
-read_stage hold
+read_stage hold_shift
 set ::clock_tree_built 1
 read_constraints $func_sdc
 prepare_placement
@@ -29,7 +29,7 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 connect_supplies
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

@@ -11,6 +11,37 @@ prepare_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# repair_design buffers a port only for its load, and left five inputs
+# driving logic straight. Each input that reaches anything but one buffer
+# gets one beside its pin. Clock ports are left to the tree builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell ne "" && [get_property $cell is_buffer]} continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell $input_buffer_cell -net [$net getName] \
+    -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]_net
+  incr port_buffers
+}
+puts "place: $port_buffers input buffers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 # scan_en is constant in func, so repair_design would leave its net of about

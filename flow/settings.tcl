@@ -39,6 +39,7 @@ foreach {corner process} {slow SS fast FF} {
   dict set corner_libs $corner [concat $files $macro_lib]
 }
 set func_sdc      constraints/func.sdc
+set shift_sdc     constraints/shift.sdc
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -139,6 +140,7 @@ set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DH* DL*}
 set place_density     0.62
 set place_density_margin 0.05
 set setup_margin      0.0
+set input_buffer_cell BUFx2_ASAP7_75t_R
 set max_displacement  {50 20}
 
 # ----------------------------------------------------------------------------
@@ -154,16 +156,20 @@ set cts_cluster_size     20
 set cts_cluster_diameter 40
 set cts_repair_tns       100
 
+# Slew and capacitance margins of the repair after the tree. Enable nets of
+# cloned gates ended 2 ps over the 320 ps slew limit on routed wires.
+set repair_slew_margin 10
+set repair_cap_margin  10
+
 # Clock gates by the registers that they drive straight, and the gate that
 # drives a tree
 set direct_gate_cells {
    8 ICGx2_ASAP7_75t_L
   16 ICGx3_ASAP7_75t_L
-  24 ICGx4_ASAP7_75t_L
-  32 ICGx5_ASAP7_75t_L
 }
 set tree_gate_cell ICGx5_ASAP7_75t_L
-set gate_clone_size 32
+set gate_clone_size 16
+set gate_clone_span 30.0
 
 # Root delay for balancing the trees, and its delay at SS
 set balance_buffer       BUFx12_ASAP7_75t_SL
