@@ -286,7 +286,11 @@ write_db $build_dir/cts_tree.odb
 # ----------------------------------------------------------------------------
 # Repair after the trees
 # ----------------------------------------------------------------------------
+# scan_en is freed for the electrical repair, so that the test enables of
+# the cloned gates, which join their original's scan_en branch, are buffered.
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement

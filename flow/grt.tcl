@@ -29,7 +29,11 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
+# scan_en is freed for the electrical repair, so that the test enables of
+# the cloned gates, which join their original's scan_en branch, are buffered.
+unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

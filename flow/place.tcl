@@ -15,7 +15,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # repair_design buffers a port only for its load, and left five inputs
 # driving logic straight. Each input that reaches anything but one buffer
-# gets one beside its pin. Clock ports are left to the tree builder.
+# gets one beside its pin. Clock ports are left to the tree builder. The
+# names lose the bus brackets, which the SPEF and netlist readers of sign-off
+# took apart differently inside a name.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -34,9 +36,10 @@ foreach bterm [[block] getBTerms] {
     if {$cell ne "" && [get_property $cell is_buffer]} continue
   }
   set box [$bterm getBBox]
+  set name input_[string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell $input_buffer_cell -net [$net getName] \
     -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]_net
+    -buffer_name $name -net_name ${name}_net
   incr port_buffers
 }
 puts "place: $port_buffers input buffers"
