@@ -858,6 +858,10 @@ north  none                                                       0
 
 The west edge holds 262 pins on 167.4 um, a pitch of 0.64 um.
 
+Every input except the three clocks enters through a BUFx2 placed beside its
+pin, inserted before the electrical repair of the placement stage. Clock
+ports drive the root buffer of their tree.
+
 7 Power grid
 ============
 

@@ -13,54 +13,56 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed layout of run P7, drawn from its GDS (metal M2
-to M9): the M8 and M9 supply straps cross the die, the M5 and M6 straps run
-beneath them, and the signal wires are densest around the lane logic. Lane 0
-holds the north edge (xt0a, xt0b, ct0), lane 1 the south edge, and ctu sits
-in the centre. The register-file macros have no layout in the kit and show
-as their outlines only.
+The picture is the routed layout of run P9, drawn from its GDS (metal M2
+to M9): the M8 supply straps at 10.8 um and the M9 straps at 21.6 um cross
+the die, the M5 and M6 straps run beneath them, and the signal wires are
+densest around the lane logic. Lane 0 holds the north edge (xt0a, xt0b,
+ct0), lane 1 the south edge, and ctu sits in the centre. The register-file
+macros have no layout in the kit and show as their outlines only.
 
 ## Targets
 
 The RTL is frozen at commit 8876bde (see below). The back-end figures come
-from run P7 (record 'Run P7, cloned clock gates and macro pin access'),
-made on that RTL with the flow scripts as they stand at commit 233c4d0, stage
-by stage in one build folder (the record lists two one-off renames applied
-to its global-route database). Nothing is signed off. The whole `signoff run` on the routed GDS of
-run P7 in both modes ended SIGNOFF FAIL: 20 checks passed, and gatesim,
-rtl, power, ir, drc, slack, clocks and electrical failed.
-gatesim, power and ir had stopped on a
-check of the bench that held scan_out at 0, which is true of the RTL only;
-with that check removed, a run of bench, gatesim, power and ir on the same
-layout passed the first three (gatesim 22 of 22, power 74.3 mW) and failed
-ir (2.79%). Every miss has a row in signoff/pending with its figure (record
-'Run P7, cloned clock gates and macro pin access', sections 5 and 6).
+from run P9 (record 'Run P9, compact leaf gates, hold in shift and a finer
+grid'), one `make signoff` in a clean checkout of commit f2017c8, from
+synthesis to the whole sign-off and the target scripts. Nothing is signed
+off. Its `signoff run` on the routed GDS in both modes ended SIGNOFF FAIL:
+20 checks passed, and rtl, power, ir, drc, parasitics, slack and electrical
+failed, with clocks open. rtl and drc failed only on pending rows of run P7
+that no longer match anything (every register now has its partner, and the
+148 DRC markers are gone). The input buffers' net names carried the ports'
+bus brackets, which left 574 nets without parasitics in sign-off and stopped
+the power and ir runs, so the finer power grid has not been judged. Run P8,
+the same command on commit e1bc59d (the flow of run P7), ended SIGNOFF FAIL
+with 22 checks passed and the misses of run P7 (record 'Run P8, make signoff
+from a clean checkout'). Every miss has a row in signoff/pending with its
+figure.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative slack at SS | -56.1 ps (94 endpoints, TNS -1.69 ns), extracted (miss) | signoff slack, run P7 |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +84.2 ps and +95.3 ps, extracted | final stage, run P7 |
-| hold in both modes at every corner | func -9.9 ps at FF (7 endpoints); shift -22.0 to -29.7 ps on the crd FIFO pointer crossing (miss) | signoff slack, run P7 |
-| skew 80 ps or less within each domain | clk_core 172.9 ps at SS and 132.2 ps at FF (miss); clk_cfg 45.3, clk_port 63.4; clk_scan in shift 172.9 ps (miss) | target-clocks on the routed layout of run P7, extracted |
-| insertion delay 350 ps or less on every clock | clk_core 475.0, clk_cfg 385.2, clk_port 408.6 ps at SS (miss); clock-pin slew up to 245.7 ps at TT against sign-off's 60 ps | same, and signoff clocks |
-| hold-repair cells at most 8% of standard-cell area | 2.44% (5,784 BUFx2, 421.7 um2) | target-hold on the routed layout of run P7 |
-| idle power at most 15% of the workload's | 9.66% (3.981 mW idle against 41.203 mW in the sustained workload, standard cells, TT, extracted) | target-power on the routed netlist of run P7 |
-| SLVT at most 35% of cells | 6.52% (7,622 of 116,869) | target-slvt, run P7 |
-| routing and DRC | zero router violations, LVS clean; 148 DRC markers of the kit's deck (M6.W.2 120, M6.AUX.3 24, M8.L.1 4), none in stock blocks (miss) | signoff routing, lvs, drc, run P7 |
-| outline near-square, 53% starting utilization | 172.8 x 172.8 um core, aspect 1.000, 53.0% at floorplan, 64.9% placed | target-outline, run P7 |
-| static IR drop 2% per rail | 2.79% on VSS and 2.62% on VDD at the xt0a macro, at 74.3 mW (47.9 mW of it the macros' figure at full activity) (miss) | signoff ir, run P7 |
+| clk_core 1.125 GHz, no negative slack at SS | -43.9 ps (151 endpoints, TNS -2.04 ns), extracted (miss) | signoff slack, run P9 |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +44.5 ps and +108.3 ps, extracted | final stage, run P9 |
+| hold in both modes at every corner | func -11.8 ps at FF (4 endpoints, input port paths whose buffer nets lack parasitics); shift -14.1 ps at FF on scan_in[7] (miss); the crd FIFO crossing of P7 is repaired | signoff slack, run P9 |
+| skew 80 ps or less within each domain | clk_core 125.8 ps at SS and 105.2 ps at FF (miss, third tree attempt); clk_cfg 36.6, clk_port 68.0 | target-clocks on the routed layout of run P9, extracted |
+| insertion delay 350 ps or less on every clock | clk_core 454.9, clk_cfg 394.8, clk_port 405.7 ps at SS (miss); clock-pin slew up to 164.2 ps at TT (98 pins) against sign-off's 60 ps | same, and signoff clocks |
+| hold-repair cells at most 8% of standard-cell area | 1.89% (4,516 cells, 329.2 um2) | target-hold on the routed layout of run P9 |
+| idle power at most 15% of the workload's | TARGET_POWER_ROW | target-power, run P9 |
+| SLVT at most 35% of cells | 5.13% (5,984 of 116,606) | target-slvt, run P9 |
+| routing and DRC | zero router violations, LVS clean, none of the kit's markers outside the rules that stock blocks break too | signoff routing, lvs, drc, run P9 |
+| outline near-square, 53% starting utilization | 172.8 x 172.8 um core, aspect 1.000, 65.4% placed | target-outline, run P9 |
+| static IR drop 2% per rail | not measured on run P9 (power run stopped, see above); run P8 with the grid of run P7: 2.80% on VSS at the xt0a macro (miss) | signoff ir, runs P8 and P9 |
 | latency at most 13 core cycles | 10 cycles by design; the bench's port-level bound, which never under-estimates, reads at most 13 | bench, commit d915cb7 |
 | 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row sustained workload; 1998 over 64 rows (open) | bench runs workload and rows64, commit d915cb7 |
-| about 50,000 cells | 106,426 at synthesis with ABC's buffers; 116,869 standard cells placed with the tree and repairs | run P4, run P7 |
+| about 50,000 cells | 106,022 at synthesis with ABC's buffers; 116,606 standard cells placed with the tree and repairs | run P9 |
 | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | `signoff --only mutants`, commit d915cb7 |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit 4581d52, in CI |
-| scan chains, every flop on one of eight | 19,156 flops on eight chains of 2,394 and 2,395, two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim on the final netlist of run P7 |
+| scan chains, every flop on one of eight | 19,156 flops on eight chains, two lockup latches; SCAN_SIM_ROW | scan-sim on the final netlist of run P9 |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 
 ## RTL freeze
 
-The RTL is frozen at commit 8876bde, the RTL of runs P4 to P7. No RTL change
-was made in the first back-end pass: its misses are in the clock tree and
+The RTL is frozen at commit 8876bde, the RTL of runs P4 to P9. No RTL change
+was made in the back-end passes: its misses are in the clock tree and
 routing, and the remaining clk_core paths are listed under open points in
 the specification. A later RTL change needs a reason from a report, a review
 or a failing test, and the outline is fixed at 172.8 x 172.8 um
@@ -97,7 +99,8 @@ which fails on a missing input. `make views` writes the hand-off views (LEF,
 Liberty for each corner, netlist, SPEF and both SDCs).
 
 Stages, each writing build/flow/STAGE.odb: `synth`, `floorplan`, `pdn`,
-`scan`, `gpl`, `place`, `chains`, `cts`, `hold`, `grt`, `route`, `final`.
+`scan`, `gpl`, `place`, `chains`, `cts`, `hold`, `hold_shift`, `grt`,
+`route`, `final`.
 Other targets: `make model` (Murphi models), `make refmodel`, `make bench`,
 `make mutants`, `make xcheck`, `make report`.
 
@@ -117,28 +120,41 @@ Closed:
   and shifted through by tb/scan (seen to fail on a tied-off and on swapped
   chains).
 - Clock trees per domain with the root gates of the plan, leaf gates cloned
-  and sized, macro clocks on their unit's tree, trees balanced to one mean
-  latency; hold repair (2.44% of area); global routing without overflow.
+  into compact groups and sized, macro clocks on their unit's tree, trees
+  balanced to one mean latency; hold repair in func and in shift (1.89% of
+  area); global routing without overflow; detailed routing with zero
+  violations and LVS clean.
+- `make signoff` from a clean checkout, in one piece, has reached a verdict
+  on the routed GDS in both modes twice: run P8 (commit e1bc59d) and run P9
+  (commit f2017c8).
+- The rtl check's register mismatch (synthesis widened flop arrays and
+  renumbered their registers; now `memory -nowiden`) and the 148 DRC markers
+  of M6.W.2, M6.AUX.3 and M8.L.1 (via stacks of too many rows, and vias moved
+  with the macros) are gone in run P9.
 - The target scripts and the GDS stream and hand-off views.
 
-Open:
+Open (figures from run P9 unless named, each with its row in
+signoff/pending):
 
-- Sign-off of run P7 fails (signoff/pending lists every miss): static IR
-  drop 2.79% against 2%; clk_core setup -56.1 ps; hold -9.9 ps in func and -29.7 ps in shift; clock-pin slew
-  up to 245.7 ps at TT; 148 DRC markers; two enable pins 2 ps over the slew
-  limit and five inputs without a buffer; and the `rtl` check, which finds
-  3,764 registers whose next state differs from the RTL's while `equiv`
-  against the synthesized netlist passes (cause not found).
-- Clock skew and insertion delay miss on the routed layout: clk_core 172.9 ps
-  of skew and 475.0 ps of insertion at SS (target-clocks). Two tree versions
-  were built (runs P6 and P7); the third attempt should buffer the leaf
-  gates' nets and estimate clock wires from the routed layers.
-- The floorplan places the macros half an M4 track off the routing grid; the
-  route stage moves them onto it.
+- The input buffers' net names carry the ports' brackets, and 574 nets had
+  no parasitics in sign-off, which also stopped its power and ir runs. The
+  SE pins of the cloned gates reach 976 ps of slew (220 pins), because the
+  repair after the tree held scan_en constant. Both are fixed in the flow
+  scripts after commit f2017c8, and neither fix has been run.
+- Static IR drop: 2.80% on VSS in run P8 against 2%. The finer M8 grid of
+  run P9 is not yet judged.
+- clk_core setup -43.9 ps at SS (151 endpoints); hold -11.8 ps in func at FF
+  on input ports and -14.1 ps in shift on scan_in[7].
+- Clock skew and insertion delay miss after three tree attempts (runs P6,
+  P7 and P9): clk_core 125.8 ps of skew and 454.9 ps of insertion at SS; the
+  best figures are run P9's. A root gate drives a tree of its own below
+  three buffer levels, and the routed tree is about 80 ps slower than its M5
+  estimate. Clock-pin slew is up to 164.2 ps at TT on 98 pins against 60 ps.
+  The balance of clk_cfg still reads about 55 ps late against target-clocks.
 - The sustained rate over 64 rows is 1998 per 1000 clk_port cycles, below two
-  per cycle, because deskew holds fill the release queues there
-  (signoff/pending). The 128-row workload reaches 2000.
-- The cell count, 106,426 at synthesis, is about twice the estimate and above
+  per cycle, because deskew holds fill the release queues there. The 128-row
+  workload reaches 2000.
+- The cell count, 106,022 at synthesis, is about twice the estimate and above
   the 100,000 of the limits file (whose size check allows 1.5 times that,
   buffers aside, and passes). Flops take a third of the area.
 - `make -C model/murphi model-fault` fails on purpose: one seeded fault is
@@ -147,13 +163,12 @@ Open:
 - Four mutants of each draw survive: a macro write clock and the sweep
   gate's clock inverted, a clock gate held open and a one-cycle limit shift
   cannot be seen at the ports; the bench's notes give each reason.
-- CI (`.ci/run`) on a clean clone of commit b9b8fdb with an empty HOME:
-  7 passed, 0 failed in about 41 minutes, with the flow through the chains
-  stage, its early sign-off (SIGNOFF PARTIAL) and the floorplan and scan
-  check (60 of 60, the damaged copy refused).
-- `make signoff` has not been run from a clean checkout in one piece; the
-  stages of run P7 were run one by one. The hand-off views were written
-  from the routed layout of run P7 (`make views`: LEF, Liberty for SS and FF
-  each in its own session, netlist, SPEF, both SDCs; all 523 signal pins
-  agree), but the SDCs source the sign-off command's helper file, which a
-  top level elsewhere would need as well.
+- CI (`.ci/run`) was last run end to end on a clean clone of commit b9b8fdb
+  with an empty HOME (7 passed, 0 failed, about 41 minutes). For the later
+  flow changes, its early sign-off (SIGNOFF PARTIAL, no failure) and the
+  floorplan and scan check (60 of 60, the damaged copy refused with 10
+  failures) were run on the stitched database of run P9, not the whole of
+  CI.
+- The hand-off views were last written from the routed layout of run P7
+  (`make views`); the SDCs source the sign-off command's helper file, which
+  a top level elsewhere would need as well.
