@@ -1207,24 +1207,29 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 
 The points below are open.
 
-* clk_core timing. On the routed layout of run P7, clk_core reads -56.1 ps
-  at SS with extracted parasitics (94 endpoints), against -35.3 ps at the
-  global route. The held PICK debit count,
-  the release-queue tracking flags, the trunk register at CFG and the
-  exchange entry written back are the deepest paths (record Run P4, second
+* clk_core timing. On the routed layout of run P9, clk_core reads -43.9 ps
+  at SS with extracted parasitics (151 endpoints), against -25.6 ps at the
+  global route. The deepest paths run through the credit unit's stage-two
+  registers (s1_lines to s2_ptime) and the PICK stage (record Run P4, second
   retiming with LVT repair).
-* Clock tree. On the routed layout of run P7 clk_core registers spread over
-  172.9 ps at SS against the skew limit of 80 ps, the latest at 475.0 ps
-  against 350 ps, and clock pins see up to 245.7 ps of slew at TT against
-  60 ps. The leaf gates that drive up to 32 registers straight are slow on
-  their routed nets, which the M5 estimate of the tree stage (354.7 ps at
-  most) did not show. Their nets need a buffer level or smaller groups.
-* Hold in shift. The crd FIFO Gray pointer into its synchronizer misses
-  hold by up to 29.7 ps in shift, where one clock reaches both trees; hold
-  is repaired with the func SDC, in which the crossing has no hold check.
+* Clock tree. On the routed layout of run P9 clk_core registers spread over
+  125.8 ps at SS against the skew limit of 80 ps, the latest at 454.9 ps
+  against 350 ps, and 98 clock pins see up to 164.2 ps of slew at TT against
+  60 ps. This is the third tree (runs P6, P7 and P9). A root gate sits below
+  three buffer levels and drives a tree of its own to its leaf gates, and the
+  routed tree is about 80 ps slower than its M5 estimate. The balance of
+  clk_cfg and clk_port reads the register latencies about 110 ps later on
+  clk_core in the tree stage than the clock target does, for a cause not yet
+  found, and delays clk_cfg by about 55 ps too much.
+* Input buffer names and scan enables. Run P9's input buffers were named
+  with the ports' brackets, so 574 nets had no parasitics in sign-off, and
+  the cloned gates' SE pins were left at up to 976 ps of slew. The flow
+  scripts after commit f2017c8 fix both, and no run has used them yet.
+* Power grid. The M8 straps at 10.8 um (section 7) are not yet judged by a
+  drop analysis. Run P8, on the grid at 21.6 um, dropped 2.80% on VSS.
 * Macro pins. The macros are placed half an M4 track off the routing grid
-  by the floorplan and moved onto it in the route stage; the floorplan
-  should place them on the grid.
+  by the floorplan and moved onto it in the route stage, together with the
+  V4 vias on their pins; the floorplan should place them on the grid.
 * Cell count. The present RTL maps to 106,426 cells with ABC's buffers
   (run P4), about twice the estimate and above the 100,000 of the
   specification's size figure, within the 1.5 times that the size check

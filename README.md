@@ -151,6 +151,8 @@ signoff/pending):
   three buffer levels, and the routed tree is about 80 ps slower than its M5
   estimate. Clock-pin slew is up to 164.2 ps at TT on 98 pins against 60 ps.
   The balance of clk_cfg still reads about 55 ps late against target-clocks.
+- The floorplan places the macros half an M4 track off the routing grid;
+  the route stage moves them onto it.
 - The sustained rate over 64 rows is 1998 per 1000 clk_port cycles, below two
   per cycle, because deskew holds fill the release queues there. The 128-row
   workload reaches 2000.
