@@ -132,9 +132,13 @@ target-hold      1.89% of standard-cell area (4,516 cells)          PASS
 target-slvt      5.13% of cells                                     PASS
 target-outline   aspect 1.000, 65.4% placed                         PASS
 target-flat      one level                                          PASS
-target-power     TARGET_POWER_RESULT
-scan-sim         SCAN_SIM_RESULT
+target-power     idle 9.38% of the workload's (4.287 of 45.690 mW)  PASS
+scan-sim         eight chains, no mismatch                          PASS
 ================ ================================================== ======
+
+The make call took 250 minutes from synthesis to the last target, on a
+shared machine and with the eleven-minute hold, and ended with make's error
+exit, as it must while sign-off fails and target-clocks misses.
 
 The tree is the third attempt at the skew and insertion targets (runs P6, P7
 and P9) and misses both. Its leaf stage is now compact, and the clock-pin

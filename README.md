@@ -46,7 +46,7 @@ figure.
 | skew 80 ps or less within each domain | clk_core 125.8 ps at SS and 105.2 ps at FF (miss, third tree attempt); clk_cfg 36.6, clk_port 68.0 | target-clocks on the routed layout of run P9, extracted |
 | insertion delay 350 ps or less on every clock | clk_core 454.9, clk_cfg 394.8, clk_port 405.7 ps at SS (miss); clock-pin slew up to 164.2 ps at TT (98 pins) against sign-off's 60 ps | same, and signoff clocks |
 | hold-repair cells at most 8% of standard-cell area | 1.89% (4,516 cells, 329.2 um2) | target-hold on the routed layout of run P9 |
-| idle power at most 15% of the workload's | TARGET_POWER_ROW | target-power, run P9 |
+| idle power at most 15% of the workload's | 9.38% (4.287 mW idle against 45.690 mW in the sustained workload, standard cells, TT, extracted; the 574 input-buffer nets without parasitics are in neither figure's wires) | target-power, run P9 |
 | SLVT at most 35% of cells | 5.13% (5,984 of 116,606) | target-slvt, run P9 |
 | routing and DRC | zero router violations, LVS clean, none of the kit's markers outside the rules that stock blocks break too | signoff routing, lvs, drc, run P9 |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core, aspect 1.000, 65.4% placed | target-outline, run P9 |
@@ -56,7 +56,7 @@ figure.
 | about 50,000 cells | 106,022 at synthesis with ABC's buffers; 116,606 standard cells placed with the tree and repairs | run P9 |
 | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | `signoff --only mutants`, commit d915cb7 |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit 4581d52, in CI |
-| scan chains, every flop on one of eight | 19,156 flops on eight chains, two lockup latches; SCAN_SIM_ROW | scan-sim on the final netlist of run P9 |
+| scan chains, every flop on one of eight | 19,156 flops on eight chains, two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim on the final netlist of run P9 |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 
 ## RTL freeze
