@@ -65,7 +65,12 @@ pins), static drop 2.80% on VSS, 144 DRC markers in the three rules of run P7
 and 3,771 registers in the rtl check. gatesim (22 of 22), power, lvs and
 routing passed. electrical failed on 111 pins at SS over the 320 ps slew
 limit, data pins this time rather than the two gate enables of the pending
-row. The verdict and the misses were the input of run P9 (record 'Run P9,
+row. The target scripts then gave clk_core skew 197.5 ps and insertion 511.9 ps
+at SS (FAIL), hold cells 2.60% of the standard-cell area, SLVT 5.90% of the
+cells, idle power 9.61% of the workload's, and a shift simulation that
+passed every chain. The make call took 326 minutes, the hour of its hold
+included, and ended with make's error exit. The verdict and the misses were
+the input of run P9 (record 'Run P9,
 compact leaf gates, hold in shift and a finer grid'), which replaces this
 run's figures in the README.
 
