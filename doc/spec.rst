@@ -689,30 +689,40 @@ within 80 ps.
 ---------------
 
 The trees are built in the clock-tree stage from the placed, stitched design.
-The steps below keep the gates from adding tree levels of their own and keep
-the three trees at one mean latency.
+The steps below keep the gates from adding tree levels of their own, start
+every subtree at its clock pin, and keep the three trees at one mean latency
+and each within a window of its latest register.
 
-* A leaf gate that clocks registers only is cloned until each copy clocks at
-  most 16 registers within a box of 30 um half-perimeter. The registers are
-  halved across the longer side of their box until every group fits, and each
-  copy sits at its group's centre on the original's enable. Registers of one
-  enable can be spread over the die, and groups taken in placement order had
-  stretched over 145 um.
-* A leaf gate with up to 8 registers is an ICGx2 and with up to 16 an ICGx3
+* A leaf gate that clocks registers only (scan flops and the chains' lockup
+  latches) is cloned until each copy clocks at most 8 registers within a box
+  of 30 um half-perimeter. The registers are halved across the longer side of
+  their box until every group fits, and each copy sits at its group's centre
+  on the original's enable. Registers of one enable can be spread over the
+  die, and groups taken in placement order had stretched over 145 um. A gate
+  with a lockup latch among its loads had been left whole, with a tree of its
+  own, and its 96 registers were the latest of the die (trial T4).
+* A leaf gate with up to 4 registers is an ICGx2 and with up to 8 an ICGx3
   (LVT), and drives its registers without a tree. Other gates are ICGx5 and
   drive a tree.
-* The macro clock pins are taken off before the tree and joined afterwards to
-  the leaf net of the nearest register on the tree of their own gate, so a
-  macro is clocked with the registers that read and write it.
+* The macro clock pins are taken off before the tree. Afterwards each gets a
+  BUFx12 of its own beside the pin, driven from the input net of the leaf
+  buffer of the nearest register on the tree of its own gate, so a macro is
+  clocked with the registers that read and write it, and no register's leaf
+  net carries a macro pin and its wire. Where that register is driven by a
+  leaf gate instead of a tree buffer, the pin joins the gate's net.
 * clk_core and clk_port each get a BUFx16f beside their pin. Its net is the
-  trunk to the root gates and to one BUFx12f that takes every other load of
-  the port net (the ungated branch). Only the ungated nets, the nets behind
-  the root gates and larger gates, and the clk_cfg port net are built into
-  trees, so the trunk stays a single net and the root gates are reached at
-  about 50 ps.
-* The tree buffers are SLVT BUFx4, BUFx8 and BUFx12, with leaf clusters of at
-  most 20 sinks within 40 um, and the clock wires are estimated with the
+  trunk to the root gates, which stand beside it, and to one BUFx12f that
+  takes every other load of the port net (the ungated branch). Only the
+  ungated nets, the nets behind the root gates and larger gates, and the
+  clk_cfg port net are built into trees, so the trunk stays a single net and
+  each subtree starts at the pin.
+* The tree buffers are SLVT BUFx8, BUFx12 and BUFx16f, with leaf clusters of
+  at most 20 sinks within 40 um, and the clock wires are estimated with the
   resistance and capacitance of M5.
+* Below each root gate the builder makes one tree for the registers and one
+  for the leaf gates, without counting the gates' delay. The children of each
+  subtree root are balanced to the latest child mean by a chain of BUFx12
+  ahead of each earlier child, in two passes.
 * The subtrees of one clock are balanced at their roots. A chain of BUFx12
   is put ahead of each root gate or ungated buffer whose mean register
   latency lies below the latest one, in two passes.
@@ -720,6 +730,10 @@ the three trees at one mean latency.
   mean register latency, taken over their register clock pins, matches that
   of clk_core. clk_cfg is timed with clk_core, and in shift all three trees
   carry one clock.
+* Last, each leaf net whose earliest register arrives more than 60 ps before
+  the latest register of its clock gets BUFx12 ahead of its driver, as many
+  as bring that register into the window without taking the leaf net's
+  latest register past the clock's latest.
 
 After the tree the SDC is read again, so that the port budgets count from
 the new mean register latency, and setup is repaired with propagated clocks.

@@ -55,12 +55,13 @@ proc sta_pin_of {iterm} {
 # compact. Groups taken in a space-filling order stretched up to 145 um on
 # enables that are spread over the die, and their nets reached 245 ps of slew.
 proc gate_registers {inst} {
-  global scan_cell
+  global scan_cell lockup_cell
   set registers {}
   set other 0
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[string match ${scan_cell}_* [[[$iterm getInst] getMaster] getName]]} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[string match ${scan_cell}_* $load_master] || $load_master eq $lockup_cell} {
       lappend registers [$iterm getInst]
     } else {
       incr other
@@ -138,7 +139,8 @@ foreach inst [[block] getInsts] {
   set other 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[string match ${scan_cell}_* [[[$iterm getInst] getMaster] getName]]} {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[string match ${scan_cell}_* $load_master] || $load_master eq $lockup_cell} {
       incr registers
     } else {
       incr other
@@ -214,6 +216,16 @@ foreach clock {clk_core clk_port} {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   insert_buffer -buffer_cell $trunk_buffer -net $clock -location [list [um $pin_x] [expr {[um $pin_y] + 1.0}]] \
     -buffer_name ${clock}_trunk -net_name ${clock}_trunk_net
+  # The root gates stand beside the trunk buffer at the pin, two sites
+  # apart, so that each subtree starts at the pin with nothing but the
+  # trunk buffer ahead of it.
+  set offset 2.0
+  foreach iterm $root_gates {
+    set inst [$iterm getInst]
+    $inst setLocation [dbu [expr {[um $pin_x] + $offset}]] [dbu [expr {[um $pin_y] + 2.5}]]
+    $inst setPlacementStatus PLACED
+    set offset [expr {$offset > 0 ? -$offset : -$offset + 2.0}]
+  }
   puts "cts: $clock trunk to [llength $root_gates] root gates and [llength $others] other loads"
 }
 foreach inst [[block] getInsts] {
@@ -289,7 +301,26 @@ foreach entry $macro_clocks {
     utl::error FLW 740 "no register on the tree of $root_name for [$inst getName]/$pin"
   }
   set leaf [[$nearest findITerm CLK] getNet]
-  $iterm connect $leaf
+  # The pin gets a buffer of its own beside it, on the input net of the
+  # register's leaf buffer, so that the register's leaf net does not carry
+  # the pin and its wire. On a leaf net, the macro pins and the registers
+  # beside them arrived up to 60 ps after the rest of their subtree (T6).
+  set leaf_driver [driver_inst $leaf]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+    set name [string map {[ _ ] _ . _ / _} [$inst getName]_$pin]_clkbuf
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create [block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set leaf $net
+  } else {
+    $iterm connect $leaf
+  }
   puts [format "cts: %s/%s on %s beside %s (%.1f um)" [$inst getName] $pin [$leaf getName] \
     [$nearest getName] [um $best]]
 }
@@ -354,6 +385,55 @@ proc subtree_registers {inst} {
   }
   return $registers
 }
+# Under each subtree root the builder makes one tree for the registers and
+# another for the leaf gates, and does not count the gates' delay: in trial
+# T4 the registers on lane 1's register tree arrived 40 ps before the ones
+# behind its leaf gates. The children of each subtree root are balanced to
+# the latest child mean, in two passes.
+proc child_groups {inst} {
+  set out_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set groups {}
+  foreach iterm [[[$inst findITerm $out_pin] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+      dict set groups $load [subtree_registers $load]
+    }
+  }
+  return $groups
+}
+set child_buffers 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach {owner inst} $subtree_roots {
+    set means {}
+    dict for {child pins} [child_groups $inst] {
+      if {![llength $pins]} continue
+      set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+      dict set means $child [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    if {[dict size $means] < 2} continue
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {child mean} $means {
+      set count [expr {int(round(($latest - $mean) / $balance_buffer_delay))}]
+      if {!$count} continue
+      puts [format "cts: child %s of %s mean %.1f ps, %d balance buffers" [$child getName] [$inst getName] $mean $count]
+      set input [$child findITerm [expr {[string match ICG* [[$child getMaster] getName]] ? "CLK" : "A"}]]
+      lassign [$child getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name [string map {[ _ ] _ . _} [$child getName]]_child_${pass}_$index
+        insert_buffer -buffer_cell $balance_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin_of $input]] \
+          -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+        incr child_buffers
+      }
+    }
+  }
+  connect_supplies
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
+puts "cts: $child_buffers child balance buffers"
+
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach clock {clk_core clk_port} {
     set means {}
@@ -412,6 +492,65 @@ dict for {clock mean} [mean_latencies] {
 dict for {clock count} $inserted {
   puts "cts: $clock delayed by $count buffers"
 }
+# Leaf padding: a leaf net whose registers arrive early is delayed at its
+# driver's input, so that its earliest register falls within the window
+# below its clock's latest register, and its latest stays at or under it.
+proc leaf_groups {} {
+  set groups {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [driver_inst [$iterm getNet]]
+    if {$driver eq "NULL"} continue
+    dict lappend groups $driver [list [get_name [lindex $clocks 0]] [get_property $pin arrival_max_rise]]
+  }
+  return $groups
+}
+set pad_buffers 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set groups [leaf_groups]
+  set latest {}
+  dict for {driver rows} $groups {
+    foreach row $rows {
+      lassign $row clock arrival
+      if {![dict exists $latest $clock] || $arrival > [dict get $latest $clock]} {
+        dict set latest $clock $arrival
+      }
+    }
+  }
+  dict for {driver rows} $groups {
+    set clock [lindex $rows 0 0]
+    set values [lmap row $rows {lindex $row 1}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set top [dict get $latest $clock]
+    set need [expr {int(ceil(($top - $leaf_window - $low) / $balance_buffer_delay))}]
+    set room [expr {int(floor(($top - $high) / $balance_buffer_delay))}]
+    set count [expr {min($need, $room)}]
+    if {$count < 1} continue
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set input [$driver findITerm A]
+    } else {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name [string map {[ _ ] _ . _} [$driver getName]]_pad_${pass}_$index
+      insert_buffer -buffer_cell $pad_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin_of $input]] \
+        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
+      incr pad_buffers
+    }
+  }
+  connect_supplies
+  detailed_placement -max_displacement $max_displacement
+  estimate_parasitics -placement
+}
+puts "cts: $pad_buffers leaf padding buffers"
+
 report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min

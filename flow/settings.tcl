@@ -150,7 +150,7 @@ set max_displacement  {50 20}
 # the clock-pin slew under 60 ps at TT.
 set clock_wire_layer     M5
 set macro_clock_pins     {wclk rclk}
-set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root_buffer      BUFx12_ASAP7_75t_SL
 set trunk_buffer         BUFx16f_ASAP7_75t_SL
 set ungated_buffer       BUFx12f_ASAP7_75t_SL
@@ -166,16 +166,23 @@ set repair_cap_margin  10
 # Clock gates by the registers that they drive straight, and the gate that
 # drives a tree
 set direct_gate_cells {
-   8 ICGx2_ASAP7_75t_L
-  16 ICGx3_ASAP7_75t_L
+  4 ICGx2_ASAP7_75t_L
+  8 ICGx3_ASAP7_75t_L
 }
 set tree_gate_cell ICGx5_ASAP7_75t_L
-set gate_clone_size 16
+set gate_clone_size 8
 set gate_clone_span 30.0
 
 # Root delay for balancing the trees, and its delay at SS
 set balance_buffer       BUFx12_ASAP7_75t_SL
 set balance_buffer_delay 20.0
+
+# Each macro clock pin gets a buffer of its own beside it. Leaf nets are
+# padded at their driver until their earliest register arrives within the
+# window below the latest register of their clock.
+set macro_clock_buffer   BUFx12_ASAP7_75t_SL
+set pad_buffer           BUFx12_ASAP7_75t_SL
+set leaf_window          60.0
 
 # ----------------------------------------------------------------------------
 # Hold repair

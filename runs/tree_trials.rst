@@ -114,3 +114,83 @@ register arrives 55 ps earlier than in run P10, while its skew is as wide
 -229.1 ps, against -489.1 ps in run P10, and -16.2 ps after it (TNS -0.18
 ns), against -5.6 ps (TNS -0.02 ns) in run P10, both with placement
 parasitics. The stage took 17.5 minutes at eight threads.
+
+5 Trials T5 to T7
+=================
+
+The tree of section 4 was taken apart register by register at the slow
+corner (placement estimate, M5 clock wires), each clk_core register grouped
+by its subtree root and by whether a leaf gate or a tree buffer drives it.
+
+======================================= ========= ======== ======== ========
+Group (clk_core, tree of section 4)     Registers Min ps   Mean ps  Max ps
+======================================= ========= ======== ======== ========
+lane 1 root, behind leaf gates          3,134     299.3    327.6    357.3
+lane 1 root, on tree buffers            1,206     271.1    317.7    397.7
+lane 0 root, behind leaf gates          3,230     307.0    334.8    383.6
+lane 0 root, on tree buffers            1,110     281.2    296.7    339.2
+credit root, behind leaf gates          4,775     305.9    328.5    358.1
+credit root, on tree buffers            510       271.8    281.8    338.0
+======================================= ========= ======== ======== ========
+
+Three causes were read from the traced clock paths.
+
+* The latest registers (lane 1's 96 hash descriptor registers, 397.7 ps)
+  sat behind a gate that was never cloned, because a lockup latch of the
+  scan chains was among its loads and the cloning took only scan flops. The
+  gate kept a tree of its own, two levels below the lane's tree.
+* Under each root gate the tree builder made one tree for the registers
+  (``clkbuf_regs_*``) and another for the leaf gates, one level deeper, and
+  did not count the gates' delay. The registers on the register tree arrived
+  30 to 47 ps before those behind leaf gates, on average.
+* Registers that share a leaf net with a macro clock pin arrived late with
+  it (the pin and its wire on the leaf net).
+
+Each trial stops at the tree database, before setup repair. T5 counts the
+lockup latches as registers of a gate, balances the children of each
+subtree root to the latest child mean (BUFx12 chains, two passes) and pads
+each leaf net, ahead of its driver, until its earliest register lies within
+50 ps of its clock's latest. T6 adds: leaf gates of at most 8 registers
+(ICGx2 up to 4, ICGx3 up to 8), SLVT BUFx8, BUFx12 and BUFx16f as tree
+buffers, the root gates beside the trunk buffer at the pin, and a padding
+window of 60 ps. T7 adds a BUFx12 of its own for each macro clock pin,
+driven from the input net of the nearest register's leaf buffer. The
+figures are read by the decomposition script (register and macro clock pins;
+clk_core at the slow corner).
+
+============ ============ ========== ========== ========= ==============
+Trial        Earliest ps  Mean ps    Latest ps  Skew ps   Padding cells
+============ ============ ========== ========== ========= ==============
+section 4    271.1        324.8      397.7      126.6     0
+T5           373.6        398.5      478.2      104.6     5,476
+T6           331.8        343.8      415.4      83.6      3,600
+T7           314.3        338.9      375.6      61.3      19
+============ ============ ========== ========== ========= ==============
+
+In T5 and T6 the late macro leaf nets set each clock's latest register, and
+the padding pulled the whole tree up to them: 15,190 of T6's 15,327
+registers lay between 330 and 360 ps, and the rest were the registers and
+pins of the macro leaf nets (up to 415.4 ps). With the macro pins on their
+own buffers (T7) the latest register is a lane 0 register behind a leaf gate
+and the padding has almost nothing left to do.
+
+T7 is the flow's tree from the commit that adds this section. The clock
+target on its tree database (``make target-clocks FINAL_SPEF=none``, slow
+corner) reads:
+
+============ ============ ========== ======== ========== ========
+Clock        Registers    Latest ps  Skew ps  Mean ps    Target
+============ ============ ========== ======== ========== ========
+clk_core     15,335       375.9      61.5     338.9      fail
+clk_cfg      2,310        345.1      35.9     332.8      ok
+clk_port     2,467        368.2      53.4     346.6      fail
+clk_scan     20,112       375.9      66.7     339.2      fail
+============ ============ ========== ======== ========== ========
+
+Every clock meets the 80 ps skew limit at the tree stage, and clk_core,
+clk_port and the shift clock still miss the 350 ps insertion limit, by 25.9
+ps at most, before routing. The worst tree-pin slew at SS is 162.7 ps, at a
+leaf buffer of clk_port's ungated register tree. The tree stage's setup
+repair took the worst slack from -246.1 ps (a root gate's enable, now that
+the root gates stand at the pin) to +0.0 ps with placement parasitics,
+against -16.2 ps for the tree of section 4. T7 has not been routed.
