@@ -689,9 +689,9 @@ within 80 ps.
 ---------------
 
 The trees are built in the clock-tree stage from the placed, stitched design.
-The steps below keep the gates from adding tree levels of their own, start
-every subtree at its clock pin, and keep the three trees at one mean latency
-and each within a window of its latest register.
+The steps below keep the gates from adding tree levels of their own, and
+keep the three trees at one mean latency and each within a window of its
+latest register.
 
 * A leaf gate that clocks registers only (scan flops and the chains' lockup
   latches) is cloned until each copy clocks at most 8 registers within a box
@@ -711,11 +711,10 @@ and each within a window of its latest register.
   net carries a macro pin and its wire. Where that register is driven by a
   leaf gate instead of a tree buffer, the pin joins the gate's net.
 * clk_core and clk_port each get a BUFx16f beside their pin. Its net is the
-  trunk to the root gates, which stand beside it, and to one BUFx12f that
-  takes every other load of the port net (the ungated branch). Only the
-  ungated nets, the nets behind the root gates and larger gates, and the
-  clk_cfg port net are built into trees, so the trunk stays a single net and
-  each subtree starts at the pin.
+  trunk to the root gates and to one BUFx12f that takes every other load of
+  the port net (the ungated branch). Only the ungated nets, the nets behind
+  the root gates and larger gates, and the clk_cfg port net are built into
+  trees, so the trunk stays a single net.
 * The tree buffers are SLVT BUFx8, BUFx12 and BUFx16f, with leaf clusters of
   at most 20 sinks within 40 um, and the clock wires are estimated with the
   resistance and capacitance of M5.

@@ -216,16 +216,6 @@ foreach clock {clk_core clk_port} {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   insert_buffer -buffer_cell $trunk_buffer -net $clock -location [list [um $pin_x] [expr {[um $pin_y] + 1.0}]] \
     -buffer_name ${clock}_trunk -net_name ${clock}_trunk_net
-  # The root gates stand beside the trunk buffer at the pin, two sites
-  # apart, so that each subtree starts at the pin with nothing but the
-  # trunk buffer ahead of it.
-  set offset 2.0
-  foreach iterm $root_gates {
-    set inst [$iterm getInst]
-    $inst setLocation [dbu [expr {[um $pin_x] + $offset}]] [dbu [expr {[um $pin_y] + 2.5}]]
-    $inst setPlacementStatus PLACED
-    set offset [expr {$offset > 0 ? -$offset : -$offset + 2.0}]
-  }
   puts "cts: $clock trunk to [llength $root_gates] root gates and [llength $others] other loads"
 }
 foreach inst [[block] getInsts] {

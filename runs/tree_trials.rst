@@ -152,8 +152,10 @@ subtree root to the latest child mean (BUFx12 chains, two passes) and pads
 each leaf net, ahead of its driver, until its earliest register lies within
 50 ps of its clock's latest. T6 adds: leaf gates of at most 8 registers
 (ICGx2 up to 4, ICGx3 up to 8), SLVT BUFx8, BUFx12 and BUFx16f as tree
-buffers, the root gates beside the trunk buffer at the pin, and a padding
-window of 60 ps. T7 adds a BUFx12 of its own for each macro clock pin,
+buffers, the root gates set beside the trunk buffer at the pin, and a
+padding window of 60 ps. After the tree build the root gates stood
+elsewhere (the credit unit's gate at 74.3, 109.9 um, placed at 54.1, 68.0
+um), so that step had no effect and is not kept. T7 adds a BUFx12 of its own for each macro clock pin,
 driven from the input net of the nearest register's leaf buffer. The
 figures are read by the decomposition script (register and macro clock pins;
 clk_core at the slow corner).
@@ -191,6 +193,6 @@ Every clock meets the 80 ps skew limit at the tree stage, and clk_core,
 clk_port and the shift clock still miss the 350 ps insertion limit, by 25.9
 ps at most, before routing. The worst tree-pin slew at SS is 162.7 ps, at a
 leaf buffer of clk_port's ungated register tree. The tree stage's setup
-repair took the worst slack from -246.1 ps (a root gate's enable, now that
-the root gates stand at the pin) to +0.0 ps with placement parasitics,
+repair took the worst slack from -246.1 ps (the credit unit's root gate
+enable) to +0.0 ps with placement parasitics,
 against -16.2 ps for the tree of section 4. T7 has not been routed.
