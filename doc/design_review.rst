@@ -14,7 +14,9 @@ working concrete cases through it, and reviewed again after it was corrected.
 Each finding is listed below with its failing case, the fix and the test or
 run that covers it. DR-1 to DR-10 come from the first review and DR-11 to
 DR-15 from the second, and every one of them was fixed. DR-16 to DR-18
-(section 1.1) come from a review of the trunk tree and are open. Spec refers to the Tacora-TRK specification, and the
+(section 1.1) come from a review of the trunk tree, and DR-19 to DR-24
+(section 1.2) from a review of the balanced tree; their status is given
+with them. Spec refers to the Tacora-TRK specification, and the
 testbench runs are named as the bench names them.
 
 ===== ======== ======================================== ========================================== ==================================
@@ -146,6 +148,99 @@ DR-18 medium   A configuration register (clk_cfg) feeds clk_cfg's chain is sized
                needed at SS on short paths, and the 2:1
                margin has no budget (spec 2.2).
 ===== ======== ======================================== ========================================== ==================================
+
+1.2 Balanced tree
+-----------------
+
+The findings below come from a review of the tree of spec 4.1 with
+latch-aware gate cloning, child balancing, own macro clock buffers and leaf
+padding (trial T7) against the requirements, made on the plan as first
+written with the root gates set beside the clock pin.
+
+===== ======== ======================================== ========================================== ==================================
+Id    Severity Failing case                             Fix                                        Covered by
+===== ======== ======================================== ========================================== ==================================
+DR-19 high     The last step leaves each register up to Derive the window from the limit: 80 ps    make target-clocks (skew at SS
+               60 ps before its clock's latest at       less the measured routing error, the       with derates), sign-off skew on
+               estimated parasitics. Spec 4.2 allows 55 derate on the uncommon path and a margin   extracted parasitics
+               ps before routing (70 ps less 15 ps),    (about 35 ps). Estimate each clock net on
+               and run P9 measured 20.6 ps from         the layers it routes on, and add a derate
+               estimate to extracted with the same M5   row to 4.2.
+               estimate, so 60 + 20.6 = 80.6 ps is over
+               the 80 ps limit before derates, which
+               4.2 has no row for.
+DR-20 high     A credit copy's wclk pin is nearest to a Drive every macro clock pin from its own   equivalence of the post-tree
+               pending-change entry behind a cloned     BUFx12, taken from the input net of the    netlist, make target-clocks (macro
+               ICGx2. Put on that gate's net, the copy  leaf buffer of the nearest register on its pins reach their gate through
+               is written only in cycles in which that  root gate, never from a leaf gate output,  buffers only, skew at macro pins)
+               entry loads, and row updates are lost.   and count macro clock pins in the window.
+               Where the last step pads a leaf buffer,
+               the macro's own BUFx12 stays on the
+               unpadded input net and runs early by
+               that padding.
+DR-21 medium   With the root gates at the south-edge    Budget each root gate's enable path in 4.2 sign-off slack check (clock-gating
+               pin and CLK near 60 ps, their enables    with its route length, place the last OR   setup at SS, func)
+               launch from lane and credit registers at stage beside the gate, and close the
+               up to 290 ps, and the gating setup check gating check on a trial tree before the
+               leaves about 615 ps for clock-to-Q, the  plan is fixed.
+               OR of all enable terms and the route
+               from each unit to the pin. Spec 4.2
+               gives this path no budget.
+DR-22 medium   Leaf gates are sized by register count   State the 60 ps limit in 4.1, build to a   clock-pin slew check at SS, TT and
+               only, and spec 4.1 names no clock slew   target below it at SS with margin for      FF, func and shift, on the routed
+               target. The box wire, a macro pin and    extraction, and pick each leaf gate from   layout
+               the lower layers that leaf nets route on its load (pins and wire) instead of its
+               (estimated as M5) are not counted, so    register count.
+               slew at these pins is first read against
+               the 60 ps limit at sign-off.
+DR-23 low      A clone on the original's functional     Copy both enable pins to every clone,      scan shift simulation of every
+               enable alone would stop its registers in buffer the enable and scan_en nets after   chain, sign-off clock-gating setup
+               shift whenever that enable is low. The   cloning, and keep each lockup latch in its at SS, hold in shift at FF
+               enable and scan_en drivers, sized for    launching flop's group.
+               one gate, drive copies spread over up to
+               145 um, and a lockup latch placed in
+               another group than its launching flop no
+               longer shares that flop's gate.
+DR-24 low      clk_cfg has no root gate, so its whole   Estimate the clock power that runs at idle power analysis of the bench's idle
+               tree runs at idle. Cloning the           for each tree in 4.2, and leave            run (idle-to-full ratio)
+               configuration gates into copies of 8     configuration gates whole where their
+               moves the wire that sat behind one gate  registers are close.
+               ahead of the copies, and the root
+               chains, the ungated branch's chain and
+               padding on ungated leaf nets also run at
+               idle. The plan has no estimate against
+               the 15% idle target.
+===== ======== ======================================== ========================================== ==================================
+
+The status of each finding is as follows.
+
+* DR-19 is open. The padding window is an estimate-stage figure, and the
+  skew of trial T7 at the tree stage is 61.5 ps before routing.
+* DR-20: the flow already searches only registers that the pin's own gate
+  reaches through tree buffers, so a macro pin never lands behind a leaf
+  gate. The padding step counts the read clock pins (rclk), whose own
+  buffers are padded like any leaf driver, but not the write clock pins,
+  which the timer does not list as register clock pins, so DR-20 stays open
+  for wclk. The spec's wording was corrected. Equivalence of the post-tree
+  netlist has not been run.
+* DR-21: the move of the root gates to the pin was dropped, because the tree
+  build left them elsewhere. The gating checks are repaired with the rest,
+  and the tree stage of T7 ends at +0.0 ps of setup with placement
+  parasitics. No budget row exists yet.
+* DR-22 is open. The TT clock-pin slew check failed in run P10 (98 pins).
+* DR-23: every clone is connected to the original's CLK, ENA and SE nets,
+  and the electrical repair after the tree buffers them (scan_en free). The
+  lockup latch point is open, and the scan shift simulation has not been
+  run on this tree.
+* DR-24 is open until a power run on the new tree.
+
+The earlier findings stand as follows. DR-16 is addressed in method: the
+child balancing under each root gate and the padding window bound the
+offset between registers on tree buffers and registers behind leaf gates,
+though the window itself is open under DR-19. DR-17 is not fixed: T7's
+latest clk_core register is at 375.9 ps at the tree stage. DR-18 is not
+fixed: clk_cfg is still delayed to the mean over all clk_core registers in
+whole BUFx12 steps.
 
 
 2 Budgets

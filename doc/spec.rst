@@ -697,8 +697,9 @@ latest register.
   latches) is cloned until each copy clocks at most 8 registers within a box
   of 30 um half-perimeter. The registers are halved across the longer side of
   their box until every group fits, and each copy sits at its group's centre
-  on the original's enable. Registers of one enable can be spread over the
-  die, and groups taken in placement order had stretched over 145 um. A gate
+  on the original's enable and test enable. Registers of one enable can be
+  spread over the die, and groups taken in placement order had stretched
+  over 145 um. A gate
   with a lockup latch among its loads had been left whole, with a tree of its
   own, and its 96 registers were the latest of the die (trial T4).
 * A leaf gate with up to 4 registers is an ICGx2 and with up to 8 an ICGx3
@@ -706,10 +707,11 @@ latest register.
   drive a tree.
 * The macro clock pins are taken off before the tree. Afterwards each gets a
   BUFx12 of its own beside the pin, driven from the input net of the leaf
-  buffer of the nearest register on the tree of its own gate, so a macro is
-  clocked with the registers that read and write it, and no register's leaf
-  net carries a macro pin and its wire. Where that register is driven by a
-  leaf gate instead of a tree buffer, the pin joins the gate's net.
+  buffer of the nearest register that its own gate reaches through tree
+  buffers alone, so a macro is clocked with the registers that read and
+  write it, and no register's leaf net carries a macro pin and its wire.
+  Where that register hangs straight on the gate's net, the pin joins that
+  net.
 * clk_core and clk_port each get a BUFx16f beside their pin. Its net is the
   trunk to the root gates and to one BUFx12f that takes every other load of
   the port net (the ungated branch). Only the ungated nets, the nets behind
