@@ -240,6 +240,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
   -repair_clock_nets
 connect_supplies
 

@@ -156,6 +156,7 @@ set trunk_buffer         BUFx16f_ASAP7_75t_SL
 set ungated_buffer       BUFx12f_ASAP7_75t_SL
 set cts_cluster_size     20
 set cts_cluster_diameter 40
+set cts_buffer_distance  40
 set cts_repair_tns       100
 
 # Slew and capacitance margins of the repair after the tree. Enable nets of
@@ -182,7 +183,7 @@ set balance_buffer_delay 20.0
 # window below the latest register of their clock.
 set macro_clock_buffer   BUFx12_ASAP7_75t_SL
 set pad_buffer           BUFx12_ASAP7_75t_SL
-set leaf_window          60.0
+set leaf_window          45.0
 
 # ----------------------------------------------------------------------------
 # Hold repair

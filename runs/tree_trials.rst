@@ -196,3 +196,34 @@ leaf buffer of clk_port's ungated register tree. The tree stage's setup
 repair took the worst slack from -246.1 ps (the credit unit's root gate
 enable) to +0.0 ps with placement parasitics,
 against -16.2 ps for the tree of section 4. T7 has not been routed.
+
+6 Trials T8 to T10
+==================
+
+In T7 the path to lane 0's latest leaf gate spends 59 ps in its leaf
+buffer, which drives a 77 um wire from (86.9, 166.9) to (13.6, 142.3) um, and
+40 ps in the level above it, so the builder's long unbuffered segments set
+the insertion. T8 is T7 without the root-gate move and with the builder's
+buffer distance set to 40 um (``-distance_between_buffers``). T9 sets it to
+30 um and narrows the padding window to 45 ps. T10 is T8 with the 45 ps
+window, which the design review (DR-19) asks for so that the routed skew
+keeps room for the estimate-to-extracted shift of about 20 ps.
+
+============ ========== ========== ========== ========== ======== =========
+Trial        clk_core   clk_core   clk_port   clk_scan   Padding  Target
+             latest ps  skew ps    latest ps  skew ps    cells
+============ ========== ========== ========== ========== ======== =========
+T7           375.9      61.5       368.2      66.7       19       fail
+T8           358.5      60.6       348.2      69.5       6        fail
+T9           414.5      72.6       348.2      123.8      3,101    fail
+T10          358.5      46.0       348.2      69.5       753      fail
+============ ========== ========== ========== ========== ======== =========
+
+The figures are the clock target's (``make target-clocks FINAL_SPEF=none``,
+slow corner). At 30 um the builder added levels (8 to 14 on clk_core, from
+5 to 11), and one late branch drew 3,101 padding buffers, so 40 um is kept.
+T10 is the flow's tree from the commit that adds this section: clk_cfg
+(325.0 ps, 35.9 ps) and clk_port (348.2 ps, 54.4 ps) meet both limits at the
+tree stage, and clk_core meets the skew limit and misses the insertion limit
+by 8.5 ps. The shift clock's skew (69.5 ps) is the spread between clk_cfg's
+earliest and clk_core's latest register. None of the trials has been routed.
