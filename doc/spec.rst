@@ -717,9 +717,9 @@ latest register.
   the port net (the ungated branch). Only the ungated nets, the nets behind
   the root gates and larger gates, and the clk_cfg port net are built into
   trees, so the trunk stays a single net.
-* The tree buffers are SLVT BUFx8, BUFx12 and BUFx16f, with leaf clusters of
-  at most 20 sinks within 40 um, and the clock wires are estimated with the
-  resistance and capacitance of M5.
+* The tree buffers are SLVT BUFx8, BUFx12 and BUFx16f, at most 40 um apart,
+  with leaf clusters of at most 20 sinks within 40 um, and the clock wires
+  are estimated with the resistance and capacitance of M5.
 * Below each root gate the builder makes one tree for the registers and one
   for the leaf gates, without counting the gates' delay. The children of each
   subtree root are balanced to the latest child mean by a chain of BUFx12
@@ -731,7 +731,7 @@ latest register.
   mean register latency, taken over their register clock pins, matches that
   of clk_core. clk_cfg is timed with clk_core, and in shift all three trees
   carry one clock.
-* Last, each leaf net whose earliest register arrives more than 60 ps before
+* Last, each leaf net whose earliest register arrives more than 45 ps before
   the latest register of its clock gets BUFx12 ahead of its driver, as many
   as bring that register into the window without taking the leaf net's
   latest register past the clock's latest.
