@@ -214,8 +214,9 @@ DR-24 low      clk_cfg has no root gate, so its whole   Estimate the clock power
 
 The status of each finding is as follows.
 
-* DR-19 is open. The padding window is an estimate-stage figure, and the
-  skew of trial T7 at the tree stage is 61.5 ps before routing.
+* DR-19: the window was narrowed to 45 ps, and clk_core's skew at the tree
+  stage fell to 46.0 ps (trial T10). It stays open until a routed figure
+  exists, and 4.2 has no derate row yet.
 * DR-20: the flow already searches only registers that the pin's own gate
   reaches through tree buffers, so a macro pin never lands behind a leaf
   gate. The padding step counts the read clock pins (rclk), whose own
@@ -238,7 +239,7 @@ The earlier findings stand as follows. DR-16 is addressed in method: the
 child balancing under each root gate and the padding window bound the
 offset between registers on tree buffers and registers behind leaf gates,
 though the window itself is open under DR-19. DR-17 is not fixed: T7's
-latest clk_core register is at 375.9 ps at the tree stage. DR-18 is not
+latest clk_core register is at 358.5 ps at the tree stage (T10). DR-18 is not
 fixed: clk_cfg is still delayed to the mean over all clk_core registers in
 whole BUFx12 steps.
 
