@@ -45,6 +45,13 @@ proc driver_inst {net} {
   return NULL
 }
 
+# Names of inserted cells, without the escapes and separators of the name
+# they come from. A backslash left before an underscore stops the SPEF
+# reader (STA-1670, run P11).
+proc plain_name {name} {
+  return [string map {\\ {} [ _ ] _ . _ / _} $name]
+}
+
 proc sta_pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -299,7 +306,7 @@ foreach entry $macro_clocks {
   set leaf_driver [driver_inst $leaf]
   if {$leaf_driver ne "NULL" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
     set parent [[$leaf_driver findITerm A] getNet]
-    set name [string map {[ _ ] _ . _ / _} [$inst getName]_$pin]_clkbuf
+    set name [plain_name [$inst getName]_$pin]_clkbuf
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] $name]
     [$buffer findITerm A] connect $parent
     set net [odb::dbNet_create [block] ${name}_net]
@@ -412,7 +419,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set input [$child findITerm [expr {[string match ICG* [[$child getMaster] getName]] ? "CLK" : "A"}]]
       lassign [$child getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
-        set name [string map {[ _ ] _ . _} [$child getName]]_child_${pass}_$index
+        set name [plain_name [$child getName]]_child_${pass}_$index
         insert_buffer -buffer_cell $balance_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin_of $input]] \
           -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
         incr child_buffers
@@ -441,7 +448,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       puts [format "cts: %s subtree %s mean %.1f ps, %d balance buffers" $clock [$inst getName] $mean $count]
       set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
       for {set index 0} {$index < $count} {incr index} {
-        set name [string map {[ _ ] _ . _} [$inst getName]]_subtree_${pass}_$index
+        set name [plain_name [$inst getName]]_subtree_${pass}_$index
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $balance_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin_of $input]] \
           -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
@@ -530,7 +537,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     lassign [$driver getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-      set name [string map {[ _ ] _ . _} [$driver getName]]_pad_${pass}_$index
+      set name [plain_name [$driver getName]]_pad_${pass}_$index
       insert_buffer -buffer_cell $pad_buffer -net [[$input getNet] getName] -load_pins [list [sta_pin_of $input]] \
         -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}_net
       incr pad_buffers

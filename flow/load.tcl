@@ -21,8 +21,24 @@ proc read_stage {stage} {
   read_db $build_dir/$stage.odb
 }
 
+# A backslash in a name may only escape a bracket, a dot, a dollar or a
+# slash. Any other escape stops the SPEF reader (STA-1670), which ended run
+# P11 in its final stage, so every stage refuses one before writing.
+proc check_names {} {
+  set bad {}
+  foreach object [concat [[block] getInsts] [[block] getNets]] {
+    if {[regexp {\\[^\]\[.$/]} [$object getName]]} {
+      lappend bad [$object getName]
+    }
+  }
+  if {[llength $bad]} {
+    utl::error FLW 709 "[llength $bad] names with a stray escape: [join [lrange $bad 0 4] {, }]"
+  }
+}
+
 proc write_stage {stage} {
   global build_dir
+  check_names
   write_db $build_dir/$stage.odb.partial
   file rename -force $build_dir/$stage.odb.partial $build_dir/$stage.odb
 }
