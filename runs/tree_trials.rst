@@ -227,3 +227,30 @@ T10 is the flow's tree from the commit that adds this section: clk_cfg
 tree stage, and clk_core meets the skew limit and misses the insertion limit
 by 8.5 ps. The shift clock's skew (69.5 ps) is the spread between clk_cfg's
 earliest and clk_core's latest register. None of the trials has been routed.
+
+7 T10 through the global route
+==============================
+
+T10 was taken on through the tree stage's repair, both hold stages and the
+global-route stage (flow of commit 5cd6cd6, four threads), from the same
+placement as run P11, whose flow has the tree of section 4. The figures
+are clk_core setup at SS with the stage's own parasitics (placement after
+the tree, global route after it), and hold with scan_en free.
+
+=============================== ===================== =====================
+Stage                           Run P11 (section 4)   T10
+=============================== ===================== =====================
+tree stage, after repair        -16.2 ps (-0.18 ns)   -3.7 ps (-0.01 ns)
+hold stage                      -16.2 ps (-0.23 ns)   -3.7 ps (-0.01 ns)
+global route, before repair     -73.3 ps              -90.1 ps
+global route, after repair      -28.7 ps (-0.58 ns)   -8.2 ps (-0.06 ns)
+hold after the global route     +8.6 ps               +9.1 ps
+=============================== ===================== =====================
+
+The tree buys most of the setup slack: in run P11's placement the worst
+cross-lane path (lane 0's release-queue stamp to lane 1's output count) had
+65 ps of clock skew against it. The clock target reads the same on the
+global-route database as on the tree database (clk_core 358.5 ps, 46.0 ps),
+since the estimate of the clock wires does not change. T10 has 2,206 gate
+clones, 17 child balance buffers and 753 padding buffers. It has not been
+detail-routed.
