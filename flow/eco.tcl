@@ -122,6 +122,20 @@ puts "eco: $new_cells new cells, $touched_cells resized or moved, [dict size $ch
 
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Only the rerouted nets keep guides. With guides on every net the detailed
+# router assigned tracks to all of them and rerouted the whole layout (run
+# P10E); without them it keeps the other nets' wires as they are.
+set guided 0
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  if {[dict exists $changed $net]} {
+    incr guided
+    continue
+  }
+  $net clearGuides
+}
+puts "eco: $guided nets keep their guides"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------

@@ -71,3 +71,33 @@ runs as in run P10), and ``make eco`` builds it alone. The next attempt
 writes the repaired database with its guides and runs the detailed route
 in a session of its own, which held run P10's full route at 38 GB, and
 keeps the guides of untouched nets as their routed wires.
+
+5 Guides on the rerouted nets only
+==================================
+
+The ECO stage now clears the guides of every net that keeps its wires, so
+that the detailed router sees guides only on the nets that lost theirs. It
+was tried on run P10's routed layout, with the repair of section 2 written
+to a database and the detailed route in a session of its own.
+
+============================== ===================== =====================
+Figure                         With every guide      Rerouted nets only
+============================== ===================== =====================
+nets with guides               every net             2,486
+track assignment               557,401 + 398,376     20,668 + 14,256
+                               wires                 wires
+first pass at 10%              22.3 GB               19.2 GB, 18.4 GB
+first pass at 20%              36.7 GB               33.7 GB
+session stopped at             45 GB                 33.2 GB (6 and 4
+                                                     threads)
+============================== ===================== =====================
+
+The router now leaves the other nets alone, but its first pass still grows
+as fast as a full route, because it builds a worker for every region of the
+die whether or not the region holds a rerouted net. A second try with
+MALLOC_ARENA_MAX=2 at four threads read 18.4 GB at 10%, so the memory is
+live data and not allocator slack. Both tries were stopped by the memory
+guard while run P11 ran beside them, so neither finished. The ECO stage
+stays outside the chain to the final stage: alone on the machine it would
+need about as much memory as the 38 GB full route or more, and that has not
+been shown to fit.
