@@ -23,8 +23,12 @@ e1bc59d, f2017c8 and 8f7b896), with sign-off's figures on the routed
 layout; P9's GDS has none of the three marker families of P7 and P8. P10E
 is the ECO trial on P10's routed layout, whose figures are global-route
 estimates after repair, since its detailed route did not finish. The
-clock-tree trials T2 to T4 stopped at the tree stage and are in the record
-'Clock-tree trials'. The clk_cfg and clk_port groups met in every run.
+clock-tree trials T2 to T9 stopped at the tree stage and are in the record
+'Clock-tree trials'. P11 is one ``make signoff`` from a clean checkout of
+commit 6545f13 (RTL of commit ee441e1 with RQ_DEPTH 20), whose routed
+database had 10 names repaired by script before its final stage, and T10
+is the tree of commit 5cd6cd6 taken through the global-route stage on P11's
+placement, with that stage's figures. The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -40,6 +44,8 @@ P8    8876bde    route     -65.7     -1.72      -55.2    0     144   19,410    R
 P9    8876bde    route     -43.9     -2.04      -14.1    0     0     19,520    Run P9, compact leaf gates, hold in shift and a finer grid
 P10   8876bde    route     -48.2     -1.93      -12.4    0     0     19,531    Run P10, bracket-free input nets and a judged grid
 P10E  8876bde    eco       -2.9      --         +5.1     --    --    --        Run P10E, ECO on the routed layout of run P10
+P11   ee441e1    route     -46.4     -2.03      -4.6     0     0     20,156    Run P11, the trunk tree and RQ_DEPTH 20 routed
+T10   ee441e1    grt       -8.2      -0.06      +9.1     0     --    --        Clock-tree trials, section 7
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

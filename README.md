@@ -13,51 +13,59 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed database of run P9, drawn by `make picture`
+The picture is the routed database of run P11, drawn by `make picture`
 (`flow/unit_boxes.tcl` and `flow/unit_picture.py`). Standard cells are
 coloured by unit, the seven register-file macros are outlined and named by
 their floorplan role, and the M8 and M9 supply straps are drawn faintly.
 Lane 0's macros (xt0a, xt0b, ct0) touch the north edge and lane 1's the
 south edge, ctu sits in the centre, and the credit unit's pending-change
-store fills most of the north-west and the centre. Only 19,650 cells keep a
-hierarchical name after synthesis, so the others take the unit of most of
-their net neighbours, and 1,465 that no step reached are drawn as other.
+store fills most of the north-west and the centre. Lane 0's logic is split
+between the north-east and the centre east of ctu, which makes its clock
+subtree the deepest. Only part of the cells keep a hierarchical name after
+synthesis, so the others take the unit of most of their net neighbours, and
+those that no step reached are drawn as other.
 
 ## Targets
 
-The back-end figures come from run P10 (record 'Run P10, bracket-free input
-nets and a judged grid'), one `make signoff` in a clean checkout of commit
-8f7b896, from synthesis to the whole sign-off and the target scripts, on the
-RTL of commit 8876bde (RQ_DEPTH 16). Nothing is signed off. Its `signoff
-run` on the routed GDS in both modes ended SIGNOFF FAIL: 22 checks passed,
-power, ir and parasitics failed only on pending rows of run P9 that no
-longer match anything (every net has parasitics, the power run completed and
-the drop is within 2%), and slack, clocks and electrical are open with their
-rows in signoff/pending. The flow and RTL changes made since commit 8f7b896
-(the clock trees of section 4.1 of the specification, the macros on the M4
-grid, the chains stitched before the place stage, RQ_DEPTH 20) have not yet
-been through a `make signoff`.
+The back-end figures come from run P11 (record 'Run P11, the trunk tree and
+RQ_DEPTH 20 routed'), one `make signoff` in a clean checkout of commit
+6545f13, on the RTL with RQ_DEPTH 20. Its final stage stopped on 10 cell
+and net names that the SPEF reader refuses, which
+`scripts/salvage/plain_names.tcl` renamed in the routed database before the
+run was resumed from the final stage; the flow now makes no such names.
+Nothing is signed off: `signoff run` on the routed GDS in both modes ended
+SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open
+with their rows in signoff/pending. The clock tree of the present flow
+(trial T10, commit 5cd6cd6 and later) has been taken through the
+global-route stage only, and its figures are named as such.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative slack at SS | -48.2 ps (155 endpoints, TNS -1.93 ns), extracted (miss); an ECO trial reached -2.9 ps at the global route, and its detailed route did not fit in memory | signoff slack, run P10; record 'Run P10E' |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +46.9 ps and +98.3 ps, extracted | final stage, run P10 |
-| hold in both modes at every corner | func -9.1 ps at FF (14 flop-to-SI endpoints); shift -12.4 ps at FF on scan_in[7] (miss) | signoff slack, run P10 |
-| skew 80 ps or less within each domain | clk_core 124.3 ps at SS and 104.2 ps at FF (miss); clk_cfg 37.1, clk_port 64.8; the new tree reads 111.1 ps at the tree stage, unrouted | target-clocks, run P10, extracted; record 'Clock-tree trials' |
-| insertion delay 350 ps or less on every clock | clk_core 452.7, clk_cfg 394.8, clk_port 410.9 ps at SS (miss); the new tree reads 383.5 ps at the tree stage, unrouted; clock-pin slew up to 164.4 ps at TT (98 pins) against sign-off's 60 ps | same, and signoff clocks |
-| hold-repair cells at most 8% of standard-cell area | 1.92% (334.5 um2) | target-hold, run P10 |
-| idle power at most 15% of the workload's | 9.36% (4.282 mW idle against 45.727 mW, standard cells, TT, extracted) | target-power, run P10 |
-| SLVT at most 35% of cells | 5.11% (5,964 of 116,714) | target-slvt, run P10 |
-| routing and DRC | zero router violations, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc, run P10 |
-| static IR drop 2% per rail | 1.77% on VSS and 1.70% on VDD, both at the xt0a macro (map in runs/ir_p10.png) | signoff ir, run P10 |
-| outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620.4 um2 die), aspect 1.000, 65.4% placed | target-outline and signoff goals, run P10 |
+| clk_core 1.125 GHz, no negative slack at SS | -46.4 ps (167 endpoints, TNS -2.03 ns), extracted (miss), with 58.8 ps of clock skew against the worst path; T10's tree reads -8.2 ps (TNS -0.06 ns) at the global-route stage on the same placement, where run P11 read -28.7 ps | signoff slack, run P11; record 'Clock-tree trials' section 7 |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | met (clk_core holds the only setup misses) | signoff slack, run P11 |
+| hold in both modes at every corner | -4.6 ps at FF in both modes on 4 endpoints at the ctu macro's write address (miss); the flop-to-SI and scan_in misses of run P10 are gone | signoff slack, run P11 |
+| skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; T10 reads 46.0 ps on clk_core and 69.5 ps on the shift clock before detailed routing | target-clocks, run P11, extracted; record 'Clock-tree trials' section 6 |
+| insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; T10 reads 358.5 ps on clk_core before detailed routing | same |
+| clock-pin slew 60 ps at TT (sign-off) | 132.8 ps, 135 of 20,098 pins over (miss) | signoff clocks, run P11 |
+| data-pin slew 320 ps | 348.3 ps at SS on 99 SE pins of cloned leaf gates (miss) | signoff electrical, run P11 |
+| hold-repair cells at most 8% of standard-cell area | 1.84% (332.8 um2) | target-hold, run P11 |
+| idle power at most 15% of the workload's | 7.75% (3.579 mW idle against 46.178 mW, standard cells, TT, extracted) | target-power, run P11 |
+| SLVT at most 35% of cells | 6.29% (7,562 of 120,248) | target-slvt, run P11 |
+| routing and DRC | zero router violations, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc, run P11 |
+| static IR drop 2% per rail | 1.77% on VSS and 1.70% on VDD (map of run P10 in runs/ir_p10.png) | signoff ir, run P11 |
+| outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620.4 um2 die), aspect 1.000, 67.5% placed | target-outline and signoff goals, run P11 |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
-| 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and, with RQ_DEPTH 20, 2000 over 64 rows (1998 at 16, the RTL of run P10) | bench runs workload and rows64, commit dcf6f3b |
-| about 50,000 cells | 106,015 at synthesis with ABC's buffers and 116,714 standard cells placed with the tree and repairs at RQ_DEPTH 16; 109,364 at synthesis (16,921 um2, 54.6% of the fixed core at the floorplan) at RQ_DEPTH 20 | run P10; CI build of commit ab4893b |
-| mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 at RQ_DEPTH 20 | `signoff --only mutants`, commit dcf6f3b |
+| 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and over 64 rows (RQ_DEPTH 20) | signoff bench, run P11 |
+| about 50,000 cells | 109,357 at synthesis with ABC's buffers and 120,248 standard cells on the routed layout (RQ_DEPTH 20) | run P11 |
+| mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants, run P11 |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit dcf6f3b |
-| scan chains, every flop on one of eight | 19,156 flops on eight chains, two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim, run P10 |
-| flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat, run P10 |
+| scan chains, every flop on one of eight | 20,096 flops on eight chains (longest 2,512), two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim, run P11 |
+| flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat, run P11 |
+
+Power at TT reads 77.24 mW and the IR drop 1.77% and 1.70%, the same as in
+run P10 to the digits shown although the netlist grew by 3,534 cells. The
+power check's activity source was not examined, so this is listed and not
+explained.
 
 ## RTL freeze
 
@@ -66,7 +74,7 @@ parameter, RQ_DEPTH from 16 to 20, because the bench's 64-row run read 1998
 descriptors per 1,000 clk_port cycles at 16 and 2000 at 20 (record
 'Release-queue depth at 64 rows'). The bench, mutants and coverage were run
 again on it, and a new deskew case (commits ad7ebf8 and dcf6f3b) catches
-the mutant that the deeper queue drew. No other RTL change was made, and the
+the mutant that the deeper queue drew. Run P11 is the first layout of it. No other RTL change was made, and the
 outline is fixed at 172.8 x 172.8 um (flow/settings.tcl).
 
 ## Tools
@@ -124,68 +132,72 @@ Closed:
   (record 'Release-queue depth at 64 rows').
 - The full-size RTL of every unit; the self-checking bench (eleven runs,
   BENCH PASS), the four-state check in Icarus, and mutants and coverage in
-  CI. Two descriptors per clk_port cycle over 64 rows with RQ_DEPTH 20.
+  CI. Two descriptors per clk_port cycle over 64 rows with RQ_DEPTH 20,
+  now also on the routed layout of run P11.
 - Scan: eight chains stitched by location with lockup latches, checked in CI
   and shifted through by tb/scan (seen to fail on a tied-off and on swapped
   chains).
-- Parasitics on every net, static IR drop (1.77% at most, on the M8 grid at
-  10.8 um), power, DRC, LVS, routing, hold-repair area, SLVT share, idle
-  power, outline and scan shift on the routed layout of run P10.
-- The clock target's estimate without SPEF now propagates the clocks first;
-  it had read clk_core 108.8 ps early, which explained both the tree stage's
-  disagreement with it and the apparent late balance of clk_cfg (record
-  'Clock measurement, tree stage against target'). It now fails a tree net
-  without wire parasitics.
+- Parasitics on every net, static IR drop (1.77% at most), power, DRC, LVS,
+  routing, hold-repair area, SLVT share, outline and scan shift on the
+  routed layout of run P11.
+- clk_cfg and clk_port meet the skew and insertion limits on the routed
+  layout of run P11.
+- The flop-to-SI and scan_in hold misses of run P10.
+- The clock target's estimate without SPEF propagates the clocks first and
+  fails a tree net without wire parasitics (record 'Clock measurement, tree
+  stage against target'). The routed tree of run P11 reads within 4.3 ps of
+  its tree-stage estimate.
 - The floorplan puts the macros' M4 pins on the routing tracks, and the
-  floorplan check fails a pin off them; the route stage moves nothing.
+  floorplan check fails a pin off them; the route stage moves nothing, and
+  run P11 routed so with zero violations.
+- Every stage refuses a cell or net name that the SPEF reader would stop on
+  (FLW 709), seen to fail on run P11's routed database.
 - `make signoff` from a clean checkout, in one piece, has reached a verdict
-  on the routed GDS in both modes three times: runs P8, P9 and P10 (commits
-  e1bc59d, f2017c8 and 8f7b896).
+  on the routed GDS in both modes in runs P8, P9 and P10; run P11 reached
+  one after the name repair described above.
 - Hand-off views (LEF, Liberty at each corner, netlist, SPEF, SDCs) of run
-  P10.
-- CI in under 20 minutes: `.ci/run` on a clean clone of commit ab4893b with
-  an empty HOME passed 7 of 7 steps in 1,133 s (flow 860 s, function
-  sign-off 502 s beside it, early sign-off 263 s). The chains are stitched
-  on the global placement, so CI no longer runs the place stage.
-- Pictures by `make picture` (units), `make tree-picture` (clock trees by
-  level) and `make ir-picture` (drop map).
+  P10 (`make views`, one session a corner; all views agree).
+- CI in under 20 minutes: `.ci/run` on a clean clone of commit d185007
+  with an empty HOME passed 7 of 7 steps in 1,107 s (flow 855 s, function
+  sign-off 478 s beside it, early sign-off 242 s).
+- Pictures by `make picture` (units, run P11), `make tree-picture` (clock
+  trees by level) and `make ir-picture` (drop map).
 
-Open (figures from run P10 unless named, each with its row in
+Open (figures from run P11 unless named, each with its row in
 signoff/pending):
 
-- clk_core setup -48.2 ps at SS (155 endpoints) in the credit unit's
-  stage-two paths. The ECO stage (`make eco`) repaired the routed layout to
-  -2.9 ps at the global route, and its detailed route rerouted every net
-  and did not fit in memory (record 'Run P10E'), so it is not yet part of
-  `make signoff`.
-- Hold -9.1 ps in func at FF (flop-to-SI paths) and -12.4 ps in shift at FF
-  on scan_in[7].
-- Clock skew 124.3 ps and insertion 452.7 ps on clk_core at SS, and
-  clock-pin slew up to 164.4 ps at TT on 98 pins. The tree of runs P6 to P10
-  is one structure. The trunk tree of section 4.1 of the specification
-  (trial T4) reads 383.5 ps and 111.1 ps at the tree stage, and clk_port's
-  skew rises there to 80.7 ps. On the present flow (commit ab4893b,
-  RQ_DEPTH 20) it reads 397.7 ps and 126.6 ps on clk_core at the tree stage.
-  It has not been routed (record 'Clock-tree trials').
-- Electrical: 10 data pins at up to 335.6 ps of slew against 320 ps.
-- RQ_DEPTH 20 has been synthesized, placed and given its tree only in a
-  CI build (109,364 cells at synthesis, 3,349 more than at 16 entries), and
-  has not been routed. The cell count is about twice the estimate and above the 100,000
-  of the limits file (whose size check allows 1.5 times that, buffers
-  aside, and passed at 16 entries).
-- The whole flow has not run with the chains stitched ahead of the place
-  stage, the macros on the M4 grid and the new tree; the place stage's
-  input read -74.9 ps against -58.2 ps in the old order on one trial.
+- clk_core setup -46.4 ps at SS (167 endpoints). The worst path has 58.8 ps
+  of clock skew against it.
+- Clock skew 122.9 ps and insertion 393.4 ps on clk_core at SS, 129.4 ps of
+  skew on the shift clock, and clock-pin slew up to 132.8 ps at TT on 135
+  pins. The tree of the present flow (trial T10: latch-aware gate cloning,
+  child balancing, own macro clock buffers, leaf padding, 40 um buffer
+  distance) reads 358.5 ps and 46.0 ps on clk_core and takes the
+  global-route stage to -8.2 ps of setup on the same placement, but has not
+  been detail-routed or signed off (record 'Clock-tree trials', sections 5
+  to 7). Its clk_core insertion still misses by 8.5 ps at the tree stage.
+- Hold -4.6 ps at FF in both modes, 4 endpoints at the ctu macro's write
+  address.
+- Electrical: 99 SE pins of cloned leaf gates at up to 348.3 ps of slew
+  against 320 ps.
+- ECO stage (`make eco`, outside the chain to the final stage): it repairs
+  the routed layout (-2.9 ps at the global route on run P10), and its
+  detailed route, now with guides on the rerouted nets only, still grows
+  to over 33 GB in its first pass and has not finished on this machine
+  (record 'Run P10E', section 5).
+- Power and IR drop read exactly as in run P10 although the netlist
+  changed; the cause was not examined.
+- The cell count is about twice the estimate (109,357 at synthesis) and
+  above the 100,000 of the limits file, whose size check allows 1.5 times
+  that and passed.
 - `make -C model/murphi model-fault` fails on purpose: one seeded fault is
   caught only at a model size that exceeds the five-minute limit (spec
   section 9).
 - Four mutants of each draw survive: a macro write clock and the sweep
   gate's clock inverted, a clock gate held open and a one-cycle limit shift
   cannot be seen at the ports; the bench's notes give each reason.
-- The design review's findings on the trunk tree, DR-16 to DR-18 (skew
-  between registers before and behind a leaf gate, the insertion budget
-  after routing, and hold on the 2:1 clk_cfg paths), are open.
-- The hand-off views were written from the routed layout of run P10 (`make
-  views`, one session a corner; all views agree). The SDCs source the
-  sign-off command's helper file, which a top level elsewhere would need as
-  well.
+- Design review findings DR-16 to DR-18 on the trunk tree and DR-19 to
+  DR-24 on the balanced tree are open or partly addressed, each with its
+  status in doc/design_review.rst.
+- The SDCs of the hand-off views source the sign-off command's helper file,
+  which a top level elsewhere would need as well.
