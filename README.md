@@ -42,7 +42,7 @@ global-route stage only, and its figures are named as such.
 | Target (specification) | Measured | Source |
 |---|---|---|
 | clk_core 1.125 GHz, no negative slack at SS | -46.4 ps (167 endpoints, TNS -2.03 ns), extracted (miss), with 58.8 ps of clock skew against the worst path; T10's tree reads -8.2 ps (TNS -0.06 ns) at the global-route stage on the same placement, where run P11 read -28.7 ps | signoff slack, run P11; record 'Clock-tree trials' section 7 |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | met (clk_core holds the only setup misses) | signoff slack, run P11 |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +104.5 ps and +118.7 ps, extracted | signoff slack report, run P11 |
 | hold in both modes at every corner | -4.6 ps at FF in both modes on 4 endpoints at the ctu macro's write address (miss); the flop-to-SI and scan_in misses of run P10 are gone | signoff slack, run P11 |
 | skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; T10 reads 46.0 ps on clk_core and 69.5 ps on the shift clock before detailed routing | target-clocks, run P11, extracted; record 'Clock-tree trials' section 6 |
 | insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; T10 reads 358.5 ps on clk_core before detailed routing | same |
