@@ -156,7 +156,8 @@ Closed:
   on the routed GDS in both modes in runs P8, P9 and P10; run P11 reached
   one after the name repair described above.
 - Hand-off views (LEF, Liberty at each corner, netlist, SPEF, SDCs) of run
-  P10 (`make views`, one session a corner; all views agree).
+  P11 (`make views`, one session a corner; all views agree, largest
+  clock-to-output 611.9 ps in the slow model and 362.5 ps in the fast one).
 - CI in under 20 minutes: `.ci/run` on a clean clone of commit d185007
   with an empty HOME passed 7 of 7 steps in 1,107 s (flow 855 s, function
   sign-off 478 s beside it, early sign-off 242 s).
