@@ -254,3 +254,44 @@ global-route database as on the tree database (clk_core 358.5 ps, 46.0 ps),
 since the estimate of the clock wires does not change. T10 has 2,206 gate
 clones, 17 child balance buffers and 753 padding buffers. It has not been
 detail-routed.
+
+8 T10 routed
+============
+
+T10's global-route database was taken through the route and final stages
+(flow of commit 5cd6cd6, ten threads), after
+``scripts/salvage/plain_names.tcl`` had renamed the 36 cells and nets that
+the tree stage had named with stray escapes before commit f378656. The
+route stage took 68.5 minutes, peaked at 41.3 GB and ended with zero router
+violations. The figures are extracted (final stage and ``make
+target-clocks``), against run P11, whose figures are sign-off's.
+
+=============================== ===================== =====================
+Figure                          Run P11 (section 4)   T10 routed
+=============================== ===================== =====================
+clk_core latest, SS             393.4 ps              377.9 ps
+clk_core skew, SS / FF          122.9 / 83.8 ps       72.5 / 73.1 ps
+clk_cfg latest / skew, SS       345.6 / 48.9 ps       321.5 / 39.9 ps
+clk_port latest / skew, SS      339.1 / 75.1 ps       332.6 / 52.2 ps
+shift clock skew, SS / FF       129.4 / 83.8 ps       97.5 / 93.7 ps
+clk_core setup, SS              -46.4 ps (167 ends)   -53.4 ps (240 ends)
+clk_core setup TNS, SS          -2.03 ns              -3.21 ns
+clk_core hold, FF (func)        -4.6 ps               -15.7 ps (75 ends)
+design area                     20,156 um2            20,794 um2
+=============================== ===================== =====================
+
+clk_core now meets the skew limit at both corners after routing, and clk_cfg
+and clk_port meet both limits. clk_core's insertion misses by 27.9 ps, and
+the shift clock's skew, the spread from clk_cfg's earliest to clk_core's
+latest register, misses by 17.5 ps. Routing added 19.4 ps to clk_core's
+latest register and 26.5 ps to its skew over the estimate, against 4.3 ps
+and 3.7 ps for the tree of section 4, so the padded, more uniform tree is
+the more sensitive to the routed wires.
+
+Setup is worse than the global-route stage promised (-8.2 ps). The worst
+path, lane 1's corr[108] to the selection stage's pick_deb_q[13], launches
+behind a leaf gate at 352.1 ps and is captured on a register of the root
+gate's register tree at 282.5 ps, so 69.6 ps of the routed skew falls
+against it. The next endpoints are clock-gate enables and the credit unit's
+stage-two registers. Hold at FF misses on 75 endpoints. No ECO or sign-off
+run was made on this layout.
