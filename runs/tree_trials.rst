@@ -293,5 +293,9 @@ path, lane 1's corr[108] to the selection stage's pick_deb_q[13], launches
 behind a leaf gate at 352.1 ps and is captured on a register of the root
 gate's register tree at 282.5 ps, so 69.6 ps of the routed skew falls
 against it. The next endpoints are clock-gate enables and the credit unit's
-stage-two registers. Hold at FF misses on 75 endpoints. No ECO or sign-off
-run was made on this layout.
+stage-two registers. ``signoff run --only
+slack,clocks,electrical,parasitics`` on this layout read the same setup
+figure, hold at FF of -15.7 ps from a flop to the SI pin of the next one
+(75 endpoints in func, 89 in shift), 23 SE pins of cloned gates at up to
+348.8 ps of slew (99 in run P11), and parasitics on every net. No ECO was
+run on it.
