@@ -36,16 +36,18 @@ run was resumed from the final stage; the flow now makes no such names.
 Nothing is signed off: `signoff run` on the routed GDS in both modes ended
 SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open
 with their rows in signoff/pending. The clock tree of the present flow
-(trial T10, commit 5cd6cd6 and later) has been taken through the
-global-route stage only, and its figures are named as such.
+(trial T10, commit 5cd6cd6 and later) has been routed once, from run P11's
+placement, and checked by `signoff run --only
+slack,clocks,electrical,parasitics` without the rest of `make signoff`
+(record 'Clock-tree trials', section 8); its figures are named as such.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative slack at SS | -46.4 ps (167 endpoints, TNS -2.03 ns), extracted (miss), with 58.8 ps of clock skew against the worst path; T10's tree reads -8.2 ps (TNS -0.06 ns) at the global-route stage on the same placement, where run P11 read -28.7 ps | signoff slack, run P11; record 'Clock-tree trials' section 7 |
+| clk_core 1.125 GHz, no negative slack at SS | -46.4 ps (167 endpoints, TNS -2.03 ns), extracted (miss), with 58.8 ps of clock skew against the worst path; T10's tree read -8.2 ps at the global-route stage and -53.4 ps (240 endpoints) once routed, with 69.6 ps of routed skew against its worst path | signoff slack, run P11 and routed T10; record 'Clock-tree trials' sections 7 and 8 |
 | clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +104.5 ps and +118.7 ps, extracted | signoff slack report, run P11 |
 | hold in both modes at every corner | -4.6 ps at FF in both modes on 4 endpoints at the ctu macro's write address (miss); the flop-to-SI and scan_in misses of run P10 are gone | signoff slack, run P11 |
-| skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; T10 reads 46.0 ps on clk_core and 69.5 ps on the shift clock before detailed routing | target-clocks, run P11, extracted; record 'Clock-tree trials' section 6 |
-| insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; T10 reads 358.5 ps on clk_core before detailed routing | same |
+| skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; routed T10: clk_core 72.5 ps at SS and 73.1 ps at FF (met), clk_cfg 39.9, clk_port 52.2, shift clock 97.5 ps (miss) | target-clocks, run P11 and routed T10, extracted; record 'Clock-tree trials' section 8 |
+| insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; routed T10: clk_core 377.9 ps (miss), clk_cfg 321.5, clk_port 332.6 | same |
 | clock-pin slew 60 ps at TT (sign-off) | 132.8 ps, 135 of 20,098 pins over (miss) | signoff clocks, run P11 |
 | data-pin slew 320 ps | 348.3 ps at SS on 99 SE pins of cloned leaf gates (miss) | signoff electrical, run P11 |
 | hold-repair cells at most 8% of standard-cell area | 1.84% (332.8 um2) | target-hold, run P11 |
@@ -173,10 +175,12 @@ signoff/pending):
   skew on the shift clock, and clock-pin slew up to 132.8 ps at TT on 135
   pins. The tree of the present flow (trial T10: latch-aware gate cloning,
   child balancing, own macro clock buffers, leaf padding, 40 um buffer
-  distance) reads 358.5 ps and 46.0 ps on clk_core and takes the
-  global-route stage to -8.2 ps of setup on the same placement, but has not
-  been detail-routed or signed off (record 'Clock-tree trials', sections 5
-  to 7). Its clk_core insertion still misses by 8.5 ps at the tree stage.
+  distance) read 358.5 ps and 46.0 ps on clk_core at the tree stage and
+  377.9 ps and 72.5 ps once routed from run P11's placement: clk_core's skew
+  meets the limit at both corners, its insertion and the shift clock's skew
+  (97.5 ps) do not, and routed setup is -53.4 ps with hold -15.7 ps at FF on
+  75 flop-to-SI endpoints (record 'Clock-tree trials', sections 5 to 8).
+  No full `make signoff` has run with it.
 - Hold -4.6 ps at FF in both modes, 4 endpoints at the ctu macro's write
   address.
 - Electrical: 99 SE pins of cloned leaf gates at up to 348.3 ps of slew
