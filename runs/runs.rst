@@ -28,7 +28,9 @@ clock-tree trials T2 to T9 stopped at the tree stage and are in the record
 commit 6545f13 (RTL of commit ee441e1 with RQ_DEPTH 20), whose routed
 database had 10 names repaired by script before its final stage, and T10
 is the tree of commit 5cd6cd6 taken through the global-route stage on P11's
-placement, with that stage's figures. The clk_cfg and clk_port groups met in every run.
+placement, with that stage's figures; T10R is the same layout routed,
+with the figures of ``signoff run --only slack,clocks,electrical,parasitics``
+(no GDS check was run on it). The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -46,6 +48,7 @@ P10   8876bde    route     -48.2     -1.93      -12.4    0     0     19,531    R
 P10E  8876bde    eco       -2.9      --         +5.1     --    --    --        Run P10E, ECO on the routed layout of run P10
 P11   ee441e1    route     -46.4     -2.03      -4.6     0     0     20,156    Run P11, the trunk tree and RQ_DEPTH 20 routed
 T10   ee441e1    grt       -8.2      -0.06      +9.1     0     --    --        Clock-tree trials, section 7
+T10R  ee441e1    route     -53.4     -3.21      -15.7    0     --    20,794    Clock-tree trials, section 8
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
