@@ -297,5 +297,7 @@ stage-two registers. ``signoff run --only
 slack,clocks,electrical,parasitics`` on this layout read the same setup
 figure, hold at FF of -15.7 ps from a flop to the SI pin of the next one
 (75 endpoints in func, 89 in shift), 23 SE pins of cloned gates at up to
-348.8 ps of slew (99 in run P11), and parasitics on every net. No ECO was
-run on it.
+348.8 ps of slew (99 in run P11), parasitics on every net, and one clock
+pin over the 60 ps slew limit at TT, a lockup latch's clock pin
+(scan_lockup_0_0, 123.1 ps), where run P11 had 135. The other clock items
+passed. No ECO was run on it.

@@ -48,8 +48,8 @@ slack,clocks,electrical,parasitics` without the rest of `make signoff`
 | hold in both modes at every corner | -4.6 ps at FF in both modes on 4 endpoints at the ctu macro's write address (miss); the flop-to-SI and scan_in misses of run P10 are gone | signoff slack, run P11 |
 | skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; routed T10: clk_core 72.5 ps at SS and 73.1 ps at FF (met), clk_cfg 39.9, clk_port 52.2, shift clock 97.5 ps (miss) | target-clocks, run P11 and routed T10, extracted; record 'Clock-tree trials' section 8 |
 | insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; routed T10: clk_core 377.9 ps (miss), clk_cfg 321.5, clk_port 332.6 | same |
-| clock-pin slew 60 ps at TT (sign-off) | 132.8 ps, 135 of 20,098 pins over (miss) | signoff clocks, run P11 |
-| data-pin slew 320 ps | 348.3 ps at SS on 99 SE pins of cloned leaf gates (miss) | signoff electrical, run P11 |
+| clock-pin slew 60 ps at TT (sign-off) | 132.8 ps, 135 of 20,098 pins over (miss); routed T10: one pin over, a lockup latch's clock at 123.1 ps | signoff clocks, run P11 and routed T10 |
+| data-pin slew 320 ps | 348.3 ps at SS on 99 SE pins of cloned leaf gates (miss); routed T10: 23 SE pins at up to 348.8 ps | signoff electrical, run P11 and routed T10 |
 | hold-repair cells at most 8% of standard-cell area | 1.84% (332.8 um2) | target-hold, run P11 |
 | idle power at most 15% of the workload's | 7.75% (3.579 mW idle against 46.178 mW, standard cells, TT, extracted) | target-power, run P11 |
 | SLVT at most 35% of cells | 6.29% (7,562 of 120,248) | target-slvt, run P11 |
