@@ -228,7 +228,8 @@ The status of each finding is as follows.
   build left them elsewhere. The gating checks are repaired with the rest,
   and the tree stage of T7 ends at +0.0 ps of setup with placement
   parasitics. No budget row exists yet.
-* DR-22 is open. The TT clock-pin slew check failed in run P10 (98 pins).
+* DR-22 is open. The TT clock-pin slew check failed on 135 pins in run
+  P11 and on one pin, a lockup latch's clock, on the routed T10 layout.
 * DR-23: every clone is connected to the original's CLK, ENA and SE nets,
   and the electrical repair after the tree buffers them (scan_en free). The
   lockup latch point is open, and the scan shift simulation has not been
@@ -239,7 +240,8 @@ The earlier findings stand as follows. DR-16 is addressed in method: the
 child balancing under each root gate and the padding window bound the
 offset between registers on tree buffers and registers behind leaf gates,
 though the window itself is open under DR-19. DR-17 is not fixed: T7's
-latest clk_core register is at 358.5 ps at the tree stage (T10). DR-18 is not
+latest clk_core register is at 358.5 ps at the tree stage and 377.9 ps
+routed (T10). DR-18 is not
 fixed: clk_cfg is still delayed to the mean over all clk_core registers in
 whole BUFx12 steps.
 
