@@ -160,9 +160,10 @@ Closed:
 - Hand-off views (LEF, Liberty at each corner, netlist, SPEF, SDCs) of run
   P11 (`make views`, one session a corner; all views agree, largest
   clock-to-output 611.9 ps in the slow model and 362.5 ps in the fast one).
-- CI in under 20 minutes: `.ci/run` on a clean clone of commit d185007
-  with an empty HOME passed 7 of 7 steps in 1,107 s (flow 855 s, function
-  sign-off 478 s beside it, early sign-off 242 s).
+- CI in under 20 minutes: `.ci/run` on a clean clone with an empty HOME
+  passed 7 of 7 steps on commit d185007 in 1,107 s and on commit cf9a0e7
+  in 866 s (flow 650 s, function sign-off 389 s beside it, early
+  sign-off 208 s).
 - Pictures by `make picture` (units, run P11), `make tree-picture` (clock
   trees by level) and `make ir-picture` (drop map).
 
