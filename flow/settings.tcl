@@ -188,7 +188,11 @@ set leaf_window          45.0
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
-set hold_margin 10.0
+# Margin in ps over the estimated hold slack. With 10 ps, the routed layout of
+# trial T10 missed hold by 15.7 ps on flop-to-SI paths that the global-route
+# stage had met at +9.1 ps: routing moved them by about 25 ps. A top level
+# reads hold inside a block a few ps worse than the block alone, so 5 ps more.
+set hold_margin 30.0
 
 # ----------------------------------------------------------------------------
 # Routing
