@@ -170,14 +170,15 @@ early: $(BUILD)/chains.odb
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off on the routed layout, in both modes at both corners,
-# then the targets that the command does not measure. The figures go to
-# runs/signoff.csv.
+# The integration views, then the whole sign-off on the routed layout in both
+# modes at every corner, then the targets that the command does not measure.
+# The figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) --record; verdict=$$?; \
+	$(MAKE) views BUILD=$(BUILD); views=$$?; \
+	  signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) --record; verdict=$$?; \
 	  $(MAKE) -k targets BUILD=$(BUILD); targets=$$?; \
-	  exit $$((verdict || targets))
+	  exit $$((views || verdict || targets))
 
 .PHONY: clean-flow
 clean-flow:

@@ -1,37 +1,44 @@
 # ============================================================================
 # views_check.py : agreement of the integration views
 # ============================================================================
-# Usage: python3 flow/views_check.py --views DIR --top NAME --corners SLOW... FAST
-#          --cell-lef LEF... --sdc SDC... [--spef]
+# Usage: python3 flow/views_check.py --views DIR --top NAME --modes MODE...
+#          --corners SLOW... FAST --cell-lef LEF... [--spef] [--gds GDS]
 # Corners are named from the slowest to the fastest.
 
 import argparse
 import collections
-import filecmp
 import os
 import re
 import sys
 
 # At the smallest load, the fast model's clock-to-output delays were 0.45 to
 # 0.50 of the slow model's on the placed database, and 0.96 to 1.01 when
-# both corners were written from one session. Each must be below this ratio.
-CORNER_RATIO_MAX = 0.8
+# both corners were written from one session. Each corner's must be below
+# this ratio of the next slower corner's.
+CORNER_RATIO_MAX = 0.9
+
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path",
+              "set_case_analysis", "set_disable_timing")
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--cell-lef", nargs="+", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--spef", action="store_true")
+    parser.add_argument("--gds")
     return parser.parse_args()
 
 
 # ----------------------------------------------------------------------------
 # Readers
 # ----------------------------------------------------------------------------
+pin_layers = {}
+
+
 def lef_macros(path):
     macros = {}
     with open(path) as source:
@@ -42,7 +49,12 @@ def lef_macros(path):
             direction = re.search(r"DIRECTION\s+(\S+)", pin_body)
             use = re.search(r"USE\s+(\S+)", pin_body)
             pins[pin] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL")
-        macros[name] = {"pins": pins, "obstructed": bool(re.search(r"^\s*OBS\b", body, re.M)),
+            pin_layers.setdefault(name, {})[pin] = set(re.findall(r"LAYER\s+(\S+)\s*;", pin_body))
+        size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", body, re.M)
+        obstruction = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.M | re.S)
+        layers = re.findall(r"LAYER\s+(\S+)\s*;", obstruction.group(1)) if obstruction else []
+        macros[name] = {"pins": pins, "obstructed": bool(obstruction), "obstruction_layers": layers,
+                        "size": (float(size.group(1)), float(size.group(2))) if size else None,
                         "class": re.search(r"^\s*CLASS\s+([^;]+);", body, re.M).group(1).strip()}
     return macros
 
@@ -130,6 +142,51 @@ def liberty_view(path):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# Sections between ruled titles, as (title, lines)
+def sdc_view(path):
+    with open(path) as source:
+        lines = source.read().splitlines()
+    sections = []
+    title, body = "", []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        ruled = re.match(r"^#\s*[-=]{10,}", line)
+        if ruled and index + 2 < len(lines) and re.match(r"^#\s*[-=]{10,}", lines[index + 2]):
+            sections.append((title, body))
+            title, body = lines[index + 1].strip("# "), []
+            index += 3
+            continue
+        body.append(line)
+        index += 1
+    sections.append((title, body))
+    return lines, sections
+
+
+def port_patterns(text):
+    patterns = []
+    for argument in re.findall(r"get_ports\s+(?:-filter\s+\"[^\"]*\"\s+)?(\{[^}]*\}|\S+)", text):
+        argument = argument.strip("{}]")
+        patterns += argument.split()
+    return patterns
+
+
+def matches(pattern, names):
+    expression = re.compile("^" + "".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + "$")
+    return [name for name in names if expression.match(name)]
+
+
+def gds_outline(path, top):
+    import klayout.db
+    layout = klayout.db.Layout()
+    layout.read(path)
+    cells = [cell for cell in layout.top_cells() if cell.name == top]
+    if not cells:
+        return None
+    box = cells[0].dbbox()
+    return (box.width(), box.height())
+
+
 def main():
     arguments = parse_arguments()
     failures = []
@@ -137,16 +194,25 @@ def main():
     def name(suffix):
         return os.path.join(arguments.views, arguments.top + suffix)
 
-    needed = [name(".lef"), name(".v")] + [name(f"_{corner}.lib") for corner in arguments.corners]
-    needed += [os.path.join(arguments.views, os.path.basename(sdc)) for sdc in arguments.sdc]
+    def model(mode, corner):
+        return name(f"_{mode}_{corner.lower()}.lib")
+
+    needed = [name(".lef"), name(".v")]
+    needed += [model(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+    needed += [name(f"_{mode}.sdc") for mode in arguments.modes]
     if arguments.spef:
-        needed.append(name(".spef"))
+        needed += [name(f"_{corner.lower()}.spef") for corner in arguments.corners]
+    if arguments.gds:
+        needed.append(arguments.gds)
     missing = [path for path in needed if not os.path.isfile(path)]
     if missing:
         print("\n".join(f"views: FAIL {path} is missing" for path in missing))
         return 1
 
     # Abstract
+    with open(name(".lef")) as source:
+        if f"Generated by flow/views.tcl" not in source.read(400):
+            failures.append("abstract does not name its generator")
     macros = lef_macros(name(".lef"))
     if list(macros) != [arguments.top]:
         failures.append(f"abstract holds macros {list(macros)}, expected only {arguments.top}")
@@ -154,13 +220,30 @@ def main():
     abstract = macros[arguments.top]
     if abstract["class"] != "BLOCK":
         failures.append(f"abstract class is {abstract['class']}")
-    if not abstract["obstructed"]:
-        failures.append("abstract has no obstructions")
+    blocked = [f"M{level}" for level in range(1, 8)]
+    missing_layers = [layer for layer in blocked if layer not in abstract["obstruction_layers"]]
+    if missing_layers:
+        failures.append(f"abstract does not block {missing_layers}")
     supplies = {pin: use for pin, (direction, use) in abstract["pins"].items() if use in ("POWER", "GROUND")}
     if sorted(supplies.values()) != ["GROUND", "POWER"]:
         failures.append(f"abstract supply pins are {supplies}, expected one POWER and one GROUND")
     lef_signals = {pin: direction.lower() for pin, (direction, use) in abstract["pins"].items()
                    if use not in ("POWER", "GROUND")}
+    layers = pin_layers[arguments.top]
+    off_layer = [pin for pin in lef_signals if not layers[pin] or not layers[pin] <= set(blocked[1:])]
+    if off_layer:
+        failures.append(f"{len(off_layer)} signal pins lie outside M2 to M7 (first {off_layer[0]})")
+    off_layer = [pin for pin in supplies if layers[pin] != {"M9"}]
+    if off_layer:
+        failures.append(f"supply pins {off_layer} are not on M9")
+    if arguments.gds:
+        outline = gds_outline(arguments.gds, arguments.top)
+        if outline is None:
+            failures.append(f"GDS has no top cell {arguments.top}")
+        elif abstract["size"] is None or any(abs(a - b) > 0.0005 for a, b in zip(outline, abstract["size"])):
+            failures.append(f"abstract size {abstract['size']} differs from the GDS outline {outline}")
+        else:
+            print(f"views: abstract size {abstract['size'][0]:.3f} x {abstract['size'][1]:.3f} um equals the GDS outline")
 
     # Netlist
     ports, masters = verilog_ports(name(".v"), arguments.top)
@@ -175,46 +258,79 @@ def main():
     if left_in:
         failures.append(f"netlist instantiates physical-only cells {left_in[:5]}")
 
-    # Timing models, from the slowest corner to the fastest
-    previous = None
-    for corner in arguments.corners:
-        library, cell, pins, pg_pins, arcs = liberty_view(name(f"_{corner}.lib"))
-        if library != f"{arguments.top}_{corner}" or cell != arguments.top:
-            failures.append(f"{corner} model is library {library} cell {cell}")
-        if pins != ports:
-            failures.append(f"{corner} model and netlist differ on {len(set(pins.items()) ^ set(ports.items()))} pins or directions")
-        expected_pg = {pin: "primary_" + use.lower() for pin, use in supplies.items()}
-        if pg_pins != expected_pg:
-            failures.append(f"{corner} model supply pins are {pg_pins}, the abstract's {expected_pg}")
-        if not arcs:
-            failures.append(f"{corner} model has no clock-to-output arc")
-        worst = max(arcs.values(), default=0.0)
-        print(f"views: {corner:5} {len(pins)} pins, {len(arcs)} clock-to-output tables, largest {worst:.1f} ps at the smallest load")
-        if previous:
-            slower_corner, slower_arcs = previous
-            if set(arcs) != set(slower_arcs):
-                failures.append(f"{corner} and {slower_corner} models have different clock-to-output arcs")
-            not_faster = [key for key in arcs if key in slower_arcs
-                          and arcs[key] >= CORNER_RATIO_MAX * slower_arcs[key]]
-            if not_faster:
-                pin, related, kind, table = not_faster[0]
-                failures.append(f"{len(not_faster)} clock-to-output tables of the {corner} model are not below"
-                                f" {CORNER_RATIO_MAX} of the {slower_corner} model's (first {pin} from {related}"
-                                f" {table} {arcs[not_faster[0]]:.1f} ps against {slower_arcs[not_faster[0]]:.1f} ps)")
-        previous = (corner, arcs)
+    # Timing models, in each mode from the slowest corner to the fastest
+    for mode in arguments.modes:
+        previous = None
+        for corner in arguments.corners:
+            path = model(mode, corner)
+            label = f"{mode} {corner}"
+            with open(path) as source:
+                if "Generated by flow/views_timing.tcl" not in source.read(400):
+                    failures.append(f"{label} model does not name its generator")
+            library, cell, pins, pg_pins, arcs = liberty_view(path)
+            if library != f"{arguments.top}_{mode}_{corner.lower()}" or cell != arguments.top:
+                failures.append(f"{label} model is library {library} cell {cell}")
+            if pins != ports:
+                failures.append(f"{label} model and netlist differ on {len(set(pins.items()) ^ set(ports.items()))} pins or directions")
+            expected_pg = {pin: "primary_" + use.lower() for pin, use in supplies.items()}
+            if pg_pins != expected_pg:
+                failures.append(f"{label} model supply pins are {pg_pins}, the abstract's {expected_pg}")
+            if not arcs:
+                failures.append(f"{label} model has no clock-to-output arc")
+            worst = max(arcs.values(), default=0.0)
+            print(f"views: {mode:5} {corner} {len(pins)} pins, {len(arcs)} clock-to-output tables,"
+                  f" largest {worst:.1f} ps at the smallest load")
+            if previous:
+                slower_corner, slower_arcs = previous
+                if set(arcs) != set(slower_arcs):
+                    failures.append(f"{mode} {corner} and {slower_corner} models have different clock-to-output arcs")
+                not_faster = [key for key in arcs if key in slower_arcs
+                              and arcs[key] >= CORNER_RATIO_MAX * slower_arcs[key]]
+                if not_faster:
+                    pin, related, kind, table = not_faster[0]
+                    failures.append(f"{len(not_faster)} clock-to-output tables of the {mode} {corner} model are not"
+                                    f" below {CORNER_RATIO_MAX} of the {slower_corner} model's (first {pin} from"
+                                    f" {related} {table} {arcs[not_faster[0]]:.1f} ps against"
+                                    f" {slower_arcs[not_faster[0]]:.1f} ps)")
+            previous = (corner, arcs)
 
-    # Parasitics and constraints
+    # Parasitics
     if arguments.spef:
-        with open(name(".spef")) as source:
-            head = source.read(4096)
-            nets = head.count("*D_NET") + sum(line.startswith("*D_NET") for line in source)
-        if not re.search(rf'^\*DESIGN\s+"{re.escape(arguments.top)}"', head, re.M):
-            failures.append("SPEF names another design")
-        if not nets:
-            failures.append("SPEF holds no net")
-    for sdc in arguments.sdc:
-        if not filecmp.cmp(sdc, os.path.join(arguments.views, os.path.basename(sdc)), shallow=False):
-            failures.append(f"{os.path.basename(sdc)} differs from {sdc}")
+        for corner in arguments.corners:
+            with open(name(f"_{corner.lower()}.spef")) as source:
+                head = source.read(4096)
+                nets = head.count("*D_NET") + sum(line.startswith("*D_NET") for line in source)
+            if not re.search(rf'^\*DESIGN\s+"{re.escape(arguments.top)}"', head, re.M):
+                failures.append(f"{corner} SPEF names another design")
+            if not nets:
+                failures.append(f"{corner} SPEF holds no net")
+
+    # Stand-alone constraints
+    for mode in arguments.modes:
+        path = name(f"_{mode}.sdc")
+        lines, sections = sdc_view(path)
+        text = "\n".join(lines)
+        if "Generated by flow/views_sdc.py" not in text[:600]:
+            failures.append(f"{mode} SDC does not name its generator")
+        sourced = [line for line in lines if re.match(r"^\s*source\b", line)]
+        if sourced:
+            failures.append(f"{mode} SDC sources {sourced[0].split()[1]}")
+        helpers = [word for word in ("at_mean_arrival", "mean_clock_arrival", "{*}$", "$::env") if word in text]
+        if helpers:
+            failures.append(f"{mode} SDC still uses {helpers}")
+        unmatched = [pattern for pattern in port_patterns(text) if not matches(pattern, list(ports) + list(supplies))]
+        if unmatched:
+            failures.append(f"{mode} SDC names ports that the netlist lacks: {unmatched[:5]}")
+        for title, body in sections:
+            commands = [line.split()[0] for line in body if line.strip() and not line.lstrip().startswith("#")]
+            exceptions = [command for command in commands if command in EXCEPTIONS]
+            reasons = [line for line in body if line.lstrip().startswith("#")]
+            if exceptions and not reasons:
+                failures.append(f"{mode} SDC has {exceptions[0]} without a reason in section '{title}'")
+        clocks = re.findall(r"create_clock\s+-name\s+(\S+)", text)
+        if not clocks:
+            failures.append(f"{mode} SDC creates no clock")
+        print(f"views: {mode:5} SDC stands alone, {len(clocks)} clocks, {len(port_patterns(text))} port patterns")
 
     print(f"views: {len(ports)} signal pins and {len(supplies)} supply pins in abstract, netlist and models")
     return report(failures)

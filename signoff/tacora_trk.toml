@@ -103,3 +103,39 @@ reason = "level from the core that holds ingress and credit ready low during the
 scheme = "qualified"
 from   = ["g_ingress*u_fifo.storage", "u_crd_fifo.storage", "g_decision*u_fifo.storage"]
 reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Integration views
+# ----------------------------------------------------------------------------
+# The check of the views must refuse a damaged copy of each kind.
+[[fault]]
+name    = "views_pin_dropped"
+build   = "python3 tests/faults/damage_views.py pin"
+command = "make --no-print-directory views-check"
+says    = "views: FAIL"
+needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef",
+           "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
+
+[[fault]]
+name    = "views_size_wider"
+build   = "python3 tests/faults/damage_views.py size"
+command = "make --no-print-directory views-check"
+says    = "differs from the GDS outline"
+needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef",
+           "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
+
+[[fault]]
+name    = "views_corner_mixed"
+build   = "python3 tests/faults/damage_views.py corner"
+command = "make --no-print-directory views-check"
+says    = "func FF model are not below"
+needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef",
+           "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
+
+[[fault]]
+name    = "views_sdc_sourced"
+build   = "python3 tests/faults/damage_views.py sourced"
+command = "make --no-print-directory views-check"
+says    = "func SDC sources"
+needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef",
+           "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
