@@ -65,11 +65,12 @@ $(eval $(call stage,hold_shift,hold))
 $(eval $(call stage,grt,hold_shift))
 $(BUILD)/hold_shift.odb: constraints/shift.sdc
 $(eval $(call stage,route,grt))
-# The ECO stage is built on its own (make eco) and is not yet part of the
-# chain to final: its detailed route reroutes every net and ran out of memory
-# on run P10's layout.
+# The ECO stage is built on its own (make eco) and is not part of the chain
+# to final: its detailed route reroutes every net and ran out of memory on
+# run P10's layout. The threshold swap mends setup without new wires.
 $(eval $(call stage,eco,route))
-$(eval $(call stage,final,route))
+$(eval $(call stage,swap,route))
+$(eval $(call stage,final,swap))
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -1339,6 +1339,24 @@ The points below are open.
   20 entries (run record Release-queue depth at 64 rows). Synthesis, timing
   and the layout have not been run at 20 entries.
 
+8.11 Setup on the routed layout
+-------------------------------
+
+Routing moves the clock arrivals of the trees by up to about 26 ps against
+their estimate, and the worst clk_core paths of the routed layout lose most
+of their slack to that skew. A repair on the routed layout that resizes or
+buffers needs a new detailed route of the whole die, which does not fit in
+memory (section 8.10). The last setup misses are therefore mended by a
+threshold swap, which needs no new wire. The kit's RVT, LVT and SLVT cells
+share their footprint and pins, so a cell can take its SLVT twin in place.
+The swap stage takes every cell of each setup path at SS with less than
+5 ps of extracted slack to SLVT, with the clock tree, clock gates, lockup
+latches and macros left out, and undoes any swap on a hold path that ends
+worse than before the stage. On the routed T10 layout it took 896 cells and
+moved setup from -53.4 ps to +1.0 ps at a target of 0 ps (record Trial
+T10S, threshold swap on the routed T10 layout). The SLVT share stays far
+inside its limit of 35%.
+
 9 Protocol models
 =================
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
-read_stage route
+read_stage swap
 set ::clock_tree_built 1
 read_constraints $func_sdc
 prepare_placement

@@ -30,7 +30,8 @@ database had 10 names repaired by script before its final stage, and T10
 is the tree of commit 5cd6cd6 taken through the global-route stage on P11's
 placement, with that stage's figures; T10R is the same layout routed,
 with the figures of ``signoff run --only slack,clocks,electrical,parasitics``
-(no GDS check was run on it). The clk_cfg and clk_port groups met in every run.
+(no GDS check was run on it). T10S is T10R after the threshold swap, judged
+by ``signoff run --only slack,clocks,electrical,parasitics,drc,placement``. The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -49,6 +50,7 @@ P10E  8876bde    eco       -2.9      --         +5.1     --    --    --        R
 P11   ee441e1    route     -46.4     -2.03      -4.6     0     0     20,156    Run P11, the trunk tree and RQ_DEPTH 20 routed
 T10   ee441e1    grt       -8.2      -0.06      +9.1     0     --    --        Clock-tree trials, section 7
 T10R  ee441e1    route     -53.4     -3.21      -15.7    0     --    20,794    Clock-tree trials, section 8
+T10S  ee441e1    swap      +1.0      0          -17.6    0     0     20,794    Trial T10S, threshold swap on the routed T10 layout
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

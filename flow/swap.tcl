@@ -1,0 +1,147 @@
+# ============================================================================
+# swap.tcl : threshold swap on the routed layout
+# ============================================================================
+# The ECO stage's detailed route does not fit in memory, so the last setup
+# misses are mended here without new wires. RVT, LVT and SLVT cells share
+# their footprint and pins, so a cell on a failing path takes its SLVT twin
+# in place and every wire stays as routed. Extracted parasitics are used
+# throughout.
+
+source flow/load.tcl
+read_stage route
+set ::clock_tree_built 1
+read_constraints $func_sdc
+prepare_placement
+set_propagated_clock [all_clocks]
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/swap.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/swap.spef
+}
+
+# Hold is judged with scan_en free, so that the flop-to-SI paths count too.
+proc hold_slack {} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+  set slack [sta::worst_slack -min]
+  set_case_analysis 0 [get_ports $scan_enable]
+  return $slack
+}
+
+proc summary {label} {
+  set line [format "swap %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [hold_slack]]
+  puts $line
+  return $line
+}
+
+set lines [list [summary before]]
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/swap_before_ends.rpt
+set hold_floor [expr {min(0.0, [hold_slack])}]
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+# Each round takes the cells of every setup path at SS with less than the
+# target slack, clock tree and macros left out, to SLVT. A swap that leaves hold worse than it was
+# before the stage is undone, cell by cell along the new hold misses.
+proc twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+    return ""
+  }
+  set cells [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+  return [expr {[llength $cells] ? [get_name [lindex $cells 0]] : ""}]
+}
+
+# The path's pins run from the endpoint back to the clock source. The launch
+# register's clock pin ends the data part.
+proc path_cells {path} {
+  global macro_clock_pins
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} break
+    set inst [$pin instance]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    if {[string match fakeregfile* $master]} {
+      if {[get_property $pin lib_pin_name] in $macro_clock_pins} break
+      continue
+    }
+    if {![string match ICG* $master] && ![string match DLL* $master]} {
+      lappend cells [get_full_name $inst]
+    }
+    if {[get_property $pin is_register_clock]} break
+  }
+  return [lsort -unique $cells]
+}
+
+# Path objects go stale once a cell changes, so each round takes the names
+# of the cells first.
+proc failing_cells {delay slack} {
+  set names {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $slack \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names {*}[path_cells $path]
+  }
+  return [lsort -unique $names]
+}
+
+# Swaps go on until every path has 5 ps to spare, since sign-off extracts
+# again.
+set setup_target 5.0
+set swapped {}
+set rounds 6
+for {set round 1} {$round <= $rounds} {incr round} {
+  set names [failing_cells max $setup_target]
+  if {![llength $names]} break
+  set count 0
+  foreach name $names {
+    if {[dict exists $swapped $name]} continue
+    set inst [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set target [twin $master]
+    if {$target eq ""} continue
+    replace_cell $inst [lindex [get_lib_cells */$target] 0]
+    dict set swapped $name $master
+    incr count
+  }
+  puts "swap: round $round, [llength $names] cells on failing paths, $count to SLVT"
+  if {!$count} break
+
+  set undone 0
+  while {[hold_slack] < $hold_floor - 0.05} {
+    unset_case_analysis [get_ports $scan_enable]
+    set names [failing_cells min $hold_floor]
+    set_case_analysis 0 [get_ports $scan_enable]
+    set reverted 0
+    foreach name $names {
+      if {![dict exists $swapped $name] || [dict get $swapped $name] eq ""} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict set swapped $name ""
+      incr reverted
+    }
+    incr undone $reverted
+    if {!$reverted} break
+  }
+  puts "swap: round $round, $undone swaps undone for hold"
+  lappend lines [summary "round $round"]
+}
+
+set kept [dict size [dict filter $swapped value ?*]]
+puts "swap: $kept cells taken to SLVT"
+lappend lines "swap: $kept cells taken to SLVT"
+lappend lines [summary after]
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/swap_after_ends.rpt
+
+set file [open $reports/swap_summary.txt w]
+puts $file [join $lines "\n"]
+close $file
+
+write_stage swap
