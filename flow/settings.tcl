@@ -189,10 +189,12 @@ set leaf_window          45.0
 # Hold repair
 # ----------------------------------------------------------------------------
 # Margin in ps over the estimated hold slack. With 10 ps, the routed layout of
-# trial T10 missed hold by 15.7 ps on flop-to-SI paths that the global-route
-# stage had met at +9.1 ps: routing moved them by about 25 ps. A top level
-# reads hold inside a block a few ps worse than the block alone, so 5 ps more.
-set hold_margin 30.0
+# trial T10 missed hold by 15.7 ps on 75 flop-to-SI paths that the
+# global-route stage had met: routing moved them by up to about 25 ps. At
+# 30 ps the hold stage stopped 21 ps short of its margin after adding about
+# 16,700 cells (+5.9% area), so the margin covers most of the routing shift
+# and leaves the tail to the listed misses.
+set hold_margin 20.0
 
 # ----------------------------------------------------------------------------
 # Routing
