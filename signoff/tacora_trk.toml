@@ -107,6 +107,16 @@ reason = "FIFO words, read only where the synchronized write pointer shows them 
 # ----------------------------------------------------------------------------
 # Integration views
 # ----------------------------------------------------------------------------
+# The abstract and the timing models are committed, and each must equal the
+# one that make views has just built from the final layout.
+[[rebuilt]]
+committed = "views/tacora_trk.lef"
+built     = "$flow/views/tacora_trk.lef"
+
+[[rebuilt]]
+committed = "views/tacora_trk_*.lib"
+built     = "$flow/views/tacora_trk_*.lib"
+
 # The check of the views must refuse a damaged copy of each kind.
 [[fault]]
 name    = "views_pin_dropped"
