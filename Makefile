@@ -69,8 +69,15 @@ $(eval $(call stage,route,grt))
 # to final: its detailed route reroutes every net and ran out of memory on
 # run P10's layout. The threshold swap mends setup without new wires.
 $(eval $(call stage,eco,route))
-$(eval $(call stage,swap,route))
 $(eval $(call stage,final,swap))
+
+# The swap stage reads the parasitics of a session of their own.
+.PHONY: swap
+swap: $(BUILD)/swap.odb
+$(BUILD)/swap.odb: $(BUILD)/route.odb flow/extract.tcl flow/swap.tcl $(COMMON)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
+	time $(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log
 
 # ----------------------------------------------------------------------------
 # Reports and checks

@@ -20,11 +20,11 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/swap.spef
+# The SPEF comes from flow/extract.tcl. Extracting here would drop the
+# router's patches from the database that this stage writes, and run P12's
+# GDS then missed 29 M2 patches of the database.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/swap.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
 
 # Hold is judged with scan_en free, so that the flop-to-SI paths count too.
