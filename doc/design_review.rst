@@ -215,8 +215,9 @@ DR-24 low      clk_cfg has no root gate, so its whole   Estimate the clock power
 The status of each finding is as follows.
 
 * DR-19: the window was narrowed to 45 ps, and clk_core's skew at the tree
-  stage fell to 46.0 ps (trial T10). It stays open until a routed figure
-  exists, and 4.2 has no derate row yet.
+  stage fell to 46.0 ps (trial T10). Routed and extracted in run P13 it
+  reads 61.1 ps at SS and 59.9 ps at FF, inside the limit. 4.2 has no
+  derate row yet, so the finding stays partly open.
 * DR-20: the flow already searches only registers that the pin's own gate
   reaches through tree buffers, so a macro pin never lands behind a leaf
   gate. The padding step counts the read clock pins (rclk), whose own
@@ -229,7 +230,8 @@ The status of each finding is as follows.
   and the tree stage of T7 ends at +0.0 ps of setup with placement
   parasitics. No budget row exists yet.
 * DR-22 is open. The TT clock-pin slew check failed on 135 pins in run
-  P11 and on one pin, a lockup latch's clock, on the routed T10 layout.
+  P11 and on one pin, a lockup latch's clock, on the routed T10 layout and
+  in run P13 (120.8 ps).
 * DR-23: every clone is connected to the original's CLK, ENA and SE nets,
   and the electrical repair after the tree buffers them (scan_en free). The
   lockup latch point is open, and the scan shift simulation has not been

@@ -1312,32 +1312,29 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 8.10 Open points
 ----------------
 
-The points below are open.
+The points below are open on the routed layout of run P12 (record Run P12,
+release 1.0). Setup and hold are met there in both modes at every corner.
 
-* clk_core timing. On the routed layout of run P10, clk_core reads -48.2 ps
-  at SS with extracted parasitics (155 endpoints). The deepest paths run
-  through the credit unit's stage-two registers (s1_lines to s2_debits and
-  s2_ptime) and the PICK stage (record Run P4, second retiming with LVT
-  repair). A repair on the routed layout reached -2.9 ps at the global
-  route, and its detailed route did not fit in memory (record Run P10E, ECO
-  on the routed layout of run P10).
-* Clock tree. On the routed layout of run P10 clk_core registers spread over
-  124.3 ps at SS against the skew limit of 80 ps, the latest at 452.7 ps
-  against 350 ps, and 98 clock pins see up to 164.4 ps of slew at TT against
-  60 ps. The tree of section 4.1, with trunks and subtree roots, reads 383.5
-  ps and 111.1 ps at the tree stage (record Clock-tree trials) and has not
-  yet been routed. Section 4.2 gives the budget that it still misses.
-* Hold. Run P10 misses hold by 9.1 ps in func at FF on flop-to-SI paths, and
-  by 12.4 ps in shift at FF from scan_in[7] to the first SI pin of its
-  chain.
-* Cell count. The present RTL maps to 106,426 cells with ABC's buffers
-  (run P4), about twice the estimate and above the 100,000 of the
+* Clock tree. The tree of section 4.1 meets the skew limit on clk_core,
+  clk_cfg and clk_port, and misses the insertion limit on clk_core and the
+  skew limit on the shift clock, which spans clk_cfg's earliest and
+  clk_core's latest register. Section 4.2 gives the budget that it still
+  misses. One lockup latch hangs on a net of the tree's upper levels and
+  sees more clock-pin slew at TT than the sign-off allows.
+* Slew. The scan-enable nets of the cloned leaf gates are repaired on
+  estimated wires at the tree and global-route stages, and some of their
+  far pins come out over the 320 ps limit once routed. A threshold swap of
+  their drivers does not help, since the slew comes from the wire (record
+  Trial T10S, threshold swap on the routed T10 layout).
+* ECO stage. A repair on the routed layout that resizes or buffers reached
+  -2.9 ps at the global route (record Run P10E, ECO on the routed layout of
+  run P10), and its detailed route does not fit in memory, so the stage
+  stays out of the chain. Section 8.11 gives the swap that mends setup in
+  its place.
+* Cell count. The present RTL maps to 109,357 cells with ABC's buffers
+  (run P11), about twice the estimate and above the 100,000 of the
   specification's size figure, within the 1.5 times that the size check
-  allows with buffers aside.
-* Release-queue depth. RQ_DEPTH 20 adds about 1,000 flops and 5,000 cells
-  to the RTL of runs P4 to P10, from a mapping of one queue alone at 16 and
-  20 entries (run record Release-queue depth at 64 rows). Synthesis, timing
-  and the layout have not been run at 20 entries.
+  allows.
 
 8.11 Setup on the routed layout
 -------------------------------
@@ -1354,8 +1351,9 @@ The swap stage takes every cell of each setup path at SS with less than
 latches and macros left out, and undoes any swap on a hold path that ends
 worse than before the stage. On the routed T10 layout it took 896 cells and
 moved setup from -53.4 ps to +1.0 ps at a target of 0 ps (record Trial
-T10S, threshold swap on the routed T10 layout). The SLVT share stays far
-inside its limit of 35%.
+T10S, threshold swap on the routed T10 layout). On run P12 it took 1,086
+cells and moved setup from -66.3 ps to +5.2 ps, with hold at +0.5 ps (record
+Run P12, release 1.0). The SLVT share stays far inside its limit of 35%.
 
 9 Protocol models
 =================
