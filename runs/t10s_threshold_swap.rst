@@ -2,9 +2,9 @@
 .. t10s_threshold_swap.rst : threshold swap on the routed T10 layout
 .. ===========================================================================
 
-=================================================
+===================================================
 Trial T10S, threshold swap on the routed T10 layout
-=================================================
+===================================================
 
 1 Cause and fix
 ===============

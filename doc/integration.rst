@@ -1,0 +1,387 @@
+.. ===========================================================================
+.. integration.rst : Tacora-TRK hand-off views and chip-level use
+.. ===========================================================================
+
+=============================
+Tacora-TRK integration notes
+=============================
+
+Tacora-TRK (``tacora_trk``) selects a trunk member for every frame that leaves
+one 16-port group of a 64-port 64GFC Fibre Channel switch, and the chip
+carries four instances. It is one flat hardened block on ASAP7 with seven
+``fakeregfile_128x64`` register files, timed at 1.125 GHz on clk_core at SS
+(0.63 V, 100 C) with 5% OCV (Tacora-TRK specification, sections 2.1 and 8).
+Ports, word formats and registers are given in the Tacora-TRK interface.
+
+1 Clocks
+========
+
+The block has three functional clocks on their own pins and a shift clock
+that the chip test controller drives on all three pins at once. Their
+constraint values are listed below (Tacora-TRK specification, section 2.1).
+
+========= ====== ============= ========== =========== ======== ======= ==============================
+Clock     Mode   Pins          Period ps  Waveform ps Setup ps Hold ps Source
+========= ====== ============= ========== =========== ======== ======= ==============================
+clk_core  func   clk_core      888.8      0, 444.4    26.7     8.0     chip PLL
+clk_cfg   func   clk_cfg       1777.6     0, 888.8    53.4     8.0     divide-by-2 of the core PLL
+clk_port  func   clk_port      1176.4     0, 588.2    35.3     8.0     port-cluster PLL
+clk_scan  shift  all three     10000      0, 5000     300      8.0     chip test controller
+========= ====== ============= ========== =========== ======== ======= ==============================
+
+Setup uncertainty is 3% of each period. Cell and net delays are derated by
+0.95 early and 1.05 late, and those of the register files, which have only a
+typical view, by 0.90 and 1.10.
+
+clk_cfg is divided from the same PLL as clk_core. Every path between the two
+is timed at the 2:1 ratio, captured one core period after launch, and hold is
+checked at the common edge. The chip must therefore deliver clk_cfg
+edge-aligned with clk_core at the block pins (Tacora-TRK specification,
+section 2.2). clk_port is asynchronous to both, and every crossing to or from
+it is handled inside the block (section 2.2).
+
+1.1 Insertion delay
+-------------------
+
+The three functional trees are built to one mean register latency
+(Tacora-TRK specification, section 4.1). The insertion delay seen at the top
+level, taken as the mean clock arrival over the registers of each clock, is
+listed below for run P12. The mean arrivals are read in sessions of one
+corner each, by ``make views``, and are the ones that the stand-alone SDCs
+are written from. The limits are 350 ps of insertion delay and
+80 ps of skew within each clock at SS (Tacora-TRK specification, section
+4.2). The Liberty models already contain these delays in their arcs.
+
+========= ======== ======== ========
+Clock     SS ps    TT ps    FF ps
+========= ======== ======== ========
+clk_core  300.2    234.7    200.3
+clk_cfg   284.7    216.8    180.8
+clk_port  291.3    227.6    193.8
+clk_scan  289.1    228.2    196.5
+========= ======== ======== ========
+
+The latest register of each clock arrives later than the mean, and the
+specification's limit of 350 ps applies to it. Section 7 gives the measured
+latest arrivals and skews.
+
+2 Port budgets
+==============
+
+Every port is registered at the block boundary, with at most a buffer between
+pin and flop. The exceptions are ``dec{n}_ready``, ``cfg_bready`` and
+``cfg_rready``, which act on their load without a pin register (Tacora-TRK
+interface, sections 1 and 4.1). Every input except the three clocks drives a
+single buffer beside its pin, a BUFx4 on scan_in and a BUFx2 elsewhere.
+
+The budgets below are the external delays that the chip may use. They count
+from the mean clock arrival at the block's registers of the port's clock, not
+from the clock pin (Tacora-TRK specification, sections 2.5 and 8.5).
+
+=================================================== ====== ======== ===== ======= =======
+Interface                                           Edge   Clock    Dir   -max ps -min ps
+=================================================== ====== ======== ===== ======= =======
+Ingress descriptors (ing{n}_valid, ing{n}_data)     west   clk_port in    530     0
+Credit returns (crd_valid, crd_data)                west   clk_port in    530     0
+Ingress and credit ready (ing{n}_ready, crd_ready)  west   clk_port out   530     0
+Member decisions (dec{n}_valid, dec{n}_data)        east   clk_port out   590     0
+Decision ready (dec{n}_ready)                       east   clk_port in    470     0
+AXI4-Lite inputs (cfg_*)                            south  clk_cfg  in    710     0
+AXI4-Lite outputs (cfg_*)                           south  clk_cfg  out   710     0
+Scan inputs (scan_in), shift only                   south  clk_scan in    3300    0
+Scan outputs (scan_out), shift only                 south  clk_scan out   3300    0
+=================================================== ====== ======== ===== ======= =======
+
+The block was closed with a BUFx4_ASAP7_75t_R driving every input and a load
+of 8 fF on every port.
+
+2.1 Budgets in the standalone SDC
+---------------------------------
+
+The standalone SDCs define each clock at its pin, so every budget is written
+relative to the pin edge. With L the mean register latency of the port's
+clock at one corner of the final layout, each value is taken over SS, TT and
+FF at the tighter bound, as below.
+
+============== ===================== ==========================
+Constraint     Written value         L taken over the corners
+============== ===================== ==========================
+input -max     budget + L            largest
+input -min     0 + L                 smallest
+output -max    budget - L            smallest
+output -min    0 - L                 largest
+============== ===================== ==========================
+
+2.2 Exceptions
+--------------
+
+The paths below carry no budget. Each is bounded to one core period (888.8
+ps) with ``set_max_delay -ignore_clock_latency``, and its hold check, which
+has no meaning there, is removed for the reason given.
+
+================================== ===== =============================================
+Paths                              Mode  Reason
+================================== ===== =============================================
+rst_core_n, rst_cfg_n, rst_port_n  both  Asynchronous inputs that reach only the reset
+                                         synchronizers. The bound lets every
+                                         synchronizer see the release within one cycle
+                                         of the others.
+scan_in, scan_out                  func  The chains carry no data in func. The bound
+                                         leaves no path untimed.
+ing*, crd*, dec*, cfg_*            shift Every flop takes SI, so the functional ports
+                                         carry no data.
+clk_port to and from clk_core      func  Every crossing passes a Gray-pointer FIFO or a
+                                         two-flop synchronizer. The bound keeps a Gray
+                                         pointer from showing two counts at once and
+                                         lets FIFO data settle before its pointer.
+================================== ===== =============================================
+
+Paths between clk_cfg and clk_core are timed and are not exceptions. scan_en
+is held by case analysis in both modes (section 4).
+
+3 Resets
+========
+
+Each domain has its own active-low reset input, asynchronous to every clock.
+A three-flop ``tacora_reset_sync`` in every domain that the reset clears
+turns it into a synchronous active-high reset, because the kit's scan flops
+have no asynchronous reset (Tacora-TRK specification, section 3.1). The
+synchronizer flops carry no reset themselves, so both the assertion and the
+release reach the logic three edges of the domain's clock after the input
+changes. The clock must run while the input is low.
+
+Each reset must be held low for the time below (Tacora-TRK specification,
+section 3.4).
+
+=========== ================== ============== =================================
+Reset       Synchronized in    Slowest clock  Minimum low
+=========== ================== ============== =================================
+rst_core_n  clk_core, clk_port clk_port       8 cycles (9.41 ns)
+rst_port_n  clk_core, clk_port clk_port       8 cycles (9.41 ns)
+rst_cfg_n   clk_cfg            clk_cfg        8 cycles (14.22 ns)
+=========== ================== ============== =================================
+
+The input must span two edges of the slowest clock that must see it, because
+the first synchronizer flop may go metastable at one of them, and the root
+clock gate and the synchronous clear then need one edge each, so three cycles
+are enough and eight leave five cycles of margin.
+
+While a domain's reset, or the reset of the far side of a FIFO, is in effect,
+the ports behind it show ready 0 and valid 0 (Tacora-TRK interface, section
+5.3). The link ports reach that state within six clk_port cycles after
+rst_core_n or rst_port_n falls. When rst_core_n ends, the tables are cleared
+over 128 core cycles, and ``ing{n}_ready`` and ``crd_ready`` stay 0 until the
+sweep ends (Tacora-TRK specification, sections 3.2 and 3.3).
+
+4 Scan
+======
+
+The block has full scan. In shift the chip test controller drives clk_scan at
+100 MHz (10 ns period) on clk_core, clk_cfg and clk_port together. scan_en
+selects SI on every scan flop and opens every clock gate, root or leaf,
+through its test enable. The block has no internal clock mux (Tacora-TRK
+specification, section 2.4). The chains are listed below, and their tester
+budgets are given in section 2.
+
+=============== =================================================================
+Item            Value
+=============== =================================================================
+Chains          8, from scan_in[n] to scan_out[n]
+Scan flops      20,096 SDFHx1, 2,512 in each chain (run P13)
+Port buffers    BUFx4_ASAP7_75t_R at every scan_in and scan_out pin
+Lockup latches  DLLx1_ASAP7_75t_R where a chain passes from one clock tree to
+                another
+Order           clk_port flops first, then clk_core and clk_cfg, each domain
+                along a Hilbert curve over the core
+=============== =================================================================
+
+A lockup latch is clocked by the launching flop's clock and is transparent
+while that clock is low. It adds no shift cycle and holds the launched bit
+through the next rising edge on the far tree. The stages of every
+synchronizer stay together in their own order, so no chain ends on a first
+stage (Tacora-TRK specification, section 2.5). The order of every chain,
+latches included, is written to the flow's ``reports/chain_order.txt``.
+
+The chains invert. SDFHx1 has only a QN output, and the SI pin of each flop
+takes the QN of the flop before it. The lockup latches and port buffers do
+not invert, and ``scan_out[n]`` is driven by a BUFx4 from the QN of the last
+flop of chain n. A bit shifted into a chain of L flops therefore leaves it L
+cycles later, inverted when L is odd. A value captured in flop k, counted
+from scan_in, leaves inverted when L - k is even. In func ``scan_out[n]``
+follows the last flop and carries no meaning (Tacora-TRK interface, section
+1).
+
+scan_en is held by case analysis, at 1 in shift and at 0 in func, so it is a
+static signal in both modes and no view gives it a budget. Its paths to the
+SE pins and the clock-gate test enables are not timed.
+
+5 Supply pins and power grid
+============================
+
+The block has one supply, VDD, and its ground, VSS. Both are LEF pins on the
+M9 straps and ``pg_pin`` groups in each Liberty model, with the voltage of
+that model's corner. The grid runs from the M9 straps down to the cell rails
+on the layers below (Tacora-TRK specification, section 7).
+
+====== ==================================== ======== ========== ======== =========
+Layer  Use                                  Width um Spacing um Pitch um Offset um
+====== ==================================== ======== ========== ======== =========
+M1, M2 VDD and VSS rails along every row    0.018               0.54     0
+M4     macro supply pins, joined to M5
+M5     straps                               0.12     0.072      5.40     0.300
+M6     straps                               0.288    0.096      5.40     0.513
+M7     signals, crossed by M5 to M8 vias
+M8     power straps                         1.20     1.00       10.80    1.850
+M9     power straps, block supply pins      1.20     1.00       21.60    3.000
+====== ==================================== ======== ========== ======== =========
+
+The static drop limit is 2% of the supply on each rail, with 3 mW for each
+register file at full activity (Tacora-TRK specification, section 7). The
+block's own drop from its M9 pins to the cell rails is 1.728% on VDD
+and 1.998% on VSS in run P13, with ideal supplies at the M9 pins. The drop of the chip grid down to
+the M9 pins adds to these figures.
+
+6 Views
+=======
+
+The views below are built from the final layout by ``make views`` and ``make
+gds``. The abstract and the Liberty models are also committed in ``views/``,
+and the sign-off holds them equal to the views rebuilt from the layout.
+
+======================= ================================================ =========
+View                    Files                                            Kept
+======================= ================================================ =========
+Abstract (LEF)          tacora_trk.lef                                   committed
+Timing models (Liberty) tacora_trk_func_ss.lib, tacora_trk_func_tt.lib,  committed
+                        tacora_trk_func_ff.lib, tacora_trk_shift_ss.lib,
+                        tacora_trk_shift_tt.lib, tacora_trk_shift_ff.lib
+Netlist                 tacora_trk.v                                     built
+Parasitics (SPEF)       tacora_trk_ss.spef, tacora_trk_tt.spef,          built
+                        tacora_trk_ff.spef
+Constraints (SDC)       tacora_trk_func.sdc, tacora_trk_shift.sdc        built
+Layout (GDS)            final.gds                                        built
+======================= ================================================ =========
+
+6.1 Abstract
+------------
+
+The abstract is a BLOCK of 175.014 x 174.96 um, the 172.8 um square core
+with a margin of 1.08 um on every side and the width rounded up to the
+placement site. M1 to M7 are obstructed over the extent of
+their shapes, so the chip routes to the block only at its pins. M8 and M9
+hold only the power grid, and M8 is obstructed by its straps alone. The 523
+signal pins are placed by edge as below, each span given as a share of the
+edge from its south end (west and east) or its west end (south).
+
+====== ========================================================== ===== =====
+Edge   Ports and spans                                            Layer Pins
+====== ========================================================== ===== =====
+west   ing1 0.03 to 0.33, crd 0.40 to 0.60, ing0 0.67 to 0.97     M4    262
+east   dec1 0.05 to 0.45, dec0 0.55 to 0.95                       M4    132
+south  cfg 0.25 to 0.48, clocks 0.49 to 0.51, resets 0.52 to      M5    129
+       0.55, scan 0.57 to 0.75
+north  none                                                             0
+====== ========================================================== ===== =====
+
+6.2 Timing models
+-----------------
+
+Each library is named as its file and holds the cell ``tacora_trk``. Each
+model is written from the routed layout and its SPEF with propagated clocks,
+in a session that reads only its own corner's cell libraries, because with
+several corners loaded every model got the slow corner's clock-to-output
+delays. The mode's SDC is read without its ``set_driving_cell`` lines,
+because the chip drives the ports with its own cells and a driver kept in the
+model would count twice. The supply ports are written as ``pg_pin`` groups
+with the corner's ``voltage_map``.
+
+6.3 Netlist and parasitics
+--------------------------
+
+``tacora_trk.v`` is the final netlist, one flat module with the scan chains,
+lockup latches, clock trees and repair buffers in place. Taps and fillers
+have supply pins only and are left out. The SPEF comes from the routed
+layout, one file for each corner. The ASAP7 kit has one set of extraction
+rules, so the three files hold the same extraction.
+
+6.4 Constraints
+---------------
+
+``tacora_trk_func.sdc`` and ``tacora_trk_shift.sdc`` stand alone and source
+nothing. Each holds the mode's clocks, set propagated, with the
+uncertainties, derates, drive, load, case analysis on scan_en and exceptions
+of sections 1 and 2. The port budgets are written as in section 2.1, and a
+comment lists the mean register arrival of every clock at each corner that
+the delays were written from.
+
+6.5 Layout and macros
+---------------------
+
+``final.gds`` holds every standard cell with its layout. The kit has no
+layout for ``fakeregfile_128x64``, so its cell is empty in the GDS, and the
+seven instances are references to that empty cell. The register files are
+1R1W, 128 words of 64 bits, 8.36 x 33.6 um, with their signal and supply pins
+on M4 (Tacora-TRK specification, section 5). Each has a halo of 1.08 um. They
+are placed as below (Tacora-TRK specification, section 6.3).
+
+======== =========================== ====== ============
+Instance Table                       Edge   Orientation
+======== =========================== ====== ============
+xt0a     lane 0 exchange, ways 0, 1  north  MY
+xt0b     lane 0 exchange, ways 2, 3  north  R0
+ct0      lane 0 credit copy          north  R0
+xt1a     lane 1 exchange, ways 0, 1  south  MY
+xt1b     lane 1 exchange, ways 2, 3  south  R0
+ct1      lane 1 credit copy          south  R0
+ctu      credit copy for returns     centre R0
+======== =========================== ====== ============
+
+7 Measured figures
+==================
+
+The figures below were measured on the routed layout of run P13 at commit
+983b2ef, in both modes at every corner that the sign-off checks. The hold
+figure is the area of hold-repair cells as a share of the standard-cell area.
+The power figure is the standard-cell power with the clocks running and no
+traffic, as a share of that under the sustained workload. Figures that pass
+through the register files rest on their typical view and are estimates.
+
+====================== ======================= ============ =====================================
+Figure                 Measured                Limit        Limit from
+====================== ======================= ============ =====================================
+Hold-repair cell area  4.61%                   8%           Tacora-TRK specification, section 8.9
+Idle to workload power 7.62%                   15%          Idle-power check, section 1
+Sign-off verdict       SIGNOFF FAIL            SIGNOFF PASS
+====================== ======================= ============ =====================================
+
+The clock trees measure as below at SS with extracted parasitics
+(target-clocks). The latest register of clk_core sets the insertion delay.
+
+========= ============== ============== ========== ==========
+Clock     Earliest ps    Latest ps      Skew ps    Sinks
+========= ============== ============== ========== ==========
+clk_core  306.0          367.1          61.1       15,335
+clk_cfg   280.2          320.8          40.6       2,310
+clk_port  279.0          332.7          53.6       2,467
+clk_scan  279.0          367.1          88.1       20,112
+========= ============== ============== ========== ==========
+
+8 Open items
+============
+
+The block is not signed off. The items below stand open in run P13, each
+with its row in the project's pending list.
+
+* Hold in shift at FF misses by 9.2 ps on 29 paths from the ingress FIFOs
+  (clk_port tree) to lane 0's hash_desc registers (clk_core tree). They are
+  crossings in func and hold paths only in shift, where the tester drives
+  one clock on all three pins.
+* clk_core's latest register arrives at 367.1 ps at SS against the limit of
+  350 ps, and the shift clock spreads over 88.1 ps against 80 ps. A top
+  level balances to the mean arrivals of section 1.1.
+* One lockup latch sees 120.8 ps of clock-pin slew at TT against 60 ps.
+* 159 SE pins of cloned clock gates see up to 467.2 ps of slew at SS against
+  320 ps. scan_en is static in both modes, so no timed path runs through
+  them.
+* The static drop on VSS is 1.998%, within 0.01 points of the 2% limit, with
+  ideal supplies at the M9 pins. The chip grid adds to it.

@@ -13,61 +13,96 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed database of run P11, drawn by `make picture`
+The picture is the routed database of run P12, whose cells and wires run
+P13 shares, drawn by `make picture`
 (`flow/unit_boxes.tcl` and `flow/unit_picture.py`). Standard cells are
 coloured by unit, the seven register-file macros are outlined and named by
 their floorplan role, and the M8 and M9 supply straps are drawn faintly.
 Lane 0's macros (xt0a, xt0b, ct0) touch the north edge and lane 1's the
 south edge, ctu sits in the centre, and the credit unit's pending-change
-store fills most of the north-west and the centre. Lane 0's logic is split
-between the north-east and the centre east of ctu, which makes its clock
-subtree the deepest. Only part of the cells keep a hierarchical name after
-synthesis, so the others take the unit of most of their net neighbours, and
-those that no step reached are drawn as other.
+store fills most of the north-west and the centre. Only part of the cells
+keep a hierarchical name after synthesis, so the others take the unit of
+most of their net neighbours, and those that no step reached are drawn as
+other.
+
+## Release 1.0
+
+Release 1.0 is commit 983b2ef. It is **not signed off**: `make signoff` on
+it (run P13) ended SIGNOFF FAIL, with 27 checks passed, slack failed and
+clocks and electrical open. Slack failed on one item that had no row in
+signoff/pending at that commit, hold in shift at FF (-9.2 ps on 29
+endpoints): a one-corner check of the project's own, run on the final
+database before the sign-off to prune the list, had read +8.9 ps there, and
+the row was dropped with the setup and hold rows that did pass. The row is
+back in signoff/pending. Setup is met at every corner and hold everywhere
+else. The target scripts miss clk_core's insertion delay and the shift
+clock's skew. The hand-off views are built from run P13's routed database
+by `make views` inside `make signoff`, and the integration notes are
+doc/integration.rst. Later commits add only the run's record, figures,
+pending rows and documents.
+
+Runs P12 and P13 (record 'Runs P12 and P13, release 1.0') are the flow of
+the release in clean clones at eight threads. Run P12 ran the stages from
+synthesis to the clock tree on commit bd0e821, kept them when the hold
+margin changed (commit 85e077f), since only the hold stage and later ones
+read it, and ran the hold stage to the views there. Its sign-off found the
+router's patches missing from the GDS, because the swap stage had written
+its database after an extraction. Run P13 took run P12's routed database
+through the mended swap stage, the final stage and the GDS, and ran `make
+signoff` at 983b2ef. The placed database equals run P11's byte for byte.
 
 ## Targets
 
-The back-end figures come from run P11 (record 'Run P11, the trunk tree and
-RQ_DEPTH 20 routed'), one `make signoff` in a clean checkout of commit
-6545f13, on the RTL with RQ_DEPTH 20. Its final stage stopped on 10 cell
-and net names that the SPEF reader refuses, which
-`scripts/salvage/plain_names.tcl` renamed in the routed database before the
-run was resumed from the final stage; the flow now makes no such names.
-Nothing is signed off: `signoff run` on the routed GDS in both modes ended
-SIGNOFF OPEN, with 25 checks passed and slack, clocks and electrical open
-with their rows in signoff/pending. The clock tree of the present flow
-(trial T10, commit 5cd6cd6 and later) has been routed once, from run P11's
-placement, and checked by `signoff run --only
-slack,clocks,electrical,parasitics` without the rest of `make signoff`
-(record 'Clock-tree trials', section 8); its figures are named as such.
+Figures from run P13 at commit 983b2ef unless named.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative slack at SS | -46.4 ps (167 endpoints, TNS -2.03 ns), extracted (miss), with 58.8 ps of clock skew against the worst path; T10's tree read -8.2 ps at the global-route stage and -53.4 ps (240 endpoints) once routed, with 69.6 ps of routed skew against its worst path | signoff slack, run P11 and routed T10; record 'Clock-tree trials' sections 7 and 8 |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +104.5 ps and +118.7 ps, extracted | signoff slack report, run P11 |
-| hold in both modes at every corner | -4.6 ps at FF in both modes on 4 endpoints at the ctu macro's write address (miss); the flop-to-SI and scan_in misses of run P10 are gone | signoff slack, run P11 |
-| skew 80 ps or less within each domain | clk_core 122.9 ps at SS and 83.8 ps at FF, shift clock 129.4 ps (miss); clk_cfg 48.9, clk_port 75.1; routed T10: clk_core 72.5 ps at SS and 73.1 ps at FF (met), clk_cfg 39.9, clk_port 52.2, shift clock 97.5 ps (miss) | target-clocks, run P11 and routed T10, extracted; record 'Clock-tree trials' section 8 |
-| insertion delay 350 ps or less on every clock | clk_core 393.4 ps at SS (miss); clk_cfg 345.6 and clk_port 339.1 ps; routed T10: clk_core 377.9 ps (miss), clk_cfg 321.5, clk_port 332.6 | same |
-| clock-pin slew 60 ps at TT (sign-off) | 132.8 ps, 135 of 20,098 pins over (miss); routed T10: one pin over, a lockup latch's clock at 123.1 ps | signoff clocks, run P11 and routed T10 |
-| data-pin slew 320 ps | 348.3 ps at SS on 99 SE pins of cloned leaf gates (miss); routed T10: 23 SE pins at up to 348.8 ps | signoff electrical, run P11 and routed T10 |
-| hold-repair cells at most 8% of standard-cell area | 1.84% (332.8 um2) | target-hold, run P11 |
-| idle power at most 15% of the workload's | 7.75% (3.579 mW idle against 46.178 mW, standard cells, TT, extracted) | target-power, run P11 |
-| SLVT at most 35% of cells | 6.29% (7,562 of 120,248) | target-slvt, run P11 |
-| routing and DRC | zero router violations, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc, run P11 |
-| static IR drop 2% per rail | 1.77% on VSS and 1.70% on VDD (map of run P10 in runs/ir_p10.png) | signoff ir, run P11 |
-| outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620.4 um2 die), aspect 1.000, 67.5% placed | target-outline and signoff goals, run P11 |
+| clk_core 1.125 GHz, no negative setup slack at SS | +5.2 ps, extracted, after the swap stage took 1,086 cells to SLVT (routed: -66.3 ps, TNS -3.11 ns) | signoff slack; swap stage |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +126.8 ps and +132.8 ps | final stage timing summary |
+| hold in both modes at every corner | met in func at SS, TT and FF and in shift at SS and TT; -9.2 ps at FF in shift on 29 endpoints from the ingress FIFOs (clk_port tree) to lane 0's hash_desc (clk_core tree) (miss) | signoff slack |
+| skew 80 ps or less within each domain | clk_core 61.1 ps at SS and 59.9 ps at FF, clk_cfg 40.6, clk_port 53.6 (met); the shift clock 88.1 ps at SS and 80.7 ps at FF (miss) | target-clocks, extracted |
+| insertion delay 350 ps or less on every clock | clk_core 367.1 ps at SS (miss); clk_cfg 320.8 and clk_port 332.7 ps | target-clocks, extracted |
+| clock-pin slew 60 ps at TT (sign-off) | one of 20,098 pins over, scan_lockup_0_0/CLK at 120.8 ps (miss) | signoff clocks |
+| data-pin slew 320 ps | 159 SE pins of cloned leaf gates over at SS, up to 467.2 ps (miss) | signoff electrical |
+| hold-repair cells at most 8% of standard-cell area | 4.61% (888.5 um2, 12,188 buffers) | target-hold |
+| idle power at most 15% of the workload's | 7.62% (5.025 mW idle against 65.943 mW, standard cells, TT, extracted) | target-power |
+| SLVT at most 35% of cells | 6.80% (8,835 of 129,966) | target-slvt |
+| routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
+| static IR drop 2% per rail | 1.998% on VSS (at ct0's read-clock buffer) and 1.728% on VDD | signoff ir |
+| outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620 um2 die, goal 30,500 to 30,700), aspect 1.000, 71.5% placed | target-outline, signoff goals |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
-| 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and over 64 rows (RQ_DEPTH 20) | signoff bench, run P11 |
-| about 50,000 cells | 109,357 at synthesis with ABC's buffers and 120,248 standard cells on the routed layout (RQ_DEPTH 20) | run P11 |
-| mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants, run P11 |
-| coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | `signoff --only coverage`, commit dcf6f3b |
-| scan chains, every flop on one of eight | 20,096 flops on eight chains (longest 2,512), two lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim, run P11 |
-| flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat, run P11 |
+| 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and over 64 rows (RQ_DEPTH 20) | signoff bench |
+| about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,460 with buffers and ties aside, and 129,966 standard cells on the routed layout | signoff size, target-slvt |
+| mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants |
+| coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff coverage |
+| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (run again after `make signoff`, whose scan-sim found no chain report because run P13 copied only run P12's databases) | scan-sim |
+| flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
+| hand-off views agree and equal the committed ones | all views agree, the committed abstract and six models equal the rebuilt ones, and each of four damaged copies fails | make views, signoff rebuilt and faults |
 
-Power at TT reads 77.24 mW and the IR drop 1.77% and 1.70%, the same as in
-run P10 to the digits shown although the netlist grew by 3,534 cells. The
-power check's activity source was not examined, so this is listed and not
-explained.
+Power at TT on the workload reads 89.87 mW (run P11: 77.24 mW, the same as
+run P10, which stays unexplained).
+
+## Hand-off views
+
+`make views` writes them to build/flow/views from the final database, and
+`make signoff` builds them first.
+
+| View | Files | Kept |
+|---|---|---|
+| abstract | tacora_trk.lef: M1 to M7 blocked, M8 straps, supply pins on M9, size equal to the GDS outline | committed in views/, held to the rebuilt one by the sign-off |
+| timing models | tacora_trk_func_ss.lib to tacora_trk_shift_ff.lib, each mode at SS, TT and FF, each in a session of its own corner and without the SDC's driving cells | committed in views/, held likewise (1% or 0.5 ps) |
+| netlist | tacora_trk.v, with scan chains and clock trees | built |
+| parasitics | tacora_trk_ss.spef, _tt and _ff: the kit has one set of extraction rules, so the three are one extraction | built |
+| constraints | tacora_trk_func.sdc and tacora_trk_shift.sdc, stand-alone, with the port budgets written out from the mean register arrivals | built |
+| layout | build/flow/final.gds (the register files have no layout in the kit, so their cells are empty) | built |
+
+`flow/views_check.py` holds the views to each other: the same ports and
+directions in abstract, netlist and models, the abstract's size against the
+GDS outline, pins on their layers, each model faster than the next slower
+corner's, and SDCs that stand alone, name only real ports and give a reason
+beside every exception. Four faults in the sign-off configuration damage a
+built copy (a pin dropped, a wider abstract, the slow model as the fast
+one, an SDC that sources a file again), and the check must fail on each.
 
 ## RTL freeze
 
@@ -106,104 +141,89 @@ function sign-off 6 jobs (CI_FUNCTION_JOBS) and the early sign-off 8
 (CI_EARLY_JOBS). `.ci/run` calls it.
 
 The whole sign-off is `make signoff`: the flow to the routed layout and its
-GDS (`make final gds`), `signoff run signoff/tacora_trk.toml --record` in
-both modes at both corners, and the project's own target scripts (`make
-targets`: target-clocks, target-hold, target-slvt, target-outline,
-target-flat, target-power and the scan shift simulation scan-sim), each of
-which fails on a missing input. `make views` writes the hand-off views (LEF,
-Liberty for each corner, netlist, SPEF and both SDCs).
+GDS (`make final gds`), the hand-off views (`make views`), `signoff run
+signoff/tacora_trk.toml --record` in both modes at every corner, and the
+project's own target scripts (`make targets`: target-clocks, target-hold,
+target-slvt, target-outline, target-flat, target-power and the scan shift
+simulation scan-sim), each of which fails on a missing input.
 
 Stages, each writing build/flow/STAGE.odb: `synth`, `floorplan`, `pdn`,
 `scan`, `gpl`, `chains`, `place`, `cts`, `hold`, `hold_shift`, `grt`,
-`route`, `final`. The chains are stitched on the legalized global
+`route`, `swap`, `final`. The chains are stitched on the legalized global
 placement, so that the repair of the `place` stage covers the chain nets.
+The swap stage takes the cells of every setup path with less than 5 ps of
+extracted slack to their SLVT twins, which share footprint and pins, so no
+wire changes (record 'Trial T10S, threshold swap on the routed T10 layout').
 `make eco` builds the ECO stage on the routed database (build/flow/eco.odb),
-which the final stage does not yet read. Other targets: `make model`
-(Murphi models), `make refmodel`, `make bench`, `make mutants`, `make
-xcheck`, `make report`, `make picture`, `make tree-picture` and `make
-ir-picture`.
+which the final stage does not read. Other targets: `make model` (Murphi
+models), `make refmodel`, `make bench`, `make mutants`, `make xcheck`, `make
+report`, `make picture`, `make tree-picture` and `make ir-picture`.
 
 ## Closed and open
 
 Closed:
 
-- Specification (doc/spec.rst), interface (doc/interface.rst) and the review
-  table (doc/design_review.rst, DR-1 to DR-15).
+- Specification (doc/spec.rst), interface (doc/interface.rst), integration
+  notes (doc/integration.rst) and the review table (doc/design_review.rst,
+  DR-1 to DR-15).
 - Murphi message and pipeline models (`make model`, outside CI), Python
   reference model with its self-test, following the RTL's release timing
   (record 'Release-queue depth at 64 rows').
 - The full-size RTL of every unit; the self-checking bench (eleven runs,
-  BENCH PASS), the four-state check in Icarus, and mutants and coverage in
-  CI. Two descriptors per clk_port cycle over 64 rows with RQ_DEPTH 20,
-  now also on the routed layout of run P11.
+  BENCH PASS), the four-state check in Icarus, gate-level simulation of the
+  final netlist, and mutants and coverage in CI. Two descriptors per
+  clk_port cycle over 64 rows with RQ_DEPTH 20.
 - Scan: eight chains stitched by location with lockup latches, checked in CI
-  and shifted through by tb/scan (seen to fail on a tied-off and on swapped
-  chains).
-- Parasitics on every net, static IR drop (1.77% at most), power, DRC, LVS,
-  routing, hold-repair area, SLVT share, outline and scan shift on the
-  routed layout of run P11.
-- clk_cfg and clk_port meet the skew and insertion limits on the routed
-  layout of run P11.
-- The flop-to-SI and scan_in hold misses of run P10.
-- The clock target's estimate without SPEF propagates the clocks first and
-  fails a tree net without wire parasitics (record 'Clock measurement, tree
-  stage against target'). The routed tree of run P11 reads within 4.3 ps of
-  its tree-stage estimate.
-- The floorplan puts the macros' M4 pins on the routing tracks, and the
-  floorplan check fails a pin off them; the route stage moves nothing, and
-  run P11 routed so with zero violations.
-- Every stage refuses a cell or net name that the SPEF reader would stop on
-  (FLW 709), seen to fail on run P11's routed database.
-- `make signoff` from a clean checkout, in one piece, has reached a verdict
-  on the routed GDS in both modes in runs P8, P9 and P10; run P11 reached
-  one after the name repair described above.
-- Hand-off views (LEF, Liberty at each corner, netlist, SPEF, SDCs) of run
-  P11 (`make views`, one session a corner; all views agree, largest
-  clock-to-output 611.9 ps in the slow model and 362.5 ps in the fast one).
-- CI in under 20 minutes: `.ci/run` on a clean clone with an empty HOME
-  passed 7 of 7 steps on commit d185007 in 1,107 s and on commit cf9a0e7
-  in 866 s (flow 650 s, function sign-off 389 s beside it, early
-  sign-off 208 s).
-- Pictures by `make picture` (units, run P11), `make tree-picture` (clock
-  trees by level) and `make ir-picture` (drop map).
+  and shifted through by tb/scan on the routed netlist.
+- Setup at every corner in both modes on the routed layout (run P13), by the
+  swap stage (record 'Trial T10S').
+- Hold in func at every corner and in shift at SS and TT (run P13), with a
+  hold margin of 20 ps and 4.61% of the area in hold cells.
+- clk_core, clk_cfg and clk_port skew within 80 ps at SS and FF, and clk_cfg
+  and clk_port insertion within 350 ps (run P13).
+- Parasitics on every net, static IR drop (1.998% at most), power, DRC, LVS,
+  routing, equivalence, crossings, structure, SLVT share, outline, flat
+  timing and the hand-off views with their rebuilt and fault checks (run
+  P13).
+- The floorplan puts the macros' M4 pins on the routing tracks; every stage
+  refuses a name that the SPEF reader would stop on (FLW 709).
+- CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
+  commit 85e077f in 1,412 s, with another run's global and detailed route
+  beside it on the machine (run alone on commit cf9a0e7: 866 s).
 
-Open (figures from run P11 unless named, each with its row in
-signoff/pending):
+Open, each with its row in signoff/pending (figures from run P13):
 
-- clk_core setup -46.4 ps at SS (167 endpoints). The worst path has 58.8 ps
-  of clock skew against it.
-- Clock skew 122.9 ps and insertion 393.4 ps on clk_core at SS, 129.4 ps of
-  skew on the shift clock, and clock-pin slew up to 132.8 ps at TT on 135
-  pins. The tree of the present flow (trial T10: latch-aware gate cloning,
-  child balancing, own macro clock buffers, leaf padding, 40 um buffer
-  distance) read 358.5 ps and 46.0 ps on clk_core at the tree stage and
-  377.9 ps and 72.5 ps once routed from run P11's placement: clk_core's skew
-  meets the limit at both corners, its insertion and the shift clock's skew
-  (97.5 ps) do not, and routed setup is -53.4 ps with hold -15.7 ps at FF on
-  75 flop-to-SI endpoints (record 'Clock-tree trials', sections 5 to 8).
-  No full `make signoff` has run with it.
-- Hold -4.6 ps at FF in both modes, 4 endpoints at the ctu macro's write
-  address.
-- Electrical: 99 SE pins of cloned leaf gates at up to 348.3 ps of slew
-  against 320 ps.
-- ECO stage (`make eco`, outside the chain to the final stage): it repairs
-  the routed layout (-2.9 ps at the global route on run P10), and its
-  detailed route, now with guides on the rerouted nets only, still grows
-  to over 33 GB in its first pass and has not finished on this machine
-  (record 'Run P10E', section 5).
-- Power and IR drop read exactly as in run P10 although the netlist
-  changed; the cause was not examined.
+- Hold in shift at FF: -9.2 ps on 29 endpoints, ingress FIFO storage (clk_port
+  tree) to lane 0's hash_desc (clk_core tree), one clock only in shift. The
+  project's own one-corner session read +8.9 ps there on the flow's SPEF;
+  the difference is not explained.
+- clk_core insertion delay 367.1 ps at SS against 350 ps, and the shift
+  clock's skew 88.1 ps at SS and 80.7 ps at FF against 80 ps, which spans
+  clk_cfg's earliest and clk_core's latest register. Three tree structures
+  have missed the insertion limit: the gate trees of runs P6 to P10 (452.7
+  ps), the trunk tree of run P11 (393.4 ps) and the balanced tree of trial
+  T10 (367.1 ps here).
+- Clock-pin slew at TT: one lockup latch on an upper net of the clk_port
+  register tree, 120.8 ps against 60 ps.
+- Data-pin slew: 159 SE pins of cloned leaf gates over 320 ps at SS, up to
+  467.2 ps; the enable nets are repaired on estimated wires and a threshold
+  swap of their drivers does not help.
+- ECO stage (`make eco`, outside the chain): its detailed route grows to
+  over 33 GB in its first pass and has not finished on this machine (record
+  'Run P10E', section 5); the swap stage mends setup in its place but
+  cannot add hold or slew buffers.
 - The cell count is about twice the estimate (109,357 at synthesis) and
   above the 100,000 of the limits file, whose size check allows 1.5 times
   that and passed.
 - `make -C model/murphi model-fault` fails on purpose: one seeded fault is
   caught only at a model size that exceeds the five-minute limit (spec
   section 9).
-- Four mutants of each draw survive: a macro write clock and the sweep
-  gate's clock inverted, a clock gate held open and a one-cycle limit shift
-  cannot be seen at the ports; the bench's notes give each reason.
-- Design review findings DR-16 to DR-18 on the trunk tree and DR-19 to
-  DR-24 on the balanced tree are open or partly addressed, each with its
-  status in doc/design_review.rst.
-- The SDCs of the hand-off views source the sign-off command's helper file,
-  which a top level elsewhere would need as well.
+- Four mutants of each draw survive (26 of 30 and 16 of 20 caught, above
+  both bars). Run P13's survivors include a macro read clock and a
+  synchronizer's clock inverted at a pin, a release-queue limit bit stuck
+  and a merge flag inverted; they have not yet been examined one by one,
+  and no test was added for them.
+- Design review findings DR-16 to DR-24 on the trees are open or partly
+  addressed, each with its status in doc/design_review.rst.
+- Power at TT reads 89.87 mW; run P11's 77.24 mW equalled run P10's, which
+  was not explained.
