@@ -89,7 +89,9 @@ Sessions of one corner each on the final database and its SPEF read hold at
 +40.0 ps (SS), +20.0 ps (TT) and +8.9 ps (FF) in shift and +10.4 ps at TT in
 func, one clock pin over 60 ps at TT (scan_lockup_0_0, 120.8 ps) and 120 to
 159 pins over the Liberty slew limits. These were read before the sign-off,
-to leave only the rows that still fail in signoff/pending.
+to leave only the rows that still fail in signoff/pending. The shift
+sessions held scan_en at 1 and so left the gated registers untimed (section
+5).
 
 4 Patches lost in run P12
 =========================
@@ -122,8 +124,13 @@ passed, slack failed, clocks and electrical are open, and frozen, antenna,
 levels and record had nothing to judge. Slack failed on hold in shift at FF,
 an item that had no row in signoff/pending at commit 983b2ef: the sessions
 of section 3 had read +8.9 ps there on the flow's SPEF, and the sign-off
-reads -9.2 ps on 29 endpoints. The cause of the difference was not found,
-and the row is listed again.
+reads -9.2 ps on 29 endpoints. Those sessions held scan_en at 1, as the
+shift SDC does, and the timer then passes no clock edge through a clock gate
+whose test enable is held at 1, so every gated register was untimed there
+(a session run afterwards finds no path through hash_desc[29]/D); the shift
+hold stage leaves scan_en free for this reason, and the sign-off times those
+registers. The row is listed again. The shift hold stage repairs such paths
+on placement estimates, and no later stage repairs hold in shift.
 
 ::
 

@@ -33,7 +33,10 @@ clocks and electrical open. Slack failed on one item that had no row in
 signoff/pending at that commit, hold in shift at FF (-9.2 ps on 29
 endpoints): a one-corner check of the project's own, run on the final
 database before the sign-off to prune the list, had read +8.9 ps there, and
-the row was dropped with the setup and hold rows that did pass. The row is
+the row was dropped with the setup and hold rows that did pass. That check
+held scan_en at 1, as the shift SDC does, and the timer then passes no clock
+edge through a clock gate whose test enable is held at 1, so the gated
+registers were untimed in it; the sign-off times them. The row is
 back in signoff/pending. Setup is met at every corner and hold everywhere
 else. The target scripts miss clk_core's insertion delay and the shift
 clock's skew. The hand-off views are built from run P13's routed database
@@ -195,8 +198,8 @@ Open, each with its row in signoff/pending (figures from run P13):
 
 - Hold in shift at FF: -9.2 ps on 29 endpoints, ingress FIFO storage (clk_port
   tree) to lane 0's hash_desc (clk_core tree), one clock only in shift. The
-  project's own one-corner session read +8.9 ps there on the flow's SPEF;
-  the difference is not explained.
+  shift hold stage repairs them on placement estimates, and no later stage
+  repairs hold in shift.
 - clk_core insertion delay 367.1 ps at SS against 350 ps, and the shift
   clock's skew 88.1 ps at SS and 80.7 ps at FF against 80 ps, which spans
   clk_cfg's earliest and clk_core's latest register. Three tree structures
