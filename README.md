@@ -191,8 +191,9 @@ Closed:
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit 85e077f in 1,412 s, with another run's global and detailed route
-  beside it on the machine (run alone on commit cf9a0e7: 866 s).
+  commit a6972ac in 1,328 s and on commit 85e077f in 1,412 s, each with a
+  sign-off or route run beside it on the machine (run alone on commit
+  cf9a0e7: 866 s).
 
 Open, each with its row in signoff/pending (figures from run P13):
 
