@@ -351,7 +351,7 @@ Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
 Hold-repair cell area  4.61%                   8%           Tacora-TRK specification, section 8.9
 Idle to workload power 7.62%                   15%          Idle-power check, section 1
-Sign-off verdict       SIGNOFF FAIL            SIGNOFF PASS
+Sign-off verdict       SIGNOFF OPEN (P14)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 
 The clock trees measure as below at SS with extracted parasitics

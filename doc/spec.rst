@@ -1312,9 +1312,15 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 8.10 Open points
 ----------------
 
-The points below are open on the routed layout of run P12 (record Run P12,
-release 1.0). Setup and hold are met there in both modes at every corner.
+The points below are open on the routed layout of run P13 (record Runs
+P12, P13 and P14, release 1.0). Setup is met there at every corner in both
+modes, and hold everywhere but in shift at FF.
 
+* Hold in shift. In shift one clock drives all three trees, so paths from
+  the clk_port tree's ingress FIFOs to lane 0's clk_core registers, which
+  are crossings in func, are hold paths there. The shift hold stage repairs
+  them on placement estimates, and no later stage repairs hold in shift, so
+  29 of them miss by up to 9.2 ps at FF once routed.
 * Clock tree. The tree of section 4.1 meets the skew limit on clk_core,
   clk_cfg and clk_port, and misses the insertion limit on clk_core and the
   skew limit on the shift clock, which spans clk_cfg's earliest and
@@ -1353,7 +1359,7 @@ worse than before the stage. On the routed T10 layout it took 896 cells and
 moved setup from -53.4 ps to +1.0 ps at a target of 0 ps (record Trial
 T10S, threshold swap on the routed T10 layout). On run P12 it took 1,086
 cells and moved setup from -66.3 ps to +5.2 ps, with hold at +0.5 ps (record
-Run P12, release 1.0). The SLVT share stays far inside its limit of 35%.
+Runs P12, P13 and P14, release 1.0). The SLVT share stays far inside its limit of 35%.
 
 9 Protocol models
 =================

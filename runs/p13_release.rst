@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. p13_release.rst : runs P12 and P13, the layout of release 1.0
+.. p13_release.rst : runs P12 to P14, the layout of release 1.0
 .. ===========================================================================
 
-==================================
-Runs P12 and P13, release 1.0
-==================================
+==========================================
+Runs P12, P13 and P14, release 1.0
+==========================================
 
 1 Runs
 ======
@@ -178,3 +178,16 @@ made the views check fail. IR drop on VSS is within 0.01 points of its
 limit, at the read-clock buffer of ct0's macro. The SE slew misses grew
 from 19 pins in trial T10S to 159, and the cause was not examined.
 
+
+6 Run P14
+=========
+
+Run P14 is ``make signoff`` at commit a6972ac, which adds the shift hold row
+to signoff/pending and changes no flow input after 983b2ef, in run P13's
+clone on its final database, with run P12's chain report copied in. It
+ended SIGNOFF OPEN, not signed off: 27 checks passed, and slack, clocks and
+electrical are open, each failing item under its row. Every figure of the
+sign-off equals run P13's (setup +5.2 ps, hold -9.2 ps, power 89.87 mW,
+cell area 19,256 um2). The target scripts gave the figures of section 5
+again, target-clocks failing as before, and scan-sim passed, with
+every chain shifting through without a mismatch.

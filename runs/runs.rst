@@ -36,7 +36,7 @@ P12's figures are its final stage's (func, SS and FF); its sign-off found
 29 router patches missing from its GDS and was stopped before the timing
 groups. P13 is run P12's routed layout through the mended swap
 stage, with the figures of its ``make signoff`` (hold -9.2 ps in shift at
-FF). The clk_cfg and clk_port groups met in every run.
+FF), and P14 the same database signed off again at commit a6972ac. The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -56,8 +56,9 @@ P11   ee441e1    route     -46.4     -2.03      -4.6     0     0     20,156    R
 T10   ee441e1    grt       -8.2      -0.06      +9.1     0     --    --        Clock-tree trials, section 7
 T10R  ee441e1    route     -53.4     -3.21      -15.7    0     --    20,794    Clock-tree trials, section 8
 T10S  ee441e1    swap      +1.0      0          -17.6    0     0     20,794    Trial T10S, threshold swap on the routed T10 layout
-P12   ee441e1    swap      +5.2      0          +0.5     0     0     21,358    Runs P12 and P13, release 1.0
-P13   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12 and P13, release 1.0
+P12   ee441e1    swap      +5.2      0          +0.5     0     0     21,358    Runs P12, P13 and P14, release 1.0
+P13   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12, P13 and P14, release 1.0
+P14   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12, P13 and P14, release 1.0
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

@@ -27,24 +27,27 @@ other.
 
 ## Release 1.0
 
-Release 1.0 is commit 983b2ef. It is **not signed off**: `make signoff` on
-it (run P13) ended SIGNOFF FAIL, with 27 checks passed, slack failed and
-clocks and electrical open. Slack failed on one item that had no row in
-signoff/pending at that commit, hold in shift at FF (-9.2 ps on 29
-endpoints): a one-corner check of the project's own, run on the final
+Release 1.0 is commit a6972ac. It is **not signed off**: `make signoff` on
+it (run P14) ended SIGNOFF OPEN, with 27 checks passed and slack, clocks and
+electrical open, each miss with its row in signoff/pending. Setup is met at
+every corner in both modes, and hold everywhere but in shift at FF (-9.2
+ps on 29 endpoints). The target scripts miss clk_core's insertion delay and
+the shift clock's skew. The hand-off views are built from the routed
+database by `make views` inside `make signoff`, and the integration notes
+are doc/integration.rst. Later commits add only figures and documents.
+
+Run P14 is `make signoff` at a6972ac in the clone of run P13, on run P13's
+final database: a6972ac changes no flow input after 983b2ef, only the
+pending list, the records and the documents. `make signoff` on 983b2ef (run
+P13) had ended SIGNOFF FAIL on that hold item alone, which had no row at
+that commit: a one-corner check of the project's own, run on the final
 database before the sign-off to prune the list, had read +8.9 ps there, and
 the row was dropped with the setup and hold rows that did pass. That check
-held scan_en at 1, as the shift SDC does, and the timer then passes no clock
-edge through a clock gate whose test enable is held at 1, so the gated
-registers were untimed in it; the sign-off times them. The row is
-back in signoff/pending. Setup is met at every corner and hold everywhere
-else. The target scripts miss clk_core's insertion delay and the shift
-clock's skew. The hand-off views are built from run P13's routed database
-by `make views` inside `make signoff`, and the integration notes are
-doc/integration.rst. Later commits add only the run's record, figures,
-pending rows and documents.
+held scan_en at 1, as the shift SDC does, and the timer then passes no
+clock edge through a clock gate whose test enable is held at 1, so the
+gated registers were untimed in it; the sign-off times them.
 
-Runs P12 and P13 (record 'Runs P12 and P13, release 1.0') are the flow of
+Runs P12 and P13 (record 'Runs P12, P13 and P14, release 1.0') are the flow of
 the release in clean clones at eight threads. Run P12 ran the stages from
 synthesis to the clock tree on commit bd0e821, kept them when the hold
 margin changed (commit 85e077f), since only the hold stage and later ones
@@ -56,7 +59,8 @@ signoff` at 983b2ef. The placed database equals run P11's byte for byte.
 
 ## Targets
 
-Figures from run P13 at commit 983b2ef unless named.
+Figures from run P13 at commit 983b2ef, which run P14 at a6972ac reads
+again on the same final database, unless named.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
@@ -78,7 +82,7 @@ Figures from run P13 at commit 983b2ef unless named.
 | about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,460 with buffers and ties aside, and 129,966 standard cells on the routed layout | signoff size, target-slvt |
 | mutants: 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | signoff mutants |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff coverage |
-| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (run again after `make signoff`, whose scan-sim found no chain report because run P13 copied only run P12's databases) | scan-sim |
+| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (in run P14; run P13's scan-sim found no chain report, as its clone had only run P12's databases, and passed once the report was copied) | scan-sim |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 | hand-off views agree and equal the committed ones | all views agree, the committed abstract and six models equal the rebuilt ones, and each of four damaged copies fails | make views, signoff rebuilt and faults |
 
