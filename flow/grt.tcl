@@ -43,6 +43,13 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns
 unset_case_analysis [get_ports $scan_enable]
 repair_timing -hold -hold_margin $hold_margin
+
+# Timing repair resizes and moves the loads of nets that the electrical
+# repair above had met: on run P13's layout a read-pointer select of 104
+# loads read 335 ps of slew here after timing repair and 401 ps once routed.
+# A second electrical repair, with the wider margin that covers the routed
+# wires, follows the timing repair.
+repair_design -slew_margin $final_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
 global_route -start_incremental

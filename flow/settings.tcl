@@ -164,6 +164,17 @@ set cts_repair_tns       100
 set repair_slew_margin 10
 set repair_cap_margin  10
 
+# Slew margin of the electrical repair after timing repair at the
+# global-route stage. Routed wires of the nets with the most loads read 13
+# to 20% more slew than their global-route estimate on run P13's layout.
+set final_slew_margin 25
+
+# Test-enable nets: most loads on one net, the span of a group of loads
+# (um) and the buffer of each group
+set scan_enable_fanout 24
+set scan_enable_span   40.0
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+
 # Clock gates by the registers that they drive straight, and the gate that
 # drives a tree
 set direct_gate_cells {
@@ -195,6 +206,12 @@ set leaf_window          45.0
 # 16,700 cells (+5.9% area), so the margin covers most of the routing shift
 # and leaves the tail to the listed misses.
 set hold_margin 20.0
+
+# Margin in ps added in scan shift, for the hold repair only, on capture
+# clock pins of paths that start on another tree or at a scan input. Routing
+# moved such paths by up to 22.9 ps against their global-route estimate on
+# run P13's layout (hold_shift.tcl).
+set cross_tree_hold_margin 25.0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -22,6 +22,7 @@ set origins {
   setup_repair  {^(rebuffer|split|clone|gate_clone|sizeup)\d*}
   electrical    {^(wire|load_slew|max_length|max_cap|fanout|input|output)\d+$}
   placement     {^place\d+$}
+  scan_enable   {^scan_enable_split_\d+$}
 }
 
 set cell_area 0.0
