@@ -2,10 +2,10 @@
 # swap.tcl : threshold swap on the routed layout
 # ============================================================================
 # The ECO stage's detailed route does not fit in memory, so the last setup
-# misses are mended here without new wires. RVT, LVT and SLVT cells share
-# their footprint and pins, so a cell on a failing path takes its SLVT twin
-# in place and every wire stays as routed. Extracted parasitics are used
-# throughout.
+# misses and what it can of the slew misses are mended here without new
+# wires. RVT, LVT and SLVT cells share their footprint and pins, so a cell
+# takes its SLVT twin in place and every wire stays as routed. Extracted
+# parasitics are used throughout.
 
 source flow/load.tcl
 read_stage route
@@ -133,6 +133,78 @@ for {set round 1} {$round <= $rounds} {incr round} {
   puts "swap: round $round, $undone swaps undone for hold"
   lappend lines [summary "round $round"]
 }
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# A pin over its slew limit has the net's driver taken to SLVT, which helps
+# where the driver and not the wire sets the slew. A swap that gains less
+# than 1 ps at the net's worst pin, or leaves hold worse than before the
+# stage, is undone. On run P13's routed layout it took 4 drivers to SLVT
+# and left 123 of 160 pins over the limit.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+proc pin_slew {name} {
+  return [get_property [get_pins $name] slew_max]
+}
+
+# scan_en is freed, so that the test-enable nets are judged too.
+unset_case_analysis [get_ports $scan_enable]
+set violators [slew_violators]
+set drivers {}
+dict for {pin slew} $violators {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  if {$driver eq ""} continue
+  dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin
+}
+set slew_swaps 0
+dict for {name pins} $drivers {
+  if {[dict exists $swapped $name] && [dict get $swapped $name] ne ""} continue
+  set inst [get_cells $name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  if {[string match ICG* $master] || [string match DLL* $master]} continue
+  set target [twin $master]
+  if {$target eq ""} continue
+  set before [lmap pin $pins {pin_slew $pin}]
+  replace_cell $inst [lindex [get_lib_cells */$target] 0]
+  set after [lmap pin $pins {pin_slew $pin}]
+  if {[tcl::mathfunc::max {*}$after] >= [tcl::mathfunc::max {*}$before] - 1.0} {
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    continue
+  }
+  dict set swapped $name $master
+  incr slew_swaps
+}
+set remaining [dict size [slew_violators]]
+set_case_analysis 0 [get_ports $scan_enable]
+puts "swap: [dict size $violators] pins over the slew limit on [dict size $drivers] nets, $slew_swaps drivers to SLVT, $remaining pins left"
+lappend lines "swap: [dict size $violators] pins over the slew limit, $slew_swaps drivers to SLVT, $remaining pins left"
+
+set undone 0
+while {[hold_slack] < $hold_floor - 0.05} {
+  unset_case_analysis [get_ports $scan_enable]
+  set names [failing_cells min $hold_floor]
+  set_case_analysis 0 [get_ports $scan_enable]
+  set reverted 0
+  foreach name $names {
+    if {![dict exists $swapped $name] || [dict get $swapped $name] eq ""} continue
+    replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+    dict set swapped $name ""
+    incr reverted
+  }
+  incr undone $reverted
+  if {!$reverted} break
+}
+puts "swap: $undone swaps undone for hold after the slew swaps"
 
 set kept [dict size [dict filter $swapped value ?*]]
 puts "swap: $kept cells taken to SLVT"
