@@ -77,7 +77,8 @@
       "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
       "+test=reset_min +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=review",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

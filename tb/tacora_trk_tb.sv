@@ -243,6 +243,7 @@ module tacora_trk_tb;
   `include "tb_tests_config.svh"
   `include "tb_tests_reset.svh"
   `include "tb_tests_review.svh"
+  `include "tb_tests_corners.svh"
 
   // ===========================================================================
   // Run control
@@ -303,6 +304,7 @@ module tacora_trk_tb;
       "reset_min": test_reset_min();
       "review":    test_review();
       "vectors":   test_vectors();
+      "corners":   test_corners();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
