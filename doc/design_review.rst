@@ -229,13 +229,17 @@ The status of each finding is as follows.
   build left them elsewhere. The gating checks are repaired with the rest,
   and the tree stage of T7 ends at +0.0 ps of setup with placement
   parasitics. No budget row exists yet.
-* DR-22 is open. The TT clock-pin slew check failed on 135 pins in run
-  P11 and on one pin, a lockup latch's clock, on the routed T10 layout and
-  in run P13 (120.8 ps).
+* DR-22: the TT clock-pin slew check failed on 135 pins in run P11 and on
+  one pin, a lockup latch's clock, on the routed T10 layout and in run P13
+  (120.8 ps). The hold_shift stage now moves such a latch to a leaf net,
+  and run P15 passes the check at 53.7 ps. The 60 ps limit is not yet
+  stated in 4.1, so the finding stays partly open.
 * DR-23: every clone is connected to the original's CLK, ENA and SE nets,
   and the electrical repair after the tree buffers them (scan_en free). The
-  lockup latch point is open, and the scan shift simulation has not been
-  run on this tree.
+  hold_shift stage splits every scan_en net to at most 24 loads, and run
+  P15 has no SE pin over the slew limit. Lockup latches hang on leaf nets
+  since run P15, and the scan shift simulation passes on the routed
+  netlists of runs P14 and P15.
 * DR-24 is open until a power run on the new tree.
 
 The earlier findings stand as follows. DR-16 is addressed in method: the

@@ -46,7 +46,7 @@ it is handled inside the block (section 2.2).
 The three functional trees are built to one mean register latency
 (Tacora-TRK specification, section 4.1). The insertion delay seen at the top
 level, taken as the mean clock arrival over the registers of each clock, is
-listed below for run P12. The mean arrivals are read in sessions of one
+listed below for run P15. The mean arrivals are read in sessions of one
 corner each, by ``make views``, and are the ones that the stand-alone SDCs
 are written from. The limits are 350 ps of insertion delay and
 80 ps of skew within each clock at SS (Tacora-TRK specification, section
@@ -55,10 +55,10 @@ are written from. The limits are 350 ps of insertion delay and
 ========= ======== ======== ========
 Clock     SS ps    TT ps    FF ps
 ========= ======== ======== ========
-clk_core  300.2    234.7    200.3
-clk_cfg   284.7    216.8    180.8
-clk_port  291.3    227.6    193.8
-clk_scan  289.1    228.2    196.5
+clk_core  301.3    235.6    201.0
+clk_cfg   285.4    217.4    181.3
+clk_port  292.1    228.1    194.2
+clk_scan  287.4    226.7    194.8
 ========= ======== ======== ========
 
 The latest register of each clock arrives later than the mean, and the
@@ -187,7 +187,7 @@ budgets are given in section 2.
 Item            Value
 =============== =================================================================
 Chains          8, from scan_in[n] to scan_out[n]
-Scan flops      20,096 SDFHx1, 2,512 in each chain (run P13)
+Scan flops      20,096 SDFHx1, 2,512 in each chain (run P15)
 Port buffers    BUFx4_ASAP7_75t_R at every scan_in and scan_out pin
 Lockup latches  DLLx1_ASAP7_75t_R where a chain passes from one clock tree to
                 another
@@ -213,7 +213,9 @@ follows the last flop and carries no meaning (Tacora-TRK interface, section
 
 scan_en is held by case analysis, at 1 in shift and at 0 in func, so it is a
 static signal in both modes and no view gives it a budget. Its paths to the
-SE pins and the clock-gate test enables are not timed.
+SE pins and the clock-gate test enables are not timed. The scan_en tree is
+buffered to at most 24 loads on a net, and every SE pin is within the slew
+limit at each corner (run P15).
 
 5 Supply pins and power grid
 ============================
@@ -237,8 +239,8 @@ M9     power straps, block supply pins      1.20     1.00       21.60    3.000
 
 The static drop limit is 2% of the supply on each rail, with 3 mW for each
 register file at full activity (Tacora-TRK specification, section 7). The
-block's own drop from its M9 pins to the cell rails is 1.728% on VDD
-and 1.998% on VSS in run P13, with ideal supplies at the M9 pins. The drop of the chip grid down to
+block's own drop from its M9 pins to the cell rails is 1.73% on VDD
+and 2.00% (1.9986%) on VSS in run P15, with ideal supplies at the M9 pins. The drop of the chip grid down to
 the M9 pins adds to these figures.
 
 6 Views
@@ -339,8 +341,8 @@ ctu      credit copy for returns     centre R0
 7 Measured figures
 ==================
 
-The figures below were measured on the routed layout of run P13 at commit
-983b2ef, in both modes at every corner that the sign-off checks. The hold
+The figures below were measured on the routed layout of run P15 at commit
+ef0f585, in both modes at every corner that the sign-off checks. The hold
 figure is the area of hold-repair cells as a share of the standard-cell area.
 The power figure is the standard-cell power with the clocks running and no
 traffic, as a share of that under the sustained workload. Figures that pass
@@ -349,9 +351,9 @@ through the register files rest on their typical view and are estimates.
 ====================== ======================= ============ =====================================
 Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
-Hold-repair cell area  4.61%                   8%           Tacora-TRK specification, section 8.9
-Idle to workload power 7.62%                   15%          Idle-power check, section 1
-Sign-off verdict       SIGNOFF OPEN (P14)      SIGNOFF PASS
+Hold-repair cell area  5.66%                   8%           Tacora-TRK specification, section 8.9
+Idle to workload power 7.52%                   15%          Idle-power check, section 1
+Sign-off verdict       SIGNOFF OPEN (P16)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 
 The clock trees measure as below at SS with extracted parasitics
@@ -360,28 +362,22 @@ The clock trees measure as below at SS with extracted parasitics
 ========= ============== ============== ========== ==========
 Clock     Earliest ps    Latest ps      Skew ps    Sinks
 ========= ============== ============== ========== ==========
-clk_core  306.0          367.1          61.1       15,335
-clk_cfg   280.2          320.8          40.6       2,310
-clk_port  279.0          332.7          53.6       2,467
-clk_scan  279.0          367.1          88.1       20,112
+clk_core  305.7          367.8          62.1       15,335
+clk_cfg   280.1          322.3          42.2       2,310
+clk_port  283.6          333.7          50.1       2,467
+clk_scan  280.1          367.8          87.7       20,112
 ========= ============== ============== ========== ==========
 
 8 Open items
 ============
 
-The block is not signed off. The items below stand open in run P13, each
+The block is not signed off. The items below stand open in run P15, each
 with its row in the project's pending list.
 
-* Hold in shift at FF misses by 9.2 ps on 29 paths from the ingress FIFOs
-  (clk_port tree) to lane 0's hash_desc registers (clk_core tree). They are
-  crossings in func and hold paths only in shift, where the tester drives
-  one clock on all three pins.
-* clk_core's latest register arrives at 367.1 ps at SS against the limit of
-  350 ps, and the shift clock spreads over 88.1 ps against 80 ps. A top
+* clk_core's latest register arrives at 367.8 ps at SS against the limit of
+  350 ps, and the shift clock spreads over 87.7 ps against 80 ps. A top
   level balances to the mean arrivals of section 1.1.
-* One lockup latch sees 120.8 ps of clock-pin slew at TT against 60 ps.
-* 159 SE pins of cloned clock gates see up to 467.2 ps of slew at SS against
-  320 ps. scan_en is static in both modes, so no timed path runs through
-  them.
-* The static drop on VSS is 1.998%, within 0.01 points of the 2% limit, with
-  ideal supplies at the M9 pins. The chip grid adds to it.
+* 13 B2 pins on two functional nets see up to 328.7 ps of slew at SS
+  against 320 ps, none at TT or FF. Timing at SS includes these slews.
+* The static drop on VSS is 1.9986%, within 0.01 points of the 2% limit,
+  with ideal supplies at the M9 pins. The chip grid adds to it.

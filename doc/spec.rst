@@ -744,6 +744,18 @@ with the functional paths. The second uses the shift SDC, in which one clock
 reaches all three trees, so the crossings of func, which have no hold check
 there, become hold paths between trees.
 
+Ahead of the second pass, a lockup latch that the tree builder left on a net
+of the upper levels is moved down to the leaf net of its nearest buffer, and
+every scan_en net with more than 24 loads gets a BUFx4f for each compact
+group of at most 24 loads. scan_en is constant in both modes, so these
+buffers change no timed path. The second pass reads a global route of the
+placed cells. A path between two trees, or from a scan input, depends on two
+trees' latencies, which routing moves apart by more than it moves a path on
+one tree. The capture clock pins of such paths get 25 ps of hold uncertainty
+on top of the SDC's 8 ps for this repair only, because run P13's layout read
+its ingress FIFO to hash_desc paths 22.9 ps better on the global route than
+extracted (+13.7 against -9.2 ps at FF).
+
 4.2 Insertion and skew budget
 -----------------------------
 
@@ -1312,26 +1324,20 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 8.10 Open points
 ----------------
 
-The points below are open on the routed layout of run P13 (record Runs
-P12, P13 and P14, release 1.0). Setup is met there at every corner in both
-modes, and hold everywhere but in shift at FF.
+The points below are open on the routed layout of run P15 (record Runs P15
+and P16, scan fixes after the tree). Setup and hold are met there at every
+corner in both modes, and every clock pin is within its slew limit.
 
-* Hold in shift. In shift one clock drives all three trees, so paths from
-  the clk_port tree's ingress FIFOs to lane 0's clk_core registers, which
-  are crossings in func, are hold paths there. The shift hold stage repairs
-  them on placement estimates, and no later stage repairs hold in shift, so
-  29 of them miss by up to 9.2 ps at FF once routed.
 * Clock tree. The tree of section 4.1 meets the skew limit on clk_core,
-  clk_cfg and clk_port, and misses the insertion limit on clk_core and the
-  skew limit on the shift clock, which spans clk_cfg's earliest and
-  clk_core's latest register. Section 4.2 gives the budget that it still
-  misses. One lockup latch hangs on a net of the tree's upper levels and
-  sees more clock-pin slew at TT than the sign-off allows.
-* Slew. The scan-enable nets of the cloned leaf gates are repaired on
-  estimated wires at the tree and global-route stages, and some of their
-  far pins come out over the 320 ps limit once routed. A threshold swap of
-  their drivers does not help, since the slew comes from the wire (record
-  Trial T10S, threshold swap on the routed T10 layout).
+  clk_cfg and clk_port, and misses the insertion limit on clk_core (367.8
+  ps at SS) and the skew limit on the shift clock (87.7 ps at SS), which
+  spans clk_cfg's earliest and clk_core's latest register. Section 4.2
+  gives the budget that it still misses.
+* Slew. 13 B2 pins on two functional nets read up to 328.7 ps at SS
+  against 320 ps. The second electrical repair of the global-route stage
+  works on estimated wires, which read less slew than the routed ones on
+  the nets with the most loads, and the driver swap of section 8.11 cannot
+  mend a slew that comes from the wire.
 * ECO stage. A repair on the routed layout that resizes or buffers reached
   -2.9 ps at the global route (record Run P10E, ECO on the routed layout of
   run P10), and its detailed route does not fit in memory, so the stage
@@ -1359,7 +1365,13 @@ worse than before the stage. On the routed T10 layout it took 896 cells and
 moved setup from -53.4 ps to +1.0 ps at a target of 0 ps (record Trial
 T10S, threshold swap on the routed T10 layout). On run P12 it took 1,086
 cells and moved setup from -66.3 ps to +5.2 ps, with hold at +0.5 ps (record
-Runs P12, P13 and P14, release 1.0). The SLVT share stays far inside its limit of 35%.
+Runs P12, P13 and P14, release 1.0), and on run P15 1,271 cells, from -67.5
+ps to +6.5 ps. The SLVT share stays far inside its limit of 35%.
+
+The same stage then takes the driver of every net with a pin over the slew
+limit to SLVT, where that lowers the net's worst pin by at least 1 ps, and
+undoes a swap that costs hold. On run P15 it took 7 drivers and left 13 of
+34 pins over the limit.
 
 9 Protocol models
 =================

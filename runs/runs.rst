@@ -36,7 +36,10 @@ P12's figures are its final stage's (func, SS and FF); its sign-off found
 29 router patches missing from its GDS and was stopped before the timing
 groups. P13 is run P12's routed layout through the mended swap
 stage, with the figures of its ``make signoff`` (hold -9.2 ps in shift at
-FF), and P14 the same database signed off again at commit a6972ac. The clk_cfg and clk_port groups met in every run.
+FF), and P14 the same database signed off again at commit a6972ac. P15
+is the scan fixes of commit a1aad8b from the hold_shift stage on, with the
+figures of its ``make signoff`` at commit ef0f585, and P16 the same database
+signed off again at commit e4b2963. The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -59,6 +62,8 @@ T10S  ee441e1    swap      +1.0      0          -17.6    0     0     20,794    T
 P12   ee441e1    swap      +5.2      0          +0.5     0     0     21,358    Runs P12, P13 and P14, release 1.0
 P13   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12, P13 and P14, release 1.0
 P14   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12, P13 and P14, release 1.0
+P15   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
+P16   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
