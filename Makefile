@@ -65,18 +65,33 @@ $(eval $(call stage,hold_shift,hold))
 $(eval $(call stage,grt,hold_shift))
 $(BUILD)/hold_shift.odb: constraints/shift.sdc
 $(eval $(call stage,route,grt))
-# The ECO stage is built on its own (make eco) and is not part of the chain
-# to final: its detailed route reroutes every net and ran out of memory on
-# run P10's layout. The threshold swap mends setup without new wires.
-$(eval $(call stage,eco,route))
 $(eval $(call stage,final,swap))
 
-# The swap stage reads the parasitics of a session of their own.
-.PHONY: swap
-swap: $(BUILD)/swap.odb
-$(BUILD)/swap.odb: $(BUILD)/route.odb flow/extract.tcl flow/swap.tcl $(COMMON)
+# The ECO stage starts again, up to ECO_ATTEMPTS times, when its detailed
+# route stops on a pin without an access point (flow/eco.tcl).
+ECO_ATTEMPTS ?= 4
+
+# The ECO and swap stages each read the parasitics of the database before
+# them, extracted in a session of their own. The ECO stage splits the nets
+# over the slew limit and delays the early trees at their roots for the
+# shift skew; the threshold swap then mends setup without new wires.
+.PHONY: eco swap
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl $(COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	time $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
+	time env EXTRACT_STAGE=route $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_route.log
+	rm -f $(BUILD)/reports/eco_reroute.txt
+	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  echo "eco: attempt $$attempt"; \
+	  if time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; then exit 0; fi; \
+	  cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_attempt_$$attempt.log; \
+	  grep -q 'FLW-0767' $(BUILD)/logs/eco.log || exit 1; \
+	done; \
+	echo "eco: no routed database after $(ECO_ATTEMPTS) attempts"; exit 1
+swap: $(BUILD)/swap.odb
+$(BUILD)/swap.odb: $(BUILD)/eco.odb flow/extract.tcl flow/swap.tcl $(COMMON)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
 	time $(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log
 
 # ----------------------------------------------------------------------------

@@ -1,9 +1,19 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed layout
+# eco.tcl : electrical ECO on the routed layout
 # ============================================================================
+# Routed wires of the nets with the most loads read more slew than their
+# global-route estimate, so a few far loads of such a net end over the slew
+# limit after the detailed route, where the electrical repair of the
+# global-route stage cannot see them (run P15: 13 B2 pins of one net, up to
+# 328.7 ps against 320 ps at SS). This stage reads the extracted parasitics
+# of the routed layout, and for each net with a pin over the limit puts the
+# loads nearer to those pins than to the driver behind a buffer of their own.
+# Only the new buffers are placed, only the split nets lose their wires, and
+# the detailed router sees guides on those nets alone, so every other wire
+# stays as routed.
 
 source flow/load.tcl
-read_stage route
+read_stage $eco_input
 set ::clock_tree_built 1
 read_constraints $func_sdc
 prepare_placement
@@ -12,153 +22,633 @@ set_propagated_clock [all_clocks]
 set reports $build_dir/reports
 file mkdir $reports
 
+# The SPEF comes from flow/extract.tcl on the routed database. Extracting in
+# this session would drop the router's patches from the database it writes.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$eco_input.spef
+}
+
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Slew violators
 # ----------------------------------------------------------------------------
-# The extraction is the one of the final stage, whose slack on run P9 equalled
-# sign-off's (-43.9 ps at SS).
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-  global build_dir platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
+# With scan_en free, the pins of both modes are counted. Every line of the
+# report that names a violation must parse, or the stage stops.
+proc slew_violators {} {
+  global scan_enable
+  unset_case_analysis [get_ports $scan_enable]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set_case_analysis 0 [get_ports $scan_enable]
+  set pins {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} \
+            $line -> pin limit slew slack]} {
+      utl::error FLW 760 "unparsed slew report line: $line"
+    }
+    if {![dict exists $pins $pin] || $slew > [dict get $pins $pin]} {
+      dict set pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Shift skew at the tree roots
+# ----------------------------------------------------------------------------
+# In shift the four trees are one clock, so its skew runs from the earliest
+# register of any tree to the latest, which are clk_core's (run P15: clk_cfg's
+# earliest at 280.1 ps and clk_core's latest at 367.8 ps at SS, 87.7 ps). A
+# tree whose earliest register is too early for that is delayed at its root
+# chain, the single-load buffers from its clock pin, by taking those buffers
+# to a slower threshold voltage one step at a time from the pin, until its
+# earliest register is within the shift skew target of the latest. The
+# cells keep their footprint and pins, so no wire changes, and the arrivals
+# are measured on the extracted parasitics. No step may take the tree's
+# latest register past the insertion ceiling.
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+
+# Flop, latch and macro clock pins, by clock
+proc clock_sinks {} {
+  set sinks {}
+  set pins [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]]
+  foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_clock]} { lappend pins $pin }
+    }
+  }
+  foreach pin $pins {
+    foreach clock [get_property $pin clocks] {
+      dict lappend sinks [get_name $clock] $pin
+    }
+  }
+  return $sinks
+}
+
+proc spread {pins} {
+  global time_scale
+  set low ""
+  set high ""
+  foreach pin $pins {
+    set arrival [expr {[get_property $pin arrival_max_rise] * $time_scale}]
+    if {$low eq "" || $arrival < $low} { set low $arrival }
+    if {$high eq "" || $arrival > $high} { set high $arrival }
+  }
+  return [list $low $high]
+}
+
+# Buffers with one load each, from the clock's pin down
+proc root_chain {clock} {
+  set chain {}
+  set port [lindex [get_property [get_clocks $clock] sources] 0]
+  set net [[[block] findBTerm [get_full_name $port]] getNet]
+  while {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} break
+    lappend chain $inst
+    set next NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set next [$iterm getNet] }
+    }
+    set net $next
+  }
+  return $chain
+}
+
+proc slower_flavour {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} {
+    return ""
+  }
+  set target ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+  return [expr {[llength [get_lib_cells -quiet */$target]] ? $target : ""}]
+}
+
+set sinks [clock_sinks]
+set latest 0.0
+dict for {clock pins} $sinks {
+  lassign [spread $pins] low high
+  dict set spreads $clock [list $low $high]
+  if {$high > $latest} {
+    set latest $high
+    set latest_clock $clock
   }
 }
-
-proc slack_summary {label} {
+proc shift_skew {} {
+  global spreads latest
+  set low $latest
+  dict for {clock range} $spreads { set low [expr {min($low, [lindex $range 0])}] }
+  return [expr {$latest - $low}]
+}
+# A root delay moves hold between trees, so a step that takes the worst hold
+# slack, with scan_en free, below the lesser of zero and its value before the
+# stage is refused.
+proc hold_slack {} {
   global scan_enable
-  set setup [sta::worst_slack -max]
-  set tns [sta::total_negative_slack -max]
   unset_case_analysis [get_ports $scan_enable]
-  set hold [sta::worst_slack -min]
+  set slack [sta::worst_slack -min]
   set_case_analysis 0 [get_ports $scan_enable]
-  puts [format "eco %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps (scan_en free)" \
-    $label $setup $tns $hold]
+  return $slack
+}
+set hold_before [hold_slack]
+set hold_floor [expr {min(0.0, $hold_before)}]
+
+set root_lines {}
+lappend root_lines [format "eco: shift skew before %.1f ps at SS (latest %.1f ps on %s), worst hold %.1f ps" \
+  [shift_skew] $latest $latest_clock $hold_before]
+foreach clock $eco_root_delay_clocks {
+  lassign [dict get $spreads $clock] low high
+  set floor [expr {$latest - $eco_shift_skew_target}]
+  set steps 0
+  foreach inst [root_chain $clock] {
+    while {$low < $floor} {
+      set master [[$inst getMaster] getName]
+      set target [slower_flavour $master]
+      if {$target eq ""} break
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$target] 0]
+      lassign [spread [dict get $sinks $clock]] new_low new_high
+      if {$new_high > $eco_insertion_ceiling} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        lappend root_lines [format "eco: %s %s to %s refused, latest register at %.1f ps" $clock [$inst getName] $target $new_high]
+        break
+      }
+      set hold [hold_slack]
+      if {$hold < $hold_floor - 0.05} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        lappend root_lines [format "eco: %s %s to %s refused, worst hold %.1f ps" $clock [$inst getName] $target $hold]
+        break
+      }
+      lappend root_lines [format "eco: %s %s from %s to %s: earliest %.1f to %.1f ps, latest %.1f to %.1f ps" \
+        $clock [$inst getName] $master $target $low $new_low $high $new_high]
+      set low $new_low
+      set high $new_high
+      incr steps
+    }
+    if {$low >= $floor} break
+  }
+  dict set spreads $clock [list $low $high]
+  lappend root_lines [format "eco: %s earliest %.1f ps against a floor of %.1f ps after %d steps" $clock $low $floor $steps]
+}
+lappend root_lines [format "eco: shift skew after %.1f ps at SS, worst hold %.1f ps" [shift_skew] [hold_slack]]
+foreach line $root_lines { puts $line }
+set file [open $reports/eco_roots.txt w]
+puts $file [join $root_lines \n]
+close $file
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-extract eco_before
-slack_summary before
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_before_ends.rpt
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set before [slew_violators]
+set worst 0.0
+dict for {pin slew} $before { set worst [expr {max($worst, $slew)}] }
+puts [format "eco: %d pins over the slew limit before, worst %.1f" [dict size $before] $worst]
+set file [open $reports/eco_slew_before.txt w]
+dict for {pin slew} $before { puts $file "$pin $slew" }
+close $file
+
+# Violating pins by net
+set net_pins {}
+set net_objects {}
+set pin_objects {}
+dict for {pin slew} $before {
+  set pin_object [sta::find_pin $pin]
+  if {$pin_object eq "NULL" || $pin_object eq ""} {
+    utl::error FLW 764 "slew report names a pin that the design does not have: $pin"
+  }
+  dict set pin_objects $pin $pin_object
+  set net [get_nets -of_objects $pin_object]
+  dict lappend net_pins [get_full_name $net] $pin
+  dict set net_objects [get_full_name $net] $net
+}
 
 # ----------------------------------------------------------------------------
-# Repair
+# Split
 # ----------------------------------------------------------------------------
-# Fillers make room for the new cells. Each cell's master and place are kept,
-# so that only new, resized and moved cells lose their wires.
+# Fillers make room for the buffers; they are placed again at the end.
 remove_fillers
-set before {}
-foreach inst [[block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set changed {}
+set index 0
+foreach net_name [lsort [dict keys $net_pins]] {
+  set net_object [dict get $net_objects $net_name]
+  set net [sta::sta_to_db_net $net_object]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    utl::error FLW 761 "$net_name: slew violators on a net without a cell driver"
+  }
+  set driver_at [inst_centre [$driver getInst]]
+
+  # The centre of the loads over the limit, or of every load where the
+  # driver's own pin is over it
+  set over {}
+  foreach pin [dict get $net_pins $net_name] {
+    set iterm [sta::sta_to_db_pin [dict get $pin_objects $pin]]
+    if {[$iterm isOutputSignal]} {
+      set over {}
+      foreach load [$net getITerms] {
+        if {![$load isOutputSignal]} { lappend over $load }
+      }
+      break
+    }
+    lappend over $iterm
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $over {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [dict get $net_pins $net_name]]
+  set centre [list [expr {$sum_x / [llength $over]}] [expr {$sum_y / [llength $over]}]]
+
+  # The loads nearer to the violators' centre than to the driver
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects $net_object] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} continue
+    set at [inst_centre [$iterm getInst]]
+    if {[distance $at $centre] < [distance $at $driver_at]} {
+      lappend far $pin
+      incr sum_x [lindex $at 0]
+      incr sum_y [lindex $at 1]
+    }
+  }
+  if {[llength $far] == 0} {
+    utl::error FLW 763 "$net_name: no load lies nearer to the pins over the limit than to the driver"
+  }
+  set location [list [um [expr {$sum_x / [llength $far]}]] [um [expr {$sum_y / [llength $far]}]]]
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  insert_buffer -buffer_cell $eco_buffer -net $net_object -load_pins $far \
+    -location $location -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+  puts "eco: $net_name ($loads loads, $count over the limit): [llength $far] loads behind eco_slew_buf_$index at $location"
+  dict set changed $net 1
+  incr index
 }
-
-# Repair cannot mix extracted and estimated parasitics: estimated first and
-# extracted over it, it stopped with EST-0104, and with the SPEF alone it
-# crashed in the global router's callbacks on the first resize. It repairs
-# on global-route parasitics instead, to a margin that adds the gap between
-# the global-route and the extracted worst slack, measured here.
-set extracted_wns [sta::worst_slack -max]
-set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
-global_route -congestion_iterations $congestion_iterations
-estimate_parasitics -global_routing
-set gap [expr {max(0.0, [sta::worst_slack -max] - $extracted_wns)}]
-puts [format "eco: global-route WNS %.1f ps against %.1f ps extracted, gap %.1f ps" \
-  [sta::worst_slack -max] $extracted_wns $gap]
-slack_summary global-route
-
-global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin [expr {$eco_setup_margin + $gap}] -repair_tns 100
-
-# Hold with scan_en free, as in the hold stage, so that the shift paths into
-# the SI pins are repaired with the functional ones.
-unset_case_analysis [get_ports $scan_enable]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
 
-# Cells that repair did not touch are locked, so that legalization moves only
-# the new and resized ones.
+# Only the new buffers move: every other cell is locked while they are
+# legalized.
 set locked {}
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[string match eco_slew_buf_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+# A site of padding on each side of a new buffer keeps its neighbours' pin
+# access as it was routed.
+set_placement_padding -instances [get_cells eco_slew_buf_*] -left $eco_padding -right $eco_padding
 detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Wires of the changed cells
-# ----------------------------------------------------------------------------
-set changed {}
-set new_cells 0
-set touched_cells 0
 foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  if {[dict exists $before $name]} { incr touched_cells } else { incr new_cells }
+  if {![string match eco_slew_buf_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts "eco: [$inst getName] placed at [um $x] [um $y]"
+}
+
+# Nets named in the reroute file by an earlier attempt lose their wires too.
+set reroute_file $reports/eco_reroute.txt
+if {[file exists $reroute_file]} {
+  set file [open $reroute_file]
+  foreach name [split [string trim [read $file]] \n] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 770 "reroute file names a net that the design does not have: $name"
+    }
+    dict set changed $net 1
+    puts "eco: $name is rerouted, as an earlier attempt asked"
+  }
+  close $file
+}
+
+# The split nets and the new ones lose their wires.
+foreach inst [[block] getInsts] {
+  if {![string match eco_slew_buf_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed $net 1
-    }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed $net 1 }
   }
 }
+set names {}
 foreach net [dict keys $changed] {
+  lappend names [$net getName]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: $new_cells new cells, $touched_cells resized or moved, [dict size $changed] nets rerouted"
+puts "eco: [dict size $changed] nets rerouted: [lsort $names]"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The global route gives every net guides; only the rerouted nets keep them,
+# so that the detailed router keeps every other wire as it is (run P10E).
+proc guide_rerouted_nets {} {
+  global changed reports signal_layer_min signal_layer_max routing_adjustment congestion_iterations
+  set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
+  global_route -congestion_iterations $congestion_iterations \
+    -congestion_report_file $reports/eco_congestion.rpt
+}
+proc clear_other_guides {} {
+  global changed
+  set guided 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $changed $net]} {
+      incr guided
+      continue
+    }
+    $net clearGuides
+  }
+  puts "eco: $guided nets keep their guides"
+}
 
-# Only the rerouted nets keep guides. With guides on every net the detailed
-# router assigned tracks to all of them and rerouted the whole layout (run
-# P10E); without them it keeps the other nets' wires as they are.
-set guided 0
+# With every other wire in place, the detailed router's first pass grew as a
+# full route does and passed 39 GB at 30% (trial E1), since each region's
+# worker loads the wires in it. Only the wires near the rerouted nets matter
+# to them, so the wires of nets that stay clear of every rerouted net's
+# window (the box of its guides, widened by the window margin) are detached
+# from their nets for the detailed route and attached again after it. A net
+# counts as near when the box of its pins or of its own guides from this
+# global route meets a window. Their shapes and their place in the database
+# are unchanged.
+proc box_of {boxes} {
+  set x0 ""
+  foreach box $boxes {
+    if {$x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      continue
+    }
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {$x0 eq ""} { return {} }
+  return [list $x0 $y0 $x1 $y1]
+}
+proc guide_boxes {net} {
+  return [lmap guide [$net getGuides] {$guide getBox}]
+}
+proc window_of {net} {
+  global eco_window_margin
+  set margin [dbu $eco_window_margin]
+  set box [box_of [guide_boxes $net]]
+  if {$box eq {}} {
+    utl::error FLW 766 "[$net getName] has no guides after the global route"
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+proc near {box windows} {
+  lassign $box x0 y0 x1 y1
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    if {$x1 >= $wx0 && $x0 <= $wx1 && $y1 >= $wy0 && $y0 <= $wy1} { return 1 }
+  }
+  return 0
+}
+
+guide_rerouted_nets
+set windows [lmap net [dict keys $changed] {window_of $net}]
+set detached {}
+set kept 0
 foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  if {[dict exists $changed $net]} {
-    incr guided
+  if {[$net isSpecial] || [dict exists $changed $net]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [box_of [concat [list [$net getTermBBox]] [guide_boxes $net]]]
+  if {$box eq {} || [near $box $windows]} {
+    incr kept
     continue
   }
-  $net clearGuides
+  $wire detach
+  dict set detached $net [list $wire $box]
 }
-puts "eco: $guided nets keep their guides"
+clear_other_guides
+puts "eco: [llength $windows] windows; $kept nearby nets keep their wires, [dict size $detached] are detached for the detailed route"
 
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -output_maze $reports/eco_maze.log \
-  -droute_end_iter $route_iterations \
-  -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched nearby net that
+# has no access point in this session (trials E2 and E3). The stage then
+# adds that net to the reroute file and stops; the make recipe starts it
+# again, and the net loses its wire and is routed with the others. A second
+# route in the same session started from the first one's 24 GB (trial E3),
+# where a session of its own starts from 6 GB.
+# The routed clock nets keep their non-default rule, and against the wires
+# that they already have the detailed router read 39 spacing violations with
+# the rails and neighbours at double spacing (trial E4), which it could not
+# mend on nets without guides. The rule is lifted from every net that keeps
+# its wire for the detailed route and set again after it; the wires stay as
+# the route stage drew them to the rule.
+set lifted {}
+foreach net [[block] getNets] {
+  if {[dict exists $changed $net]} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule NULL
+    lappend lifted [list $net $rule]
+  }
+}
+puts "eco: non-default rule lifted from [llength $lifted] nets for the detailed route"
+
+utl::teeStringBegin
+set failed [catch {
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -output_maze $reports/eco_maze.log \
+    -droute_end_iter $eco_route_iterations \
+    -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log -> pin_name]} {
+    error $message
+  }
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set net [[[[block] findInst $inst_name] findITerm $term_name] getNet]
+  if {[dict exists $detached $net]} {
+    utl::error FLW 768 "DRT-1231 on $pin_name, whose net was detached"
+  }
+  set file [open $reroute_file a]
+  puts $file [$net getName]
+  close $file
+  utl::error FLW 767 "DRT-1231 on $pin_name: net [$net getName] is added to the reroute file for the next attempt"
+}
+
+foreach pair $lifted {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+
+# A violation that the router leaves on a net without guides cannot be
+# mended in this session (run P17, attempt 2: two violations that stayed
+# from the 6th to the 18th iteration). Each such signal net goes on the reroute
+# list and the stage starts again. Violations only on rerouted and supply
+# nets are left for the sign-off's routing and DRC checks to judge.
+set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+  utl::error FLW 774 "the detailed route log gives no violation count"
+}
+set violations [lindex $counts end]
+set drc_nets {}
+set lines {}
+if {$violations > 0} {
+  set file [open $reports/eco_drc.rpt]
+  set lines [split [read $file] \n]
+  close $file
+}
+foreach line $lines {
+  if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+  foreach source [regexp -all -inline {\S+} $sources] {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 773 "router report names a net that the design does not have: $name"
+    }
+    if {[$net isSpecial] || [dict exists $changed $net]} continue
+    dict set drc_nets $name 1
+  }
+}
+puts "eco: $violations violations left by the router, [dict size $drc_nets] on nets without guides"
+if {[dict size $drc_nets]} {
+  set file [open $reroute_file a]
+  foreach name [dict keys $drc_nets] { puts $file $name }
+  close $file
+  utl::error FLW 767 "violations on [join [dict keys $drc_nets] {, }]: added to the reroute file for the next attempt"
+}
+
+# The detached wires go back to their nets. A net must come back without a
+# wire of the router's own, or the stage stops.
+set refused {}
+dict for {net entry} $detached {
+  set wire [lindex $entry 0]
+  if {[$net getWire] ne "NULL"} {
+    lappend refused [$net getName]
+    continue
+  }
+  $wire attach $net
+}
+if {[llength $refused]} {
+  utl::error FLW 765 "[llength $refused] detached nets were given wires by the router: [join [lrange $refused 0 4] {, }]"
+}
+puts "eco: [dict size $detached] wires attached again"
+
+# The router never saw the detached wires, so each rerouted wire is held
+# against the detached nets whose pins and guides come within the check
+# reach of it, shape by shape on each layer. A shape of one that overlaps a
+# shape of the other stops the stage.
+proc wire_rects {wire} {
+  set rects {}
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      } else {
+        lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $rects
+}
+proc rects_box {rects} {
+  set x0 ""
+  foreach rect $rects {
+    lassign $rect layer a0 b0 a1 b1
+    if {$x0 eq ""} {
+      lassign [list $a0 $b0 $a1 $b1] x0 y0 x1 y1
+      continue
+    }
+    set x0 [expr {min($x0, $a0)}]
+    set y0 [expr {min($y0, $b0)}]
+    set x1 [expr {max($x1, $a1)}]
+    set y1 [expr {max($y1, $b1)}]
+  }
+  return [expr {$x0 eq "" ? {} : [list $x0 $y0 $x1 $y1]}]
+}
+set reach [dbu $eco_check_reach]
+set rerouted {}
+foreach net [dict keys $changed] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 771 "[$net getName] has no wire after the detailed route"
+  }
+  set rects [wire_rects $wire]
+  lassign [rects_box $rects] x0 y0 x1 y1
+  lappend rerouted [list $net $rects [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] \
+                         [list $x0 $y0 $x1 $y1]]
+}
+set checked 0
+set clashes {}
+dict for {other entry} $detached {
+  lassign $entry wire box
+  set near_nets [lmap item $rerouted {expr {[near $box [list [lindex $item 2]]] ? $item : [continue]}}]
+  if {![llength $near_nets]} continue
+  incr checked
+  set other_rects [wire_rects $wire]
+  foreach item $near_nets {
+    lassign [lindex $item 3] x0 y0 x1 y1
+    set close {}
+    foreach other_rect $other_rects {
+      lassign $other_rect other_layer c0 d0 c1 d1
+      if {$x1 > $c0 && $c1 > $x0 && $y1 > $d0 && $d1 > $y0} { lappend close $other_rect }
+    }
+    foreach other_rect $close {
+      lassign $other_rect other_layer c0 d0 c1 d1
+      foreach rect [lindex $item 1] {
+        lassign $rect layer a0 b0 a1 b1
+        if {$layer eq $other_layer && $a1 > $c0 && $c1 > $a0 && $b1 > $d0 && $d1 > $b0} {
+          lappend clashes "[[lindex $item 0] getName] and [$other getName] on $layer"
+        }
+      }
+    }
+  }
+}
+puts "eco: $checked detached nets within [format %.1f $eco_check_reach] um of a rerouted wire held against it shape by shape, [llength $clashes] overlaps"
+if {[llength $clashes]} {
+  utl::error FLW 772 "rerouted wires overlap detached ones: [join [lrange [lsort -unique $clashes] 0 4] {, }]"
+}
 check_antennas -report_file $reports/eco_antennas.rpt
 
+set_placement_padding -instances [get_cells eco_slew_buf_*] -left 0 -right 0
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
 if {![design_is_routed]} {
-  utl::error FLW 760 "nets are left unrouted after the ECO"
+  utl::error FLW 762 "nets are left unrouted"
 }
-
-# ----------------------------------------------------------------------------
-# Figures after
-# ----------------------------------------------------------------------------
-extract eco_after
-slack_summary after
-report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/eco_after_ends.rpt
 report_design_area
-
 write_stage eco

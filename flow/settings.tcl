@@ -229,6 +229,31 @@ set physical_cells [concat TAPCELL_ASAP7_75t_R $filler_cells]
 # ----------------------------------------------------------------------------
 # ECO on the routed layout
 # ----------------------------------------------------------------------------
-# Margins in ps over the extracted slack, for the shift of the rerouted nets
-set eco_setup_margin 5.0
-set eco_hold_margin  5.0
+# The stage that it reads (its SPEF comes from flow/extract.tcl) and the
+# buffer that takes a net's far loads
+set eco_input  route
+set eco_buffer BUFx4f_ASAP7_75t_SL
+
+# Margin (um) around the guides of the rerouted nets within which other nets
+# keep their wires during the detailed route
+set eco_window_margin 5.0
+
+# Reach (um) of the overlap check between rerouted and detached wires
+set eco_check_reach 10.0
+
+# Shift skew at the roots: the trees that may be delayed at their root
+# chains, the skew (ps at SS) within which their earliest register is to
+# come of the latest register of any tree, 4 ps inside the specification's
+# 80 ps, and the ceiling (ps at SS) for their latest register, 4 ps inside
+# the 350 ps insertion limit
+set eco_root_delay_clocks {clk_cfg clk_port}
+set eco_shift_skew_target 76.0
+set eco_insertion_ceiling 346.0
+
+# Sites of placement padding beside each new buffer
+set eco_padding 1
+
+# Detailed-route iterations of the ECO. With few nets to route, the later
+# iterations rip up more widely, and run P17's second attempt went from 2
+# violations at the 18th iteration to 589 at the 57th.
+set eco_route_iterations 12
