@@ -14,9 +14,10 @@ working concrete cases through it, and reviewed again after it was corrected.
 Each finding is listed below with its failing case, the fix and the test or
 run that covers it. DR-1 to DR-10 come from the first review and DR-11 to
 DR-15 from the second, and every one of them was fixed. DR-16 to DR-18
-(section 1.1) come from a review of the trunk tree, and DR-19 to DR-24
-(section 1.2) from a review of the balanced tree; their status is given
-with them. Spec refers to the Tacora-TRK specification, and the
+(section 1.1) come from a review of the trunk tree, DR-19 to DR-24
+(section 1.2) from a review of the balanced tree, and DR-25 to DR-31
+(section 1.3) from a review of the ECO on the routed layout; their status
+is given with them. Spec refers to the Tacora-TRK specification, and the
 testbench runs are named as the bench names them.
 
 ===== ======== ======================================== ========================================== ==================================
@@ -250,6 +251,82 @@ latest clk_core register is at 358.5 ps at the tree stage and 377.9 ps
 routed (T10). DR-18 is not
 fixed: clk_cfg is still delayed to the mean over all clk_core registers in
 whole BUFx12 steps.
+
+
+1.3 ECO on the routed layout
+----------------------------
+
+The findings below come from a review of the root delay of spec 4.1 and
+the ECO stage of spec 8.12 against the requirements, made on the plan
+before run P17's figures were known.
+
+===== ======== ======================================== ========================================== ==================================
+Id    Severity Failing case                             Fix                                        Covered by
+===== ======== ======================================== ========================================== ==================================
+DR-25 high     Slowing clk_cfg's root by 11.7 ps or     Time hold after each step and refuse a     sign-off hold at TT and FF in both
+               more at SS moves every clk_core to       step that makes a hold path negative;      modes, worst clk_core to clk_cfg
+               clk_cfg hold path by several ps at FF,   judge the swap stage's hold against the    hold before and after
+               and no hold repair follows the ECO.      figure from before the ECO.
+DR-26 medium   The stop rule can be infeasible: with    Stop at the best allowed state, report     per-step lines of the stage,
+               clk_core's latest at 367.8 ps, a tree    the shift skew and keep the miss on the    target-clocks shift skew
+               whose own skew exceeds 54.2 ps cannot    pending list; measure with the sign-off
+               meet 76 ps below 346 ps, and the chain   derates.
+               can run out or step too coarsely.
+DR-27 medium   The far loads of a split net gain a      Time setup through each split and undo or  sign-off setup at SS, worst slack
+               BUFx4f stage, possibly on a critical     resize a split that fails.                 through each split net
+               path.
+DR-28 medium   Where the driver's own pin is over the   Cluster the loads by place and count, size sign-off slew at every corner on
+               limit, every load goes behind one        each buffer to its load, and undo a split  every pin of each split net
+               buffer, which may then carry the same    that leaves a pin over.
+               violation.
+DR-29 high     A rerouted wire can short a detached     Keep new wires inside the windows, check   sign-off DRC and LVS, the stage's
+               wire, which the router cannot see, and   the whole die for shorts after the wires   own overlap check
+               the restarts have no bound.              are attached again, bound the restarts.
+DR-30 medium   A top level that balanced clk_cfg to     Write the views from the ECO's database,   hand-off views from the final
+               its mean register arrival would move     read the SDC again after the ECO, and      database, integration notes
+               its pin off clk_core's, which the 2:1    state pin alignment and each insertion
+               paths need.                              delay in the integration notes.
+DR-31 low      An RVT root buffer drives more weakly,   Measure clock-pin slew on the final        sign-off clock-pin slew at TT,
+               and the lifted rule lets new wires sit   database at every corner and mode.         target-clocks slew
+               beside clock wires at minimum spacing.
+===== ======== ======================================== ========================================== ==================================
+
+The status of each finding is as follows.
+
+* DR-25: the root step refuses a step that takes the worst hold slack,
+  with scan_en free, below the lesser of zero and its value before the
+  stage. In run P17 that figure stayed at +2.5 ps through the three steps.
+  Sign-off reads hold at +1.2 ps at FF in both modes, on a path of
+  clk_core alone; the worst clk_core to clk_cfg hold path was not read
+  again on its own, so the record of it before and after stays open.
+* DR-26: the stage stops at the last allowed step and logs each step. In
+  run P17 clk_port's second step was refused at 350.3 ps, and the shift
+  clock reads 78.0 ps at SS and 77.0 ps at FF (target-clocks), inside the
+  limit. The session reads the func SDC, derates included. A tree that
+  cannot meet the target would leave its figure in the stage log only, so
+  the finding stays partly open.
+* DR-27: run P17's routed setup before the swap stage read -67.5 ps, as in
+  run P15, so no split set the worst path, and setup after the swap reads
+  +6.6 ps at SS. The slack through each split net was not recorded, so
+  the finding stays partly open.
+* DR-28: in run P17 the one such net (net27653) and the four two-load nets
+  at the east edge left no pin over the limit at the swap stage, and
+  sign-off reads no pin over at any corner (worst 317.7 ps at SS).
+  Loads are not yet clustered by count.
+* DR-29: the stage checks every detached net whose pins and guides come
+  within 10 um of a rerouted wire shape by shape (14,194 nets, no overlap
+  in run P17), a check that failed on a copy with a rerouted net also
+  detached, and the restarts are bounded at four. Sign-off reads no short
+  in routing or LVS on run P17. Wires of detached nets that stray beyond
+  their own pins and guides are not checked by the stage.
+* DR-30: the swap, final and view stages read the SDC again on the ECO's
+  database, the views are written from the final database, and the
+  integration notes (section 1.1) state that clk_cfg's pin is balanced to
+  clk_core's. A pin-to-pin skew allowance in shift is not stated.
+* DR-31: sign-off reads 53.7 ps of clock-pin slew at TT in both modes, as
+  in run P15, and target-clocks reads at most 139.0 ps on the tree at FF
+  and 135.1 ps at SS, which the SDC does not limit. The clock nets' rule
+  is set again after the ECO's route.
 
 
 2 Budgets

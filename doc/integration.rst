@@ -46,19 +46,25 @@ it is handled inside the block (section 2.2).
 The three functional trees are built to one mean register latency
 (Tacora-TRK specification, section 4.1). The insertion delay seen at the top
 level, taken as the mean clock arrival over the registers of each clock, is
-listed below for run P15. The mean arrivals are read in sessions of one
+listed below for run P17. The mean arrivals are read in sessions of one
 corner each, by ``make views``, and are the ones that the stand-alone SDCs
 are written from. The limits are 350 ps of insertion delay and
 80 ps of skew within each clock at SS (Tacora-TRK specification, section
 4.2). The Liberty models already contain these delays in their arcs.
+clk_core and clk_cfg must still reach the block pins edge-aligned, since
+the paths between them are timed inside the block from aligned pins with
+the trees' own latencies. The root delay that the ECO stage gives clk_cfg
+for the shift skew is part of those latencies (Tacora-TRK specification,
+section 4.1), so a top level balances clk_cfg's pin to clk_core's pin and
+not to the mean arrivals below.
 
 ========= ======== ======== ========
 Clock     SS ps    TT ps    FF ps
 ========= ======== ======== ========
-clk_core  301.3    235.6    201.0
-clk_cfg   285.4    217.4    181.3
-clk_port  292.1    228.1    194.2
-clk_scan  287.4    226.7    194.8
+clk_core  301.3    235.6    201.1
+clk_cfg   300.2    225.8    185.6
+clk_port  297.9    231.4    195.9
+clk_scan  292.5    229.5    196.3
 ========= ======== ======== ========
 
 The latest register of each clock arrives later than the mean, and the
@@ -187,7 +193,7 @@ budgets are given in section 2.
 Item            Value
 =============== =================================================================
 Chains          8, from scan_in[n] to scan_out[n]
-Scan flops      20,096 SDFHx1, 2,512 in each chain (run P15)
+Scan flops      20,096 SDFHx1, 2,512 in each chain (run P17)
 Port buffers    BUFx4_ASAP7_75t_R at every scan_in and scan_out pin
 Lockup latches  DLLx1_ASAP7_75t_R where a chain passes from one clock tree to
                 another
@@ -215,7 +221,7 @@ scan_en is held by case analysis, at 1 in shift and at 0 in func, so it is a
 static signal in both modes and no view gives it a budget. Its paths to the
 SE pins and the clock-gate test enables are not timed. The scan_en tree is
 buffered to at most 24 loads on a net, and every SE pin is within the slew
-limit at each corner (run P15).
+limit at each corner (run P17).
 
 5 Supply pins and power grid
 ============================
@@ -240,7 +246,7 @@ M9     power straps, block supply pins      1.20     1.00       21.60    3.000
 The static drop limit is 2% of the supply on each rail, with 3 mW for each
 register file at full activity (Tacora-TRK specification, section 7). The
 block's own drop from its M9 pins to the cell rails is 1.73% on VDD
-and 2.00% (1.9986%) on VSS in run P15, with ideal supplies at the M9 pins. The drop of the chip grid down to
+and 2.00% (1.9986%) on VSS in run P17, with ideal supplies at the M9 pins. The drop of the chip grid down to
 the M9 pins adds to these figures.
 
 6 Views
@@ -341,8 +347,8 @@ ctu      credit copy for returns     centre R0
 7 Measured figures
 ==================
 
-The figures below were measured on the routed layout of run P15 at commit
-ef0f585, in both modes at every corner that the sign-off checks. The hold
+The figures below were measured on the routed layout of run P17 at commit
+9bb1d18, in both modes at every corner that the sign-off checks. The hold
 figure is the area of hold-repair cells as a share of the standard-cell area.
 The power figure is the standard-cell power with the clocks running and no
 traffic, as a share of that under the sustained workload. Figures that pass
@@ -352,8 +358,8 @@ through the register files rest on their typical view and are estimates.
 Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
 Hold-repair cell area  5.66%                   8%           Tacora-TRK specification, section 8.9
-Idle to workload power 7.52%                   15%          Idle-power check, section 1
-Sign-off verdict       SIGNOFF OPEN (P16)      SIGNOFF PASS
+Idle to workload power 7.51%                   15%          Idle-power check, section 1
+Sign-off verdict       SIGNOFF PASS (P17)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 
 The clock trees measure as below at SS with extracted parasitics
@@ -362,22 +368,23 @@ The clock trees measure as below at SS with extracted parasitics
 ========= ============== ============== ========== ==========
 Clock     Earliest ps    Latest ps      Skew ps    Sinks
 ========= ============== ============== ========== ==========
-clk_core  305.7          367.8          62.1       15,335
-clk_cfg   280.1          322.3          42.2       2,310
-clk_port  283.6          333.7          50.1       2,467
-clk_scan  280.1          367.8          87.7       20,112
+clk_core  305.8          367.9          62.1       15,335
+clk_cfg   295.7          337.9          42.2       2,310
+clk_port  289.9          339.9          50.0       2,467
+clk_scan  289.9          367.9          78.0       20,112
 ========= ============== ============== ========== ==========
 
 8 Open items
 ============
 
-The block is not signed off. The items below stand open in run P15, each
-with its row in the project's pending list.
+The block is signed off (run P17). The items below stand open, each with
+its row in the project's pending list where a check judges it.
 
-* clk_core's latest register arrives at 367.8 ps at SS against the limit of
-  350 ps, and the shift clock spreads over 87.7 ps against 80 ps. A top
-  level balances to the mean arrivals of section 1.1.
-* 13 B2 pins on two functional nets see up to 328.7 ps of slew at SS
-  against 320 ps, none at TT or FF. Timing at SS includes these slews.
+* clk_core's latest register arrives at 367.9 ps at SS against the
+  specification's 350 ps (target-clocks). A top level balances clk_core
+  and clk_cfg at their pins and clk_port to the mean arrivals of section
+  1.1.
+* The worst data pin at SS reads 317.7 ps of slew against 320 ps, and the
+  worst hold slack is +1.2 ps at FF.
 * The static drop on VSS is 1.9986%, within 0.01 points of the 2% limit,
   with ideal supplies at the M9 pins. The chip grid adds to it.

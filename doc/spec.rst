@@ -736,6 +736,20 @@ latest register.
   as bring that register into the window without taking the leaf net's
   latest register past the clock's latest.
 
+In shift the three trees carry one clock, so its skew runs from the earliest
+register of any tree to the latest, which are clk_core's. After routing, the
+ECO stage (section 8.12) delays clk_cfg and clk_port at their root chains,
+the single-load buffers from the clock pin, by taking those buffers to a
+slower threshold voltage one step at a time from the pin (SLVT to LVT to
+RVT), until the tree's earliest register lies within 76 ps of the latest
+register of any tree at SS, 4 ps inside the 80 ps limit, and refuses a step
+that takes the tree's latest register past 346 ps, 4 ps inside the 350 ps
+insertion limit. The step changes no wire and is measured on the extracted
+parasitics of the routed layout. A uniform delay of a whole tree leaves its
+own skew and its port budgets, which count from its mean register arrival,
+as they were, and moves only the paths between trees: clk_cfg to clk_core
+setup, and hold from clk_core to clk_cfg and between the trees in shift.
+
 After the tree the SDC is read again, so that the port budgets count from
 the new mean register latency, and setup is repaired with propagated clocks.
 Hold is then repaired twice. The first pass uses the func SDC with scan_en
@@ -1324,25 +1338,14 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 8.10 Open points
 ----------------
 
-The points below are open on the routed layout of run P15 (record Runs P15
-and P16, scan fixes after the tree). Setup and hold are met there at every
+The points below are open on the routed layout of run P17 (record Run P17,
+ECO on the routed layout). Setup, hold and slew are met there at every
 corner in both modes, and every clock pin is within its slew limit.
 
-* Clock tree. The tree of section 4.1 meets the skew limit on clk_core,
-  clk_cfg and clk_port, and misses the insertion limit on clk_core (367.8
-  ps at SS) and the skew limit on the shift clock (87.7 ps at SS), which
-  spans clk_cfg's earliest and clk_core's latest register. Section 4.2
-  gives the budget that it still misses.
-* Slew. 13 B2 pins on two functional nets read up to 328.7 ps at SS
-  against 320 ps. The second electrical repair of the global-route stage
-  works on estimated wires, which read less slew than the routed ones on
-  the nets with the most loads, and the driver swap of section 8.11 cannot
-  mend a slew that comes from the wire.
-* ECO stage. A repair on the routed layout that resizes or buffers reached
-  -2.9 ps at the global route (record Run P10E, ECO on the routed layout of
-  run P10), and its detailed route does not fit in memory, so the stage
-  stays out of the chain. Section 8.11 gives the swap that mends setup in
-  its place.
+* Clock tree. The tree of section 4.1 meets the skew limit on every clock,
+  the shift clock included after the ECO stage's root delay (78.0 ps at
+  SS), and misses the insertion limit on clk_core (367.9 ps at SS). Section
+  4.2 gives the budget that it still misses.
 * Cell count. The present RTL maps to 109,357 cells with ABC's buffers
   (run P11), about twice the estimate and above the 100,000 of the
   specification's size figure, within the 1.5 times that the size check
@@ -1353,10 +1356,10 @@ corner in both modes, and every clock pin is within its slew limit.
 
 Routing moves the clock arrivals of the trees by up to about 26 ps against
 their estimate, and the worst clk_core paths of the routed layout lose most
-of their slack to that skew. A repair on the routed layout that resizes or
-buffers needs a new detailed route of the whole die, which does not fit in
-memory (section 8.10). The last setup misses are therefore mended by a
-threshold swap, which needs no new wire. The kit's RVT, LVT and SLVT cells
+of their slack to that skew. A timing repair on the routed layout that
+resizes or buffers along those paths would reroute thousands of nets, more
+than the ECO stage of section 8.12 can route in memory. The last setup
+misses are therefore mended by a threshold swap, which needs no new wire. The kit's RVT, LVT and SLVT cells
 share their footprint and pins, so a cell can take its SLVT twin in place.
 The swap stage takes every cell of each setup path at SS with less than
 5 ps of extracted slack to SLVT, with the clock tree, clock gates, lockup
@@ -1365,13 +1368,50 @@ worse than before the stage. On the routed T10 layout it took 896 cells and
 moved setup from -53.4 ps to +1.0 ps at a target of 0 ps (record Trial
 T10S, threshold swap on the routed T10 layout). On run P12 it took 1,086
 cells and moved setup from -66.3 ps to +5.2 ps, with hold at +0.5 ps (record
-Runs P12, P13 and P14, release 1.0), and on run P15 1,271 cells, from -67.5
-ps to +6.5 ps. The SLVT share stays far inside its limit of 35%.
+Runs P12, P13 and P14, release 1.0), on run P15 1,271 cells, from -67.5
+ps to +6.5 ps, and on run P17, after the ECO stage, 1,264 cells, from -67.5
+ps to +6.6 ps. The SLVT share stays far inside its limit of 35%.
 
 The same stage then takes the driver of every net with a pin over the slew
 limit to SLVT, where that lowers the net's worst pin by at least 1 ps, and
 undoes a swap that costs hold. On run P15 it took 7 drivers and left 13 of
-34 pins over the limit.
+34 pins over the limit. On run P17 the ECO stage had split those nets and
+no pin was left over the limit.
+
+8.12 ECO on the routed layout
+-----------------------------
+
+The ECO stage reads the routed layout with its extracted parasitics, between
+the route and swap stages, and changes it in two steps.
+
+* Root delay for the shift skew, as section 4.1 gives it. No wire changes.
+* Slew. Routed wires of the nets with the most loads read more slew than
+  their global-route estimate (net23606 of run P15: 227.8 ps estimated at
+  the global route, 339.9 ps routed at its worst B2 pin, against the 320 ps
+  limit). For each net with a pin over the limit, with scan_en free so that
+  both modes count, the loads nearer to the centre of the pins over the
+  limit than to the driver (every load where the driver's own pin is over)
+  go behind a new BUFx4f at their centre. The new buffers are legalized with
+  every other cell locked, the split nets lose their wires, and a global
+  route gives guides to those nets alone.
+
+The detailed router loads the wires of every net in each region's worker,
+and with all wires in place its first pass passed 39 GB at 30% on this
+machine (trial E1). The wires of nets that stay clear of every rerouted
+net's window, the box of its guides widened by 5 um, are therefore detached
+from their nets for the detailed route and attached again after it, and
+the clock nets' non-default rule is lifted for that route, since against
+the wires that they already have the router read spacing violations that it
+could not mend on nets without guides (trial E4). The route stops after 12
+iterations, because with few nets to route the later iterations rip up more
+widely and the count grew again. A pin that has no access point in the
+ECO's session (DRT-1231), and a violation left on a net without guides, put
+that net on a reroute list, and the stage starts again with it rerouted
+too. Once the wires are attached again, every rerouted wire is checked
+shape by shape against the detached nets whose pins and guides come within
+10 um of it, and an overlap stops the stage. The root step refuses a step
+that takes the worst hold slack, with scan_en free, below zero or below its
+value before the stage. The record is Run P17, ECO on the routed layout.
 
 9 Protocol models
 =================

@@ -39,7 +39,10 @@ stage, with the figures of its ``make signoff`` (hold -9.2 ps in shift at
 FF), and P14 the same database signed off again at commit a6972ac. P15
 is the scan fixes of commit a1aad8b from the hold_shift stage on, with the
 figures of its ``make signoff`` at commit ef0f585, and P16 the same database
-signed off again at commit e4b2963. The clk_cfg and clk_port groups met in every run.
+signed off again at commit e4b2963. P17 is P15's routed layout through
+the eco stage of commit 52b5b49 and the later stages, with the figures of
+its ``make signoff`` at commit 9bb1d18 (SIGNOFF PASS). The clk_cfg and
+clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -64,6 +67,7 @@ P13   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    R
 P14   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    Runs P12, P13 and P14, release 1.0
 P15   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
 P16   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
+P17   ee441e1    eco       +6.6      0          +1.2     0     0     21,754    Run P17, ECO on the routed layout
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

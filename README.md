@@ -13,7 +13,7 @@ clk_cfg, clk_port) plus a scan shift mode.
 
 ![Layout](runs/layout.png)
 
-The picture is the routed database of run P15, drawn by `make picture`
+The picture is the routed database of run P17, drawn by `make picture`
 (`flow/unit_boxes.tcl` and `flow/unit_picture.py`). Standard cells are
 coloured by unit, the seven register-file macros are outlined and named by
 their floorplan role, and the M8 and M9 supply straps are drawn faintly.
@@ -24,65 +24,62 @@ keep a hierarchical name after synthesis, so the others take the unit of
 most of their net neighbours, and those that no step reached are drawn as
 other.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e4b2963. It is **not signed off**: `make signoff` on
-it (run P16) ended SIGNOFF OPEN, with 29 checks passed and only
-electrical open. Setup and hold are met at every corner in
-both modes, and every clock pin is within its slew limit. The sign-off
-leaves 13 data pins at SS 1 to 9 ps over the 320 ps slew limit, and the
-target scripts miss clk_core's insertion delay and the shift clock's skew,
-each with its row in signoff/pending. The hand-off views are built from the
-routed database by `make views` inside `make signoff`, the committed ones
-are from this layout, and the integration notes are doc/integration.rst.
-Later commits add only figures and documents.
+Release 1.2 is commit 9bb1d18. `make signoff` on it (run P17) ended
+SIGNOFF PASS, with 30 checks passed in both modes at every corner, so the
+block is signed off. Setup, hold and slew are met at every corner in both modes,
+every clock pin is within its slew limit, and the shift clock's skew is now
+within 80 ps. The target scripts still miss clk_core's insertion delay
+(367.9 ps at SS against 350 ps), which has its row in signoff/pending. The
+hand-off views are built from the routed database by `make views` inside
+`make signoff`, the committed ones are from this layout, and the
+integration notes are doc/integration.rst. Later commits add only figures
+and documents.
 
-Run P15 (record 'Runs P15 and P16, scan fixes after the tree') took run
-P13's hold database through the new hold_shift stage of commit a1aad8b,
-which moves lockup latches to leaf nets, splits the scan_en nets to 24
-loads and repairs shift hold on a global route with 25 ps more margin on
-paths between trees, and through the global-route and route stages. The
-swap stage onward and `make signoff` ran with `make` in a clean clone of
-commit ef0f585, into which the earlier databases were copied. Its
-sign-off failed only on two pending rows whose misses were gone (hold in
-shift and clock-pin slew), and commit e4b2963 removes them. Run P16 is
-`make signoff` of e4b2963 in another clean clone on run P15's final
-database.
+Run P17 (record 'Run P17, ECO on the routed layout') took run P15's routed
+database through the new eco stage of commit 52b5b49, which delays the
+clk_cfg and clk_port trees at their root chains by threshold voltage for
+the shift skew and splits the nets over the slew limit, rerouting only
+those nets, and then through the swap, final, GDS and view stages. The
+views and `make signoff` ran with `make` in a clean clone of commit
+9bb1d18, into which the databases were copied.
 
-Release 1.0 (commit a6972ac, run P14, SIGNOFF OPEN) is superseded. Its
-records are 'Runs P12, P13 and P14, release 1.0'.
+Release 1.1 (commit e4b2963, run P16, SIGNOFF OPEN on 13 slew pins) and
+release 1.0 (commit a6972ac, run P14) are superseded. Their records are
+'Runs P15 and P16, scan fixes after the tree' and 'Runs P12, P13 and P14,
+release 1.0'.
 
 ## Targets
 
-Figures from run P15 at commit ef0f585, which run P16 at e4b2963 reads
-again on the same final database, unless named.
+Figures from run P17 at commit 9bb1d18 unless named.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative setup slack at SS | +6.5 ps, extracted, after the swap stage took 1,271 cells to SLVT (routed: -67.5 ps, TNS -4.91 ns) | signoff slack; swap stage |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | +121.4 ps and +109.2 ps | final stage timing summary |
+| clk_core 1.125 GHz, no negative setup slack at SS | +6.6 ps, extracted, after the swap stage took 1,264 cells to SLVT (routed: -67.5 ps, TNS -4.91 ns) | signoff slack; swap stage |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | met in every group (setup WNS over the design +6.6 ps) | signoff slack |
 | hold in both modes at every corner | met: worst +1.2 ps at FF in func and in shift | signoff slack |
-| skew 80 ps or less within each domain | clk_core 62.1 ps at SS and 59.1 ps at FF, clk_cfg 42.2, clk_port 50.1 (met); the shift clock 87.7 ps at SS and 81.5 ps at FF (miss) | target-clocks, extracted |
-| insertion delay 350 ps or less on every clock | clk_core 367.8 ps at SS (miss); clk_cfg 322.3 and clk_port 333.7 ps | target-clocks, extracted |
+| skew 80 ps or less within each domain | clk_core 62.1 ps at SS and 59.1 ps at FF, clk_cfg 42.2, clk_port 50.0, the shift clock 78.0 ps at SS and 77.0 ps at FF (met) | target-clocks, extracted |
+| insertion delay 350 ps or less on every clock | clk_core 367.9 ps at SS (miss); clk_cfg 337.9 and clk_port 339.9 ps | target-clocks, extracted |
 | clock-pin slew 60 ps at TT (sign-off) | 53.7 ps at worst (met) | signoff clocks |
-| data-pin slew 320 ps | 13 B2 pins over at SS, up to 328.7 ps, none at TT or FF (miss) | signoff electrical |
+| data-pin slew 320 ps | none over at any corner, worst 317.7 ps at SS (met) | signoff electrical |
 | hold-repair cells at most 8% of standard-cell area | 5.66% (1,111.8 um2) | target-hold |
-| idle power at most 15% of the workload's | 7.52% (5.027 mW idle against 66.870 mW, standard cells, TT, extracted) | target-power |
-| SLVT at most 35% of cells | 6.79% (9,128 of 134,505) | target-slvt |
+| idle power at most 15% of the workload's | 7.51% (5.023 mW idle against 66.866 mW, standard cells, TT, extracted) | target-power |
+| SLVT at most 35% of cells | 6.78% (9,126 of 134,512) | target-slvt |
 | routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
 | static IR drop 2% per rail | 2.00% on VSS (1.9986%, 13.99 mV) and 1.73% on VDD | signoff ir |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620 um2 die, goal 30,500 to 30,700), aspect 1.000, 72.8% placed | target-outline, signoff goals |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
 | 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and over 64 rows (RQ_DEPTH 20) | signoff bench |
-| about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,462 with buffers and ties aside, and 134,505 standard cells on the routed layout | signoff size, target-slvt |
+| about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,462 with buffers and ties aside, and 134,512 standard cells on the routed layout | signoff size, target-slvt |
 | mutants: 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff mutants |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff coverage |
-| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (run P15) | scan-sim |
+| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (run P17) | scan-sim |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 | hand-off views agree and equal the committed ones | all views agree, the committed abstract and six models equal the rebuilt ones, and each of four damaged copies fails | make views, signoff rebuilt and faults |
 
-Power at TT on the workload reads 90.42 mW (run P13: 89.87 mW; run P11:
-77.24 mW, the same as run P10, which stays unexplained).
+Power at TT on the workload reads 90.42 mW (run P15: 90.42 mW; run P13:
+89.87 mW; run P11: 77.24 mW, the same as run P10, which stays unexplained).
 
 ## Hand-off views
 
@@ -151,7 +148,7 @@ simulation scan-sim), each of which fails on a missing input.
 
 Stages, each writing build/flow/STAGE.odb: `synth`, `floorplan`, `pdn`,
 `scan`, `gpl`, `chains`, `place`, `cts`, `hold`, `hold_shift`, `grt`,
-`route`, `swap`, `final`. The chains are stitched on the legalized global
+`route`, `eco`, `swap`, `final`. The chains are stitched on the legalized global
 placement, so that the repair of the `place` stage covers the chain nets.
 The hold_shift stage moves lockup latches off upper tree nets, splits the
 scan_en nets to 24 loads and repairs hold in shift on a global route, with
@@ -160,9 +157,14 @@ fixes after the tree'). The
 swap stage takes the cells of every setup path with less than 5 ps of
 extracted slack to their SLVT twins, which share footprint and pins, so no
 wire changes (record 'Trial T10S, threshold swap on the routed T10 layout'),
-and then the drivers of nets over the slew limit where that helps.
-`make eco` builds the ECO stage on the routed database (build/flow/eco.odb),
-which the final stage does not read. Other targets: `make model` (Murphi
+and then the drivers of nets over the slew limit where that helps. The
+eco stage, between them, reads the routed layout with its extracted
+parasitics, delays the clk_cfg and clk_port trees at their root chains by
+threshold voltage until the shift clock's skew is within 76 ps at SS, puts
+the far loads of each net over the slew limit behind a new buffer, and
+reroutes only the split nets, with the wires of distant nets detached for
+its detailed route (record 'Runs P17 and P18, ECO on the routed layout').
+Other targets: `make model` (Murphi
 models), `make refmodel`, `make bench`, `make mutants`, `make xcheck`, `make
 report`, `make picture`, `make tree-picture` and `make ir-picture`.
 
@@ -170,6 +172,8 @@ report`, `make picture`, `make tree-picture` and `make ir-picture`.
 
 Closed:
 
+- Sign-off: SIGNOFF PASS in both modes at every corner on run P17's layout
+  (commit 9bb1d18), with 30 checks passed.
 - Specification (doc/spec.rst), interface (doc/interface.rst), integration
   notes (doc/integration.rst) and the review table (doc/design_review.rst,
   DR-1 to DR-15).
@@ -182,50 +186,45 @@ Closed:
   clk_port cycle over 64 rows with RQ_DEPTH 20.
 - Scan: eight chains stitched by location with lockup latches, checked in CI
   and shifted through by tb/scan on the routed netlist.
-- Setup at every corner in both modes on the routed layout (run P15), by the
+- Setup at every corner in both modes on the routed layout (run P17), by the
   swap stage (record 'Trial T10S').
-- Hold at every corner in both modes (run P15), with a hold margin of 20 ps,
-  25 ps more in shift on paths between trees, and 5.66% of the area in hold
-  cells.
-- Clock-pin slew at TT on every clock pin (run P15, 53.7 ps at worst), with
+- Hold at every corner in both modes (run P17), with a hold margin of 20 ps,
+  25 ps more in shift on paths between trees, and 5.66% of the area in
+  hold cells.
+- Data-pin slew at every corner in both modes (run P17), by the eco stage's
+  split of the nets that routing left over the limit.
+- Clock-pin slew at TT on every clock pin (run P17, 53.7 ps at worst), with
   the lockup latches on leaf nets.
-- clk_core, clk_cfg and clk_port skew within 80 ps at SS and FF, and clk_cfg
-  and clk_port insertion within 350 ps (run P15).
+- Skew within 80 ps at SS and FF on clk_core, clk_cfg, clk_port and the
+  shift clock (78.0 ps at SS after the eco stage's root delay), and clk_cfg
+  and clk_port insertion within 350 ps (run P17).
+- ECO on the routed layout: the eco stage is in the chain, and its detailed
+  route of the split nets fits in 33 GB (record 'Run P17').
 - Parasitics on every net, static IR drop (1.9986% at most), power, DRC, LVS,
   routing, equivalence, crossings, structure, SLVT share, outline, flat
   timing and the hand-off views with their rebuilt and fault checks (run
-  P15).
+  P17).
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit ef0f585 in 1,086 s, with run P15's sign-off beside it on the
-  machine (on commit a6972ac: 1,328 s; run alone on commit cf9a0e7: 866 s).
+  commit 9bb1d18 in 949 s, with run P17's sign-off beside it on the
+  machine (on commit ef0f585: 1,086 s).
 
 Open, each with its row in signoff/pending where the sign-off or a target
-script judges it (figures from run P15):
+script judges it (figures from run P17):
 
-- clk_core insertion delay 367.8 ps at SS against 350 ps, and the shift
-  clock's skew 87.7 ps at SS and 81.5 ps at FF against 80 ps, which spans
-  clk_cfg's earliest and clk_core's latest register. Three tree structures
-  have missed the insertion limit: the gate trees of runs P6 to P10 (452.7
-  ps), the trunk tree of run P11 (393.4 ps) and the balanced tree of trial
-  T10 (367.1 ps in run P13, 367.8 ps in run P15).
-- Data-pin slew: 13 B2 pins on two functional nets over 320 ps at SS, up to
-  328.7 ps, none at TT or FF. The second electrical repair at the
-  global-route stage works on estimated wires, which read less slew than the
-  routed ones on nets with many loads, and the swap stage's driver swap
-  cannot mend a slew that comes from the wire.
-- ECO stage (`make eco`, outside the chain): its detailed route grows to
-  over 33 GB in its first pass and has not finished on this machine (record
-  'Run P10E', section 5); the swap stage mends setup and part of the slew in
-  its place but cannot add buffers.
+- clk_core insertion delay 367.9 ps at SS against 350 ps (target-clocks).
+  Three tree structures have missed the limit: the gate trees of runs P6 to
+  P10 (452.7 ps), the trunk tree of run P11 (393.4 ps) and the balanced
+  tree of trial T10 (367.1 ps in run P13, 367.8 ps in run P15, 367.9 ps in
+  run P17). The latest registers sit behind lane 0's far leaf gates.
 - The cell count is about twice the estimate (109,357 at synthesis) and
   above the 100,000 of the limits file, whose size check allows 1.5 times
   that and passed.
 - `make -C model/murphi model-fault` fails on purpose: one seeded fault is
   caught only at a model size that exceeds the five-minute limit (spec
   section 9).
-- Three mutants survive in run P15 (29 of 30 and 18 of 20 caught). The
+- Three mutants survive in run P17 (29 of 30 and 18 of 20 caught). The
   corners run of the bench catches five of run P13's eight survivors. Of
   the three left, two change no port behaviour (lane 0's busy stuck at 1,
   which only keeps its clock gate open, and a liveness term of a stamp
@@ -233,7 +232,10 @@ script judges it (figures from run P15):
   ends the table sweep one core cycle early, which only the latency from
   reset to ready shows and the specification does not fix. They stand as
   listed weaknesses of the bench.
-- Design review findings DR-16 to DR-24 on the trees are open or partly
-  addressed, each with its status in doc/design_review.rst.
+- Design review findings DR-16 to DR-31 on the trees and the ECO are open
+  or partly addressed, each with its status in doc/design_review.rst.
+- The worst data pin at SS reads 317.7 ps, 2.3 ps inside the slew limit,
+  and the worst hold slack is +1.2 ps at FF, so a later change to the
+  layout has little room on either.
 - Power at TT reads 90.42 mW; run P11's 77.24 mW equalled run P10's, which
   was not explained.
