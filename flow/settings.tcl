@@ -250,6 +250,10 @@ set eco_root_delay_clocks {clk_cfg clk_port}
 set eco_shift_skew_target 76.0
 set eco_insertion_ceiling 346.0
 
+# Clocks whose late branches get SLVT clock gates in the swap stage, down to
+# the same ceiling
+set swap_insertion_clocks {clk_core}
+
 # Sites of placement padding beside each new buffer
 set eco_padding 1
 

@@ -92,6 +92,113 @@ proc failing_cells {delay slack} {
   return [lsort -unique $names]
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates on the late branches
+# ----------------------------------------------------------------------------
+# The tree buffers are SLVT, while the clock gates take the flops' LVT. Each
+# round takes every clock gate on the clock path of a register of the
+# insertion clocks that arrives later than the insertion ceiling at SS to its
+# SLVT twin, which has the same footprint and pins, so no wire changes. The
+# rounds stop once no register is later or no gate is left on the late
+# paths. A round that leaves hold worse than before the stage is undone.
+set time_scale [expr {[sta::unit_scale time] / 1e-12}]
+
+proc late_registers {clock ceiling} {
+  global time_scale
+  set late {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set arrival [expr {[get_property $pin arrival_max_rise] * $time_scale}]
+    if {$arrival > $ceiling} {
+      lappend late [get_full_name $pin]
+    }
+  }
+  return $late
+}
+
+proc latest_register {clock} {
+  global time_scale
+  set latest 0.0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise] * $time_scale)}]
+  }
+  return $latest
+}
+
+# The clock path runs from the register's clock pin back through the driver
+# of each net, entering a gate at CLK and a buffer or inverter at A, up to
+# the clock port.
+proc clock_path_gates {pin_name} {
+  set gates {}
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates [$inst getName]
+    }
+    set next ""
+    foreach input {CLK A} {
+      set term [$inst findITerm $input]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        set next $term
+        break
+      }
+    }
+    if {$next eq ""} break
+    set iterm $next
+  }
+  return $gates
+}
+
+set gate_swaps {}
+foreach clock $swap_insertion_clocks {
+  set before_latest [latest_register $clock]
+  for {set round 1} {$round <= 4} {incr round} {
+    set late [late_registers $clock $eco_insertion_ceiling]
+    if {![llength $late]} break
+    set gates {}
+    foreach pin $late {
+      foreach gate [clock_path_gates $pin] {
+        if {![dict exists $gate_swaps $gate]} {
+          dict set gates $gate 1
+        }
+      }
+    }
+    set round_swaps {}
+    foreach gate [dict keys $gates] {
+      set inst [get_cells $gate]
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      set target [twin $master]
+      if {$target eq ""} continue
+      replace_cell $inst [lindex [get_lib_cells */$target] 0]
+      dict set round_swaps $gate $master
+    }
+    if {![dict size $round_swaps]} {
+      puts [format "swap: %s round %d, %d registers later than %.1f ps, no gate left to swap" \
+              $clock $round [llength $late] $eco_insertion_ceiling]
+      break
+    }
+    if {[hold_slack] < $hold_floor - 0.05} {
+      dict for {gate master} $round_swaps {
+        replace_cell [get_cells $gate] [lindex [get_lib_cells */$master] 0]
+      }
+      puts [format "swap: %s round %d undone, hold %.1f ps below %.1f ps" $clock $round [hold_slack] $hold_floor]
+      break
+    }
+    set gate_swaps [dict merge $gate_swaps $round_swaps]
+    puts [format "swap: %s round %d, %d registers later than %.1f ps, %d clock gates to SLVT, latest %.1f ps" \
+            $clock $round [llength $late] $eco_insertion_ceiling [dict size $round_swaps] [latest_register $clock]]
+  }
+  set line [format "swap: %s clock gates to SLVT %d, latest register %.1f to %.1f ps at SS" \
+              $clock [dict size $gate_swaps] $before_latest [latest_register $clock]]
+  puts $line
+  lappend lines $line
+}
+
 # Swaps go on until every path has 5 ps to spare, since sign-off extracts
 # again.
 set setup_target 5.0
@@ -206,8 +313,8 @@ while {[hold_slack] < $hold_floor - 0.05} {
 puts "swap: $undone swaps undone for hold after the slew swaps"
 
 set kept [dict size [dict filter $swapped value ?*]]
-puts "swap: $kept cells taken to SLVT"
-lappend lines "swap: $kept cells taken to SLVT"
+puts "swap: $kept cells taken to SLVT, and [dict size $gate_swaps] clock gates"
+lappend lines "swap: $kept cells taken to SLVT, and [dict size $gate_swaps] clock gates"
 lappend lines [summary after]
 report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/swap_after_ends.rpt
 
