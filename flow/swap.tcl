@@ -96,20 +96,47 @@ proc failing_cells {delay slack} {
 # Clock gates on the late branches
 # ----------------------------------------------------------------------------
 # The tree buffers are SLVT, while the clock gates take the flops' LVT. Each
-# round takes every clock gate on the clock path of a register of the
-# insertion clocks that arrives later than the insertion ceiling at SS to its
+# round takes every clock gate on the clock path of a sink of the insertion
+# clocks that arrives later than the insertion ceiling at SS to its
 # SLVT twin, which has the same footprint and pins, so no wire changes. The
 # rounds stop once no register is later or no gate is left on the late
 # paths. A round that leaves hold worse than before the stage is undone.
 set time_scale [expr {[sta::unit_scale time] / 1e-12}]
 
+# The sinks are those that target-clocks measures: flop and latch clock pins,
+# and every clock pin of a macro, since all_registers finds a register
+# file's read clock but not its write clock. Run P18's first sign-off read
+# clk_core's latest sink at 352.8 ps on ct0's write clock, which the stage
+# had not counted, against the 351.3 ps that the stage read.
+proc insertion_sinks {clock} {
+  set pins {}
+  foreach option {-edge_triggered -level_sensitive} {
+    foreach pin [all_registers -clock $clock $option -clock_pins] {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || ![get_property $pin is_clock]} continue
+      set clocks [lmap c [get_property $pin clocks] {get_name $c}]
+      if {$clock in $clocks} {
+        dict set pins [get_full_name $pin] 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
 proc late_registers {clock ceiling} {
   global time_scale
   set late {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set arrival [expr {[get_property $pin arrival_max_rise] * $time_scale}]
+  foreach name [insertion_sinks $clock] {
+    set arrival [expr {[get_property [sta::find_pin $name] arrival_max_rise] * $time_scale}]
     if {$arrival > $ceiling} {
-      lappend late [get_full_name $pin]
+      lappend late $name
     }
   }
   return $late
@@ -118,8 +145,8 @@ proc late_registers {clock ceiling} {
 proc latest_register {clock} {
   global time_scale
   set latest 0.0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise] * $time_scale)}]
+  foreach name [insertion_sinks $clock] {
+    set latest [expr {max($latest, [get_property [sta::find_pin $name] arrival_max_rise] * $time_scale)}]
   }
   return $latest
 }
