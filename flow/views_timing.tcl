@@ -43,6 +43,33 @@ if {$parasitics ne "placement"} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates in shift
+# ----------------------------------------------------------------------------
+# OpenSTA passes no rising edge through a clock gate whose SE pin is held at
+# 1, so with scan_en held at its port every register behind a gate is left
+# unclocked in shift: run P18's shift models had no arc on any scan_in or
+# scan_out pin, and the shift clock's mean arrival left out the gated
+# registers. In shift the case value therefore moves from the port to the
+# SE pins of the scan flops, the only other loads of scan_en, and the gates'
+# SE pins follow the port, which leaves the gates open in timing as they are
+# in shift.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $scan_enable]
+  set scan_pins {}
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend scan_pins [sta::find_pin "[$inst getName]/SE"]
+  }
+  if {![llength $scan_pins]} {
+    utl::error FLW 775 "shift: no scan flop SE pin found"
+  }
+  set_case_analysis 1 $scan_pins
+  puts "views: shift case value on [llength $scan_pins] scan flop SE pins, clock gates open"
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrivals for the stand-alone SDC
 # ----------------------------------------------------------------------------
 # A session given VIEWS_LATENCY reads the mode's own SDC, drivers included, as

@@ -143,6 +143,14 @@ needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef
            "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
 
 [[fault]]
+name    = "views_scan_untimed"
+build   = "python3 tests/faults/damage_views.py untimed"
+command = "make --no-print-directory views-check"
+says    = "shift SS model has no arc on 1 of the 16 ports"
+needs   = ["build/flow/views/tacora_trk.v", "build/flow/views/tacora_trk_ss.spef",
+           "build/flow/views/tacora_trk_tt.spef", "build/flow/views/tacora_trk_ff.spef", "build/flow/final.gds"]
+
+[[fault]]
 name    = "views_sdc_sourced"
 build   = "python3 tests/faults/damage_views.py sourced"
 command = "make --no-print-directory views-check"

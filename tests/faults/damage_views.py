@@ -44,5 +44,18 @@ elif kind == "sourced":
     edit(f"{views}/tacora_trk_func.sdc",
          lambda text: text.replace("\nset_propagated_clock", "\nsource /opt/signoff/sdc.tcl\nset_propagated_clock", 1))
 
+# A shift model whose scan input has lost its timing groups, as the shift
+# models did while the clock gates stopped the clock in their session
+elif kind == "untimed":
+    def drop_timing(text):
+        match = re.search(r'\n    pin\("scan_in\[0\]"\) \{\n', text)
+        if not match:
+            return text
+        start = match.end()
+        end = text.index("\n    }\n", start)
+        body = re.sub(r"\n      timing\(\) \{\n.*?\n      \}", "", text[start:end], flags=re.S)
+        return text[:start] + body + text[end:]
+    edit(f"{views}/tacora_trk_shift_ss.lib", drop_timing)
+
 else:
     raise SystemExit(f"damage_views: unknown kind {kind}")
