@@ -217,15 +217,22 @@ The status of each finding is as follows.
 
 * DR-19: the window was narrowed to 45 ps, and clk_core's skew at the tree
   stage fell to 46.0 ps (trial T10). Routed and extracted in run P13 it
-  reads 61.1 ps at SS and 59.9 ps at FF, inside the limit. 4.2 has no
-  derate row yet, so the finding stays partly open.
+  reads 61.1 ps at SS and 59.9 ps at FF, and in run P18 57.0 ps at SS and
+  53.6 ps at FF, inside the limit. Section 4.2 now gives the stages of the
+  latest path on the routed layout with the SDC's 5% late derate on every
+  cell and net delay of the clock path. The clock nets are still estimated
+  on M5 alone, so the finding stays partly open.
 * DR-20: the flow already searches only registers that the pin's own gate
   reaches through tree buffers, so a macro pin never lands behind a leaf
   gate. The padding step counts the read clock pins (rclk), whose own
   buffers are padded like any leaf driver, but not the write clock pins,
   which the timer does not list as register clock pins, so DR-20 stays open
-  for wclk. The spec's wording was corrected. Equivalence of the post-tree
-  netlist has not been run.
+  for wclk. The spec's wording was corrected. Sign-off's equiv check proves
+  the final netlist, trees included, equal to the synthesised one, with
+  each of the 20,096 registers' clocks and edges and the 1,022 macro inputs
+  (runs P17 and P18). The swap stage counts every macro clock pin, write
+  clocks included, since run P18, and ct0's write clock is clk_core's
+  latest sink there (352.8 ps at SS).
 * DR-21: the move of the root gates to the pin was dropped, because the tree
   build left them elsewhere. The gating checks are repaired with the rest,
   and the tree stage of T7 ends at +0.0 ps of setup with placement
@@ -233,15 +240,18 @@ The status of each finding is as follows.
 * DR-22: the TT clock-pin slew check failed on 135 pins in run P11 and on
   one pin, a lockup latch's clock, on the routed T10 layout and in run P13
   (120.8 ps). The hold_shift stage now moves such a latch to a leaf net,
-  and run P15 passes the check at 53.7 ps. The 60 ps limit is not yet
-  stated in 4.1, so the finding stays partly open.
+  and runs P15 to P18 pass the check at 53.7 ps. Section 4.1 now states the
+  60 ps limit. Leaf gates are still picked by register count and not by
+  their load, so the finding stays partly open.
 * DR-23: every clone is connected to the original's CLK, ENA and SE nets,
   and the electrical repair after the tree buffers them (scan_en free). The
   hold_shift stage splits every scan_en net to at most 24 loads, and run
   P15 has no SE pin over the slew limit. Lockup latches hang on leaf nets
   since run P15, and the scan shift simulation passes on the routed
   netlists of runs P14 and P15.
-* DR-24 is open until a power run on the new tree.
+* DR-24: the power check on the balanced tree reads 7.52% of the
+  workload's standard-cell power at idle (5.028 of 66.897 mW at TT, run
+  P18), inside the 15% target, with every clock running at idle.
 
 The earlier findings stand as follows. DR-16 is addressed in method: the
 child balancing under each root gate and the padding window bound the
@@ -296,9 +306,12 @@ The status of each finding is as follows.
 * DR-25: the root step refuses a step that takes the worst hold slack,
   with scan_en free, below the lesser of zero and its value before the
   stage. In run P17 that figure stayed at +2.5 ps through the three steps.
-  Sign-off reads hold at +1.2 ps at FF in both modes, on a path of
-  clk_core alone; the worst clk_core to clk_cfg hold path was not read
-  again on its own, so the record of it before and after stays open.
+  Sign-off reads hold at +1.2 ps at FF in both modes in run P17 and +1.4
+  ps in run P18, on paths of clk_core alone. The worst clk_core to clk_cfg
+  hold path at FF, read on its own with the final SPEF, had 55.4 ps in run
+  P15, before the stage, 50.8 ps in run P17 and 47.3 ps in run P18, whose
+  swap stage moved clk_core's gated branches earlier; clk_cfg to clk_core
+  hold had 31.9, 35.9 and 39.3 ps.
 * DR-26: the stage stops at the last allowed step and logs each step. In
   run P17 clk_port's second step was refused at 350.3 ps, and the shift
   clock reads 78.0 ps at SS and 77.0 ps at FF (target-clocks), inside the
@@ -307,12 +320,16 @@ The status of each finding is as follows.
   the finding stays partly open.
 * DR-27: run P17's routed setup before the swap stage read -67.5 ps, as in
   run P15, so no split set the worst path, and setup after the swap reads
-  +6.6 ps at SS. The slack through each split net was not recorded, so
-  the finding stays partly open.
+  +6.6 ps at SS. Read through each of the 14 split nets and new buffer
+  nets on run P18's final database, the worst setup slack at SS is +122.9
+  ps (net27130 and its buffer's net) and the worst hold slack +71.1 ps.
 * DR-28: in run P17 the one such net (net27653) and the four two-load nets
   at the east edge left no pin over the limit at the swap stage, and
-  sign-off reads no pin over at any corner (worst 317.7 ps at SS).
-  Loads are not yet clustered by count.
+  sign-off reads no pin over at any corner (worst 317.7 ps at SS). On run
+  P18's final database the worst load pin of the split nets reads 172.7
+  ps, on a two-load net at the east edge. Loads are not yet clustered by
+  count, so a net with more loads could carry its violation behind one
+  buffer, and the finding stays partly open.
 * DR-29: the stage checks every detached net whose pins and guides come
   within 10 um of a rerouted wire shape by shape (14,194 nets, no overlap
   in run P17), a check that failed on a copy with a rerouted net also
@@ -322,7 +339,9 @@ The status of each finding is as follows.
 * DR-30: the swap, final and view stages read the SDC again on the ECO's
   database, the views are written from the final database, and the
   integration notes (section 1.1) state that clk_cfg's pin is balanced to
-  clk_core's. A pin-to-pin skew allowance in shift is not stated.
+  clk_core's. Section 4 of the notes now states the pin-to-pin skew that
+  shift allows, from the worst hold path between trees in shift at FF
+  (41.8 ps in run P18).
 * DR-31: sign-off reads 53.7 ps of clock-pin slew at TT in both modes, as
   in run P15, and target-clocks reads at most 139.0 ps on the tree at FF
   and 135.1 ps at SS, which the SDC does not limit. The clock nets' rule

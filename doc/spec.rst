@@ -704,7 +704,8 @@ latest register.
   own, and its 96 registers were the latest of the die (trial T4).
 * A leaf gate with up to 4 registers is an ICGx2 and with up to 8 an ICGx3
   (LVT), and drives its registers without a tree. Other gates are ICGx5 and
-  drive a tree.
+  drive a tree. Leaf clusters and gate sizes are chosen so that every clock
+  pin stays within sign-off's clock-pin slew limit of 60 ps at TT.
 * The macro clock pins are taken off before the tree. Afterwards each gets a
   BUFx12 of its own beside the pin, driven from the input net of the leaf
   buffer of the nearest register that its own gate reaches through tree
@@ -749,6 +750,16 @@ parasitics of the routed layout. A uniform delay of a whole tree leaves its
 own skew and its port budgets, which count from its mean register arrival,
 as they were, and moves only the paths between trees: clk_cfg to clk_core
 setup, and hold from clk_core to clk_cfg and between the trees in shift.
+
+The swap stage (section 8.11) then takes the clock gates on the late
+branches of clk_core to SLVT. Every gate on the clock path of a sink (a
+flop or latch clock pin, or any macro clock pin, write clocks included)
+that arrives later than 346 ps at SS takes its SLVT twin, which has the
+same footprint and pins, so no wire changes, and the stage repeats this
+until no sink is later or no LVT gate is left on the late paths. A round that
+leaves hold worse than before the stage is undone. The tree buffers are SLVT
+already, so the gates are the only cells of the late paths that the swap
+can speed up.
 
 After the tree the SDC is read again, so that the port budgets count from
 the new mean register latency, and setup is repaired with propagated clocks.
@@ -795,6 +806,33 @@ The ungated registers (1,355 of 14,395, the pin registers, synchronizers,
 counters and reset sequencing) take the same budget, with a buffer of
 matched delay in place of the root gate. The budget leaves 60 ps for the
 routed wires and the later repair stages.
+
+The table below gives the same stages on the routed layout of run P17,
+with extracted parasitics at SS and the SDC's derates (5% late on every cell
+and net delay of the clock path), for clk_core's latest register, a lane 0
+register behind a leaf gate in the north-west corner. The third column is
+the same path once the swap stage has taken its gates to SLVT, on run P17's
+ECO database (record 'Run P18, clock gates on the late branches').
+
+============================== ==================== ==================== ==================
+Stage                          Run P17, SS          Gates SLVT, SS       Budget, SS
+============================== ==================== ==================== ==================
+pin to root gate               82.1 ps              82.3 ps              60 ps
+root gate (ICGx5)              43.7 ps              33.8 ps              35 ps
+delay buffers below the root   0 ps                 0 ps                 0 ps
+distribution to leaf gates     203.9 ps             203.8 ps             150 ps
+leaf gate and leaf net         38.2 ps              30.9 ps              35 to 45 ps
+register clock pin, latest     367.9 ps             350.8 ps             290 ps
+============================== ==================== ==================== ==================
+
+The distribution runs through five tree levels from the centre of the die
+to its north-west corner, and two of its wires (the 11-load net of the
+fourth level, 24.8 ps, and the net into it, 15.3 ps) make most of its
+excess. Once the gates are SLVT, the latest sink is ct0's write clock
+(352.8 ps), whose own BUFx12 at the north edge hangs 37.1 ps of wire from
+the credit unit's tree, below the chain of BUFx12 that balanced that tree
+at the tree stage, and lane 1's xt1a read clock follows at 351.3 ps behind
+lane 1's balancing chains. No gate is left on either path.
 
 Skew is budgeted as below. The figures for run P10 are the spread of the
 group means or of the stage delay over the registers of clk_core.
@@ -1338,14 +1376,15 @@ trees. Run P1 shows +1.4 ps of hold at the fast corner before the clock tree.
 8.10 Open points
 ----------------
 
-The points below are open on the routed layout of run P17 (record Run P17,
-ECO on the routed layout). Setup, hold and slew are met there at every
-corner in both modes, and every clock pin is within its slew limit.
+The points below are open on the routed layout of run P18 (record Run P18,
+clock gates on the late branches). Setup, hold and slew are met there at
+every corner in both modes, and every clock pin is within its slew limit.
 
 * Clock tree. The tree of section 4.1 meets the skew limit on every clock,
-  the shift clock included after the ECO stage's root delay (78.0 ps at
-  SS), and misses the insertion limit on clk_core (367.9 ps at SS). Section
-  4.2 gives the budget that it still misses.
+  the shift clock included (62.9 ps at SS, 70.9 ps at FF), and misses the
+  insertion limit on clk_core (352.8 ps at SS) after the swap stage's SLVT
+  gates. Section 4.2 gives the budget that it still misses and the
+  branches that set it.
 * Cell count. The present RTL maps to 109,357 cells with ABC's buffers
   (run P11), about twice the estimate and above the 100,000 of the
   specification's size figure, within the 1.5 times that the size check
@@ -1371,6 +1410,13 @@ cells and moved setup from -66.3 ps to +5.2 ps, with hold at +0.5 ps (record
 Runs P12, P13 and P14, release 1.0), on run P15 1,271 cells, from -67.5
 ps to +6.5 ps, and on run P17, after the ECO stage, 1,264 cells, from -67.5
 ps to +6.6 ps. The SLVT share stays far inside its limit of 35%.
+
+Ahead of the setup swap, the stage takes the clock gates on the late
+branches of clk_core to SLVT (section 4.1), so that the setup swap sees the
+new clock arrivals. On run P17's ECO database it took 60 gates and moved
+clk_core's latest sink from 367.9 to 352.8 ps at SS, with 1,305 cells then
+taken to SLVT for setup, from -67.5 to +5.4 ps (record Run P18, clock gates
+on the late branches).
 
 The same stage then takes the driver of every net with a pin over the slew
 limit to SLVT, where that lowers the net's worst pin by at least 1 ps, and

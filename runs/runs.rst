@@ -41,8 +41,17 @@ is the scan fixes of commit a1aad8b from the hold_shift stage on, with the
 figures of its ``make signoff`` at commit ef0f585, and P16 the same database
 signed off again at commit e4b2963. P17 is P15's routed layout through
 the eco stage of commit 52b5b49 and the later stages, with the figures of
-its ``make signoff`` at commit 9bb1d18 (SIGNOFF PASS). The clk_cfg and
-clk_port groups met in every run.
+its ``make signoff`` at commit 9bb1d18 (SIGNOFF PASS). R1 is ``make
+signoff`` of commit 57770d5 in a clean clone on run P15's databases up to
+route, stopped after the eco stage, whose database equals run P17's byte
+for byte; R2 is ``make grt`` of the same commit from an empty build, whose
+databases equal run P15's (the last two in their DEF and guides). P18 is
+run P17's ECO database through the swap stage of commit e47444c, which
+takes clk_core's late clock gates to SLVT, with the figures of its ``make
+signoff`` at commit b6acaf9 (SIGNOFF PASS). P19 is the same databases
+signed off again at commit b45f8a9, whose shift timing models time the
+scan ports (SIGNOFF FAIL on the rebuilt check alone, a timing model's
+groups in another order), and P20 at commit 1b9e98f, which sorts them. The clk_cfg and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -68,6 +77,11 @@ P14   ee441e1    swap      +5.2      0          -9.2     0     0     21,358    R
 P15   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
 P16   ee441e1    swap      +6.5      0          +1.2     0     0     21,753    Runs P15 and P16, scan fixes after the tree
 P17   ee441e1    eco       +6.6      0          +1.2     0     0     21,754    Run P17, ECO on the routed layout
+R1    ee441e1    eco       --        --         --       --    --    21,754    Run P18, clock gates on the late branches
+R2    ee441e1    grt       --        --         --       0     --    --        Run P18, clock gates on the late branches
+P18   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    Run P18, clock gates on the late branches
+P19   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    Run P18, clock gates on the late branches
+P20   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    Run P18, clock gates on the late branches
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
