@@ -224,8 +224,8 @@ Closed:
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit b45f8a9 in 944 s, with run P19's sign-off beside it on the
-  machine (on commit 9bb1d18: 949 s).
+  commit 3444ed8 in 974 s, with run P20's sign-off beside it on the
+  machine (on commit b45f8a9: 944 s).
 
 Open, each with its row in signoff/pending where the sign-off or a target
 script judges it (figures from run P20):
