@@ -205,7 +205,7 @@ ci:
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) views BUILD=$(BUILD); views=$$?; \
-	  $(MAKE) -k -j 2 targets-layout BUILD=$(BUILD) NUM_CORES=4 > $(BUILD)/logs/targets.log 2>&1 & \
+	  $(MAKE) -k -j 2 targets-layout target-rate BUILD=$(BUILD) NUM_CORES=4 RATE_JOBS=4 > $(BUILD)/logs/targets.log 2>&1 & \
 	  targets_pid=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) --record; verdict=$$?; \
 	  wait $$targets_pid; targets=$$?; cat $(BUILD)/logs/targets.log; \

@@ -45,7 +45,7 @@ tail -n 1 $(1) | grep -qx PASS || { tail -n 1 $(1) | grep -qx FAIL || echo FAIL;
 endef
 
 .PHONY: targets targets-layout target-clocks target-hold target-slvt target-outline target-flat target-ir
-targets: targets-layout target-ir
+targets: targets-layout target-rate target-ir
 targets-layout: target-clocks target-hold target-slvt target-outline target-flat target-power scan-sim
 
 target-clocks:

@@ -98,9 +98,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.710]
 output_ns = [0.0, 0.710]
 
-# Throughput of the sustained workload
+# Throughput of the sustained workload, over 128 rows and over 64 rows:
+# two descriptors per clk_port cycle, so ready never falls in the window
 [[goal]]
 figure = "bench_desc_per_kcycle"
+min    = 2000
+
+[[goal]]
+figure = "bench_desc_per_kcycle_rows64"
 min    = 2000
 
 # Outline, fixed at RTL freeze: 172.8 x 172.8 um core at 53% starting utilization

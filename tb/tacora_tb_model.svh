@@ -1429,12 +1429,18 @@
     // frames of eight open exchanges and replaces one with a new exchange in
     // a quarter of its frames. The transmit side starts every member at 32
     // credits and returns one credit per routed decision 40 port cycles after
-    // it left, one row per word.
+    // it left, one row per word. With wl_continue_permille above 0 a port
+    // sends runs of frames of one exchange, of geometric length, as Fibre
+    // Channel sequences do. At 0 no draw is made for it, so the default
+    // workload keeps its random stream.
     bit        workload_active;
     int        wl_vcs;
     int        wl_domains;
     int        wl_domain_base;
+    int        wl_continue_permille;
     exchange_t wl_pool [2][8][8];
+    int        wl_run_index [2][8];
+    int        wl_run_left [2][8];
     int        wl_turn [2];
     int        wl_sent [2];
     int        wl_owed [128][4];
@@ -1456,15 +1462,20 @@
     // domains limits the exchanges to domain_base and the next domains - 1;
     // with fewer than 256 the first frames are not set aside for the latency
     // bound.
-    function void workload_init(int vcs, int domains = 256, int domain_base = 0);
+    function void workload_init(int vcs, int domains = 256, int domain_base = 0,
+                                int continue_permille = 0);
       wl_vcs = vcs;
       wl_domains = domains;
       wl_domain_base = domain_base;
+      wl_continue_permille = continue_permille;
       for (int l = 0; l < 2; l++) begin
         wl_turn[l] = 0;
         wl_sent[l] = (domains < 256) ? WL_FIRST_CHECKED : 0;
-        for (int p = 0; p < 8; p++)
+        for (int p = 0; p < 8; p++) begin
+          wl_run_left[l][p] = 0;
+          wl_run_index[l][p] = 0;
           for (int k = 0; k < 8; k++) wl_pool[l][p][k] = wl_new_exchange();
+        end
       end
       wl_order.delete();
       wl_due_port.delete();
@@ -1491,10 +1502,18 @@
         e.d_id  = {8'(16 * rand_range(0, 15) + wl_sent[lane]), 16'(rand32())};
         e.ox_id = 16'(rand32());
         e.vc    = (lane == 0) ? 0 : wl_vcs / 2;
+      end else if (wl_run_left[lane][port] > 0) begin
+        wl_run_left[lane][port] = wl_run_left[lane][port] - 1;
+        e = wl_pool[lane][port][wl_run_index[lane][port]];
       end else begin
         index = rand_range(0, 7);
         if (rand_percent(25)) wl_pool[lane][port][index] = wl_new_exchange();
         e = wl_pool[lane][port][index];
+        if (wl_continue_permille > 0) begin
+          wl_run_index[lane][port] = index;
+          while (rand_range(0, 999) < wl_continue_permille)
+            wl_run_left[lane][port] = wl_run_left[lane][port] + 1;
+        end
       end
       item = make_item(lane, e, 0, wl_sent[lane] < WL_FIRST_CHECKED, 1'b0, lane * 8 + port, -1, -1);
       item.deadline = 0;

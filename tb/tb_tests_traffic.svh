@@ -47,24 +47,34 @@
     for (int d = 0; d < 256; d++) model.set_route(d, d % 16);
   endtask
 
+  // The window and the run length of one exchange can be set for long runs
+  // (+measure_cycles=N, +sequence_mean=M). The rate is judged exactly, so a
+  // single refused descriptor in the window fails the run.
   task automatic test_workload(int vcs);
+    int measure;
+    real sequence_mean;
+    int continue_permille;
     int start_accepted;
     int end_accepted;
-    int start_refused;
-    int end_refused;
-    int waited;
+    int start_refused [2];
+    int refused [2];
     real rate;
-    int figure;
     string name;
     name = (vcs == 8) ? "desc_per_kcycle" : "desc_per_kcycle_rows64";
+    if (!$value$plusargs("measure_cycles=%d", measure)) measure = WL_MEASURE;
+    if (!$value$plusargs("sequence_mean=%f", sequence_mean)) sequence_mean = 1.0;
+    if (measure < 1 || sequence_mean < 1.0)
+      fail($sformatf("measure_cycles %0d and sequence_mean %0.3f must be at least 1", measure, sequence_mean));
+    continue_permille = $rtoi(1000.0 * (1.0 - 1.0 / sequence_mean) + 0.5);
     power_on();
     model.write(REG_HASH_SEED0, model.rand32());
     model.write(REG_HASH_SEED1, model.rand32());
     workload_configure();
     axi_sync();
-    info($sformatf("workload over %0d rows, offsets 0 10 21 31 per trunk, odd trunks frame-level", 16 * vcs));
+    info($sformatf("workload over %0d rows, offsets 0 10 21 31 per trunk, odd trunks frame-level, %0.3f frames per exchange run",
+                   16 * vcs, 1000.0 / real'(1000 - continue_permille)));
 
-    model.workload_init(vcs);
+    model.workload_init(vcs, 256, 0, continue_permille);
     model.workload_active = 1'b1;
     ing_source[0] = 1'b1;
     ing_source[1] = 1'b1;
@@ -72,26 +82,25 @@
     port_cycles(WL_WARMUP);
     #(100ps);
     start_accepted = ing_accepted[0] + ing_accepted[1];
-    start_refused = ing_refused[0] + ing_refused[1];
+    for (int l = 0; l < 2; l++) start_refused[l] = ing_refused[l];
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    port_cycles(WL_MEASURE);
+    port_cycles(measure);
     #(100ps);
     end_accepted = ing_accepted[0] + ing_accepted[1];
-    end_refused = ing_refused[0] + ing_refused[1];
+    for (int l = 0; l < 2; l++) refused[l] = ing_refused[l] - start_refused[l];
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     ing_source[0] = 1'b0;
     ing_source[1] = 1'b0;
 
-    rate = 1000.0 * real'(end_accepted - start_accepted) / real'(WL_MEASURE);
-    figure = $rtoi(rate + 0.5);
-    info($sformatf("%0d descriptors in %0d port cycles: %0.1f per 1000 port cycles, ingress ready 0 under valid in %0d lane cycles",
-                   end_accepted - start_accepted, WL_MEASURE, rate, end_refused - start_refused));
-    $display("FIGURE %s %0d", name, figure);
+    rate = 1000.0 * real'(end_accepted - start_accepted) / real'(measure);
+    info($sformatf("%0d descriptors in %0d port cycles: %0.2f per 1000 port cycles, ingress ready 0 under valid in %0d cycles on lane 0 and %0d on lane 1",
+                   end_accepted - start_accepted, measure, rate, refused[0], refused[1]));
+    $display("FIGURE %s %0.2f", name, rate);
     // The 64-row run also checks that the pending-change store carries the
     // rate with half the rows (DR-7, whose fault gave about 1500).
-    if (figure < WL_TARGET)
-      fail($sformatf("sustained rate %0d descriptors per 1000 port cycles over %0d rows is below %0d",
-                     figure, 16 * vcs, WL_TARGET));
+    if (longint'(end_accepted - start_accepted) * 1000 < longint'(WL_TARGET) * measure)
+      fail($sformatf("sustained rate %0.2f descriptors per 1000 port cycles over %0d rows is below %0d (refused %0d on lane 0, %0d on lane 1)",
+                     rate, 16 * vcs, WL_TARGET, refused[0], refused[1]));
 
     // return the last credits, then idle with the clocks running
     workload_stop();
