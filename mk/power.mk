@@ -14,7 +14,7 @@ POWER_JOBS  ?= 3
 # ----------------------------------------------------------------------------
 # Idle against sustained-workload power
 # ----------------------------------------------------------------------------
-# Fails on a ratio above 15%, a missing input, a failing run or an activity
+# Fails on a ratio above 15% at SS, a missing input, a failing run or an activity
 # annotation below 95% of the pins. A missing SPEF only prints a note. The
 # script writes its own log, so no pipe hides its exit code.
 .PHONY: target-power

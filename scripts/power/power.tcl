@@ -8,7 +8,7 @@ set activity $::env(POWER_ACTIVITY)
 set scope    $::env(POWER_SCOPE)
 set result   $::env(POWER_RESULT)
 
-# Libraries, typical corner
+# Libraries of the corner
 foreach file $::env(POWER_LIBERTY) {
   read_liberty $file
 }
