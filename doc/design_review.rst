@@ -57,8 +57,8 @@ DR-6  high     With the ingress gate closed at idle,    Pin registers, ready flo
                reset with the gates closed leaves queue (spec 4).                                  start
                pointers at power-up values.
 DR-7  high     A 16-slot pending buffer admits one new  One pending entry per row, so no change    workload (desc_per_kcycle 2000
-               row a cycle, so with 128 active rows it  waits for storage, and a sustained         over 128 rows), rows64 (1998
-               carries 1.29 G/s against 1.70 G/s. A     workload over all 128 rows (spec 1.5,      against a bar of 1995, spec 8.8)
+               row a cycle, so with 128 active rows it  waits for storage, and a sustained         over 128 rows), rows64 (judged
+               carries 1.29 G/s against 1.70 G/s. A     workload over all 128 rows (spec 1.5,      exactly at 2000, spec 8.8)
                16-row workload hid it.                  8.6).
 DR-8  high     Offsets 0 and 63 with alternating picks  Offsets are 5 bits (0 to 31), and RQ_DEPTH Release-queue depth, model sweep
                make half the frames wait about 62       is 16 from the model's occupancy at the    (runs A and C), workload
@@ -100,11 +100,11 @@ DR-15 high     The deskew time base stops when the      One cycle count on an un
 The counterexamples CE-1 to CE-6 of the protocol models (spec 9.3) are
 testbench scenarios of the review run, at offsets 0 and 31. The testbench runs
 workload, rows64, exchange, deskew, credit, axi, reset_mid, reset_min (two
-seeds), review and vectors all pass on the retimed RTL. DR-7's store is fixed,
-but rows64 gives 1998 against the requirement's 2000, because the release
-queue fills over 64 rows. The run is barred at 1995, which still catches the
-16-slot pending buffer of DR-7 (about 1500), and the shortfall is open in spec
-8.8.
+seeds), review and vectors all pass on the retimed RTL. DR-7's store is fixed.
+Over 64 rows the release queue, not the store, limits the rate, which misses
+the requirement's 2000 over many seeds (spec 8.7 and 8.8). The 64-row run is
+judged exactly at 2000, so it also catches the 16-slot pending buffer of DR-7
+(about 1500).
 
 
 1.1 Clock-tree trunks
@@ -569,7 +569,7 @@ LOOK stage                  about 130 ps of slack in RVT      about 230 ps, with
                                                               member mux moved to CORR and PICK
 one-cycle credit row write  about 70 ps before skew           about 80 ps by hand, 0 to 80 ps       8.2
                                                               before wires when mapped, open
-latency                     9 of 13 core cycles               10 of 13, 9 for a hit that passes the 8.3
+latency                     9 of 13 core cycles               11 of 13, 9 for a hit that passes the 8.3
                                                               queue
 CDC FIFO depth              8 entries cover the pointer loop  a loop of 6 entries, 7.3 port cycles  8.4
                                                               from the pin, against 8

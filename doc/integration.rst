@@ -375,14 +375,16 @@ afbb1f9, in both modes at every corner that the sign-off checks. Run P22,
 them again. The hold
 figure is the area of hold-repair cells as a share of the standard-cell area.
 The power figure is the standard-cell power with the clocks running and no
-traffic, as a share of that under the sustained workload. Figures that pass
-through the register files rest on their typical view and are estimates.
+traffic, as a share of that under the sustained workload, read at TT. The
+target holds at SS, where the ratio has not been measured on the layout yet.
+Figures that pass through the register files rest on their typical view and
+are estimates.
 
 ====================== ======================= ============ =====================================
 Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
 Hold-repair cell area  5.66%                   8%           Tacora-TRK specification, section 8.9
-Idle to workload power 7.51%                   15%          Idle-power check, section 1
+Idle to workload power 7.51% at TT, SS open    15% at SS    Idle-power check, section 1
 Sign-off verdict       SIGNOFF PASS (P21)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 

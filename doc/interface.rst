@@ -93,10 +93,11 @@ Bits     Field      Meaning
 95:87    handle     frame handle, carried to the decision
 ======== ========== ===============================================
 
-The exchange is identified by (s_id, d_id, ox_id). The ingress cluster must
-place lane 0 on ports 0 to 7 and lane 1 on ports 8 to 15, so that every frame
-of one exchange uses one lane. A descriptor whose ``port`` field is not on its
-lane is still processed, and is counted in the lane's misroute counter.
+The exchange is identified by (s_id, d_id, ox_id). Every frame of one exchange
+must carry the same vc. The ingress cluster must place lane 0 on ports 0 to 7
+and lane 1 on ports 8 to 15, so that every frame of one exchange uses one
+lane. A descriptor whose ``port`` field is not on its lane is still processed,
+and is counted in the lane's misroute counter.
 
 2.2 Decision
 ------------
@@ -172,43 +173,52 @@ never less than the true latency.
 ----------
 
 The configuration port is an AXI4-Lite slave with a 12-bit byte address and
-32-bit data. Registers are word aligned; address bits 1:0 are ignored. The slave takes
-one write and one read at a time, and registers every input at the pin. When
-``cfg_awvalid`` and ``cfg_wvalid`` are both 1 at clk_cfg edge k and no write
-response is waiting, ``cfg_awready`` and ``cfg_wready`` rise after edge k + 1,
-the address and data transfer at edge k + 2, the register takes the new value
-at edge k + 2 and ``cfg_bvalid`` rises after edge k + 2. When ``cfg_arvalid``
-is 1 at edge k and no read data is waiting, ``cfg_arready`` rises after edge
-k + 1, the address transfers at edge k + 2, and ``cfg_rvalid`` rises with
-``cfg_rdata`` after edge k + 2. ``cfg_bready`` and ``cfg_rready`` act on the
-response valid without a pin register, so that a master that holds them at 1
-takes each response once; with ``dec{n}_ready`` they are the exceptions to the
-port-register rule of section 1. Every response is OKAY. A read of an unmapped address returns 0. A write to an
-unmapped or read-only address changes nothing. Byte strobes select the bytes
-written in read-write registers. A command register (DBG_CTRL, CNT_CLEAR)
-acts on any write with a nonzero strobe.
+32-bit data. Registers are word aligned; address bits 1:0 are ignored. The
+slave takes one write and one read at a time, and registers every input at the
+pin. When ``cfg_awvalid`` and ``cfg_wvalid`` are both 1 at clk_cfg edge k and
+no write response is waiting, ``cfg_awready`` and ``cfg_wready`` rise after
+edge k + 1, the address and data transfer at edge k + 2, the register takes
+the new value at edge k + 2 and ``cfg_bvalid`` rises after edge k + 2. When
+``cfg_arvalid`` is 1 at edge k and no read data is waiting, ``cfg_arready``
+rises after edge k + 1, the address transfers at edge k + 2, and
+``cfg_rvalid`` rises with ``cfg_rdata`` after edge k + 2. ``cfg_bready`` and
+``cfg_rready`` act on the response valid without a pin register, so that a
+master that holds them at 1 takes each response once; with ``dec{n}_ready``
+they are the exceptions to the port-register rule of section 1. Every response
+is OKAY. A read of an unmapped address returns 0. A write to an unmapped or
+read-only address changes nothing. Byte strobes select the bytes written in
+read-write registers. A command register (DBG_CTRL, CNT_CLEAR) acts on any
+write with a nonzero strobe and takes its fields from the whole write word.
+
+A CNT_CLEAR write clears every counter at the two core edges after its write
+edge k + 2, and events at those edges are not counted. A read whose address
+transfers at that edge returns the count before the clear, and a read that
+transfers at edge k + 3 or later returns the cleared count.
 
 4.2 Register map
 ----------------
 
 The registers are listed below by address. RW registers reset to the value
-given; RO registers show the state described.
+given, and RO registers show the state described. Bits that hold no field
+read 0 and ignore writes.
 
 =============== =============== ===== ============ ===========================================================
 Address         Name            Type  Reset        Content
 =============== =============== ===== ============ ===========================================================
 0x000           ID              RO    0x5452_4B01  block identifier
-0x004           STATUS          RO    --           bit 0 sweep: tables are being cleared after rst_core_n;
-                                                   bit 1 dbg_busy: a table debug read is in progress
+0x004           STATUS          RO    --           bit 0 sweep: the core is in reset, or is clearing the
+                                                   tables after rst_core_n; bit 1 dbg_busy: a table debug
+                                                   read is in progress
 0x008           HASH_SEED0      RW    0x0000_0000  CRC seed of lane 0
 0x00C           HASH_SEED1      RW    0x0000_0000  CRC seed of lane 1
 0x010           AGE_CTRL        RW    0x00FF_03FF  bits 15:0 epoch_len: the epoch counter advances every
                                                    epoch_len + 1 core cycles; bits 23:16 lifetime in epochs
 0x014           DBG_CTRL        W     --           starts a table debug read: bits 6:0 row, bits 10:8 table
-                                                   (0 xt0a, 1 xt0b, 2 xt1a, 3 xt1b, 4 credit table)
+                                                   (0 xt0a, 1 xt0b, 2 xt1a, 3 xt1b, 4 credit table, 5 to 7
+                                                   read as 0); reads 0
 0x018           DBG_DATA_LO     RO    0            bits 31:0 of the word last read by DBG_CTRL
 0x01C           DBG_DATA_HI     RO    0            bits 63:32 of that word
-0x020           CNT_CLEAR       W     --           sets every counter to 0
+0x020           CNT_CLEAR       W     --           sets every counter to 0 (section 4.1); reads 0
 0x040 + 0x20n   DESC{n}         RO    0            descriptors read by lane n from its ingress FIFO
 0x044 + 0x20n   HIT{n}          RO    0            lane n decisions with flag hit
 0x048 + 0x20n   BOUND{n}        RO    0            lane n decisions with flag bound
@@ -273,9 +283,10 @@ The decision for a routed trunk with at least one member is made as follows.
 * A trunk in frame-level mode picks the member with the most credit, with flag
   frame. It neither reads nor writes the exchange table.
 * Otherwise a valid entry of the set hits when its tag and trunk match, its
-  member is below the trunk's member count, and it has not aged out. The frame
-  goes to the bound member with flag hit. Its age is set to the epoch counter
-  and its frame count is increased.
+  member is below the trunk's member count, and it has not aged out. Where
+  more than one way hits, the lowest is taken. The frame goes to the bound
+  member with flag hit. Its age is set to the epoch counter and its frame
+  count is increased.
 * On a miss, the lowest free way (invalid, or aged out) is bound to the member
   with the most credit, with flag bound.
 * On a miss with no free way, the member comes from the static hash, with flag
@@ -301,15 +312,20 @@ lanes are not ordered against each other.
 Every routed frame, hits included, leaves only when it is the oldest queued
 frame of its trunk and VC in the lane, no earlier frame of that trunk and VC
 on a member with a larger offset is still between the release queue and the
-port, and its arrival lies after its deskew limit. A frame that meets these
-rules when it reaches the release queue passes without entering it; any other
-frame waits there. The
-limit is the latest live deskew time of the row when the frame is enqueued,
-raised by each later departure of the same lane on that row. A no_route frame
-is never held.
+port, and its arrival lies after its deskew limit. The limit is the latest
+live deskew time of the row when the frame is enqueued, raised by each later
+departure of the same lane on that row.
+
+A routed frame passes the release queue without entering it only when it is
+a hit that meets these rules as it reaches the queue, with nothing of its
+trunk and VC queued in the lane, and no queued frame is released in the same
+cycle. Every other routed frame takes an entry, and reaches the decision FIFO
+at the earliest two cycles later than a frame that passes. A no_route frame
+is never held. It passes, or takes an entry that is eligible at once.
 
 Without contention and without deskew hold, a descriptor is written into the
-decision FIFO at most 13 core cycles after it is read from the ingress FIFO.
+decision FIFO at most 13 core cycles after it is read from the ingress FIFO,
+whether it passes the release queue or takes an entry.
 
 5.3 Reset at the ports
 ----------------------

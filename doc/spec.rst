@@ -24,7 +24,7 @@ CRC, routes the domain to a trunk, looks the exchange up in its own 4-way,
 512-entry exchange table and picks a member. A hit keeps the bound member. A
 miss binds the member with the most credit, and a miss on a full set takes the
 static hash. A trunk in frame-level mode picks by credit for every frame. The
-decision then passes the lane's release queue, which holds it until the
+decision then goes through the lane's release queue, which holds it until the
 member's deskew offset puts its arrival behind every earlier frame of the same
 trunk and VC in the lane. The decision leaves through the lane's decision FIFO
 as a 64-bit word.
@@ -46,7 +46,13 @@ are 16 trunks of up to four members and 8 VCs, so 128 rows.
 
 Each unit below is one module in one file of the RTL. The release-queue depth
 is the parameter ``RQ_DEPTH`` of ``tacora_trk`` (20 by default, 8 to 20
-allowed), passed down to both lanes.
+allowed), passed down to both lanes. The rate of section 8.8 is stated at the
+default of 20, where it holds over 128 rows and is missed over 64 rows and for
+runs of frames of one exchange (section 8.8). A smaller depth refuses more
+descriptors, as section 8.7 gives. At 8 entries the sustained workload reads
+1982.25 to 1992.35 descriptors per 1,000 clk_port cycles over 128 rows and
+1912.25 to 1942.90 over 64 rows (run W2 of the run record Sustained rate
+over many seeds).
 
 ====================== ========== =================================================================
 Module                 Clock      Content
@@ -91,8 +97,8 @@ Cycle Stage   Work
 7     POST    debit sent, exchange entry written back, decision word, egress port and
               offset selected by the registered member, stamps of the cycle added to the
               limit
-8     RQ      release-queue enqueue, or a hit that is eligible at once loaded into the
-              release buffer
+8     RQ      release-queue enqueue, or a frame that passes the queue (section 1.9)
+              loaded into the release buffer
 9     GRANT   oldest stored frame that is eligible in the next cycle registered as the
               grant
 10    REL     granted frame loaded into the release buffer
@@ -142,11 +148,14 @@ mod 256 is greater than the configured lifetime. The epoch counter advances
 every epoch_len + 1 core cycles (AGE_CTRL), and a shorter epoch_len takes
 effect at once.
 
-On a hit the hit way is written back with the new age and frame count. On a
-miss the lowest free way (invalid or aged out) is bound to the member with the
-most credit, with a frame count of 1. A miss on a full set uses the static
-member and writes nothing. A trunk in frame-level mode neither reads nor
-writes the table.
+A way whose member lies at or above a reduced member count neither hits nor is
+free, so the exchange binds again, and once the count is restored two ways of
+the set can hit with different members. Where more than one way hits, the
+lowest is taken. On a hit the hit way is written back with the new age and
+frame count. On a miss the lowest free way (invalid or aged out) is bound to
+the member with the most credit, with a frame count of 1. A miss on a full set
+uses the static member and writes nothing. A trunk in frame-level mode neither
+reads nor writes the table.
 
 The write is made in POST, one cycle after PICK. The macro read at the end of
 CFG misses the write that lands at the same edge, since a same-edge read
@@ -203,7 +212,11 @@ The credit unit writes one row per cycle in three steps, each one cycle long.
   scan pointer. The row with 8 or more debits is found one cycle ahead from the
   store, leaving out the rows in the select and snapshot steps, so the select
   starts from flops. A row found late costs only a slot, since every snapshot
-  is exact.
+  is exact. A word read from the credit-return FIFO in core cycle r is
+  written with its row at the end of cycle r + 3, one cycle later for each
+  word ahead of it in the return buffer and for each cycle in which another
+  row with 8 or more pending debits on a member, or a debug read of the
+  credit table, takes the select.
 * Snapshot (cycle c) reads the row from ctu and moves the row's entry into the
   update, clearing it at the end of c, so every change is either in that
   snapshot or still in the store.
@@ -320,9 +333,9 @@ an old time never appears inside the 64-cycle window ahead of ``now``.
 1.9 Release queue and deskew
 ----------------------------
 
-Every routed frame passes its lane's release queue. On its way there the frame
-gathers its limit, the latest deskew time of any member of its row that is
-live and has not yet passed. LOOK samples the row's pending departure time
+Every routed frame goes through its lane's release queue. On its way there the
+frame gathers its limit, the latest deskew time of any member of its row that
+is live and has not yet passed. LOOK samples the row's pending departure time
 from the store and takes the stamps still on their way to it, from the credit
 unit's stamp register and from both lanes. CORR adds the committed times of
 the row's live members from the credit word. Every later stage, POST and the
@@ -353,14 +366,13 @@ the queue, one per cycle, while the release buffer has room and an in-flight
 record is free. A hit that is eligible when it reaches RQ, with nothing of its
 row queued in the lane, passes to the release buffer without taking an entry
 when no queued frame is released in the same cycle. Every other routed frame
-takes an entry. A frame that is eligible at once but takes an entry is
-granted in the next cycle and leaves at the REL after it, so it gains two
-cycles of latency and keeps its order. Those cycles are the only difference
-at the ports from the Tacora-TRK interface, section 5.2, which lets every
-such frame pass. A hit on the same member as the lane's previous frame of its
-row is held only when the row's limit, which can include a departure of the
-other lane, lies ahead of its arrival, and then for 31 cycles at most. A no_route frame is never held. It passes at once, or takes an
-entry that is eligible at once, and it may pass queued frames.
+takes an entry. A frame that is eligible at once but takes an entry is granted
+in the next cycle and leaves at the REL after it, so it gains two cycles of
+latency and keeps its order. A hit on the same member as the lane's previous
+frame of its row is held only when the row's limit, which can include a
+departure of the other lane, lies ahead of its arrival, and then for 31 cycles
+at most. A no_route frame is never held. It passes at once, or takes an entry
+that is eligible at once, and it may pass queued frames.
 
 While the decision link runs, a frame that is the oldest of its row waits at
 most for the largest offset difference of its trunk (31 cycles) plus the
@@ -426,15 +438,26 @@ so that a master holding them at 1 takes each response once.
 
 Counters live in ``tacora_config`` but count on clk_core. Each event is
 registered once before it reaches its counter, because the counters sit far
-from the lanes, so a counter steps one core cycle after its event. PORT_DESC{p}
-steps one core cycle later again, because its port decode is registered as
-well. A counter is split into four bytes, and the carry into each upper byte
-comes from registered flags of the bytes below it, so the value is exact in
-every cycle and a read returns the count as it stands at the read edge.
-CNT_CLEAR reaches the counters as a pulse one clk_cfg cycle wide. The table
-debug read is a four-phase handshake (dbg_req from clk_cfg, dbg_ack from
-clk_core) across the same boundary, and the core holds dbg_data stable while
-dbg_ack is 1.
+from the lanes, and the port decode of PORT_DESC{p} is registered as well.
+Each counter steps at the core edge given below.
+
+==================== ==================================================================
+Counter              Steps at
+==================== ==================================================================
+DESC{n}, MISROUTE{n} second core edge after the ingress FIFO read edge (the end of RD)
+PORT_DESC{p}         third core edge after the ingress FIFO read edge
+HIT{n} to NOROUTE{n} second core edge after the end of PICK
+STALL{n}             second core edge after the end of each cycle in which PICK held
+CRD_WORDS            first core edge after the row write that applies the return word
+==================== ==================================================================
+
+A counter is split into four bytes, and the carry into each upper byte comes
+from registered flags of the bytes below it, so the value is exact in every
+cycle and a read returns the count as it stands at the read edge. CNT_CLEAR
+reaches the counters as a pulse one clk_cfg cycle wide, so it clears them at
+two core edges (Tacora-TRK interface, section 4.1). The table debug read is a
+four-phase handshake (dbg_req from clk_cfg, dbg_ack from clk_core) across the
+same boundary, and the core holds dbg_data stable while dbg_ack is 1.
 
 2 Clocks and modes
 ==================
@@ -506,17 +529,18 @@ mux. In functional mode scan_en is 0.
 2.5 Scan chains
 ---------------
 
-The 19,156 scan flops (SDFHx1) form eight chains of 2,394 or 2,395 flops,
-from scan_in[n] to scan_out[n], with a BUFx4 at each port. The flops are
-ordered along a Hilbert curve over the core, the clk_port flops first, then
-clk_core and clk_cfg, each domain running the curve in the direction that
+The scan flops (SDFHx1) form eight chains from scan_in[n] to scan_out[n], with
+a BUFx4 at each port. The flop count and chain length of the layout that is
+handed off are given in the Tacora-TRK integration notes, section 4. The flops
+are ordered along a Hilbert curve over the core, the clk_port flops first,
+then clk_core and clk_cfg, each domain running the curve in the direction that
 starts where the last one ended, and the order is cut into eight equal parts.
-Two chains pass from one clock tree to another, and each passage has a
-DLLx1 lockup latch on the launching flop's clock. The latch is open while
-the clock is low, so it adds no shift cycle and holds the launched bit
-through the next rising edge on the far tree. The stages of every
-synchronizer stay next to each other in their own order, so a first stage
-feeds only its second stage and no chain ends on a first stage.
+Two chains pass from one clock tree to another, and each passage has a DLLx1
+lockup latch on the launching flop's clock. The latch is open while the clock
+is low, so it adds no shift cycle and holds the launched bit through the next
+rising edge on the far tree. The stages of every synchronizer stay next to
+each other in their own order, so a first stage feeds only its second stage
+and no chain ends on a first stage.
 
 SDFHx1 has only the QN output, so each flop inverts. A bit shifted into a
 chain of L flops leaves it L cycles later, inverted when L is odd. In
@@ -567,8 +591,8 @@ Reset       Clears                                             Ports during the 
 rst_core_n  both lanes, release queues, in-flight records,     ing{n}_ready and crd_ready 0 until the sweep
             credit unit and pending-change store, cycle count, ends, dec{n}_valid 0, AXI usable
             epoch counter, counters, both sides of all five
-            FIFOs, then the four exchange tables and the
-            credit table by the sweep
+            FIFOs, decision output stages, then the four
+            exchange tables and the credit table by the sweep
 rst_port_n  pin registers, ready flops, output stages,         ing{n}_ready, crd_ready and dec{n}_valid 0,
             departure counts, both sides of all five FIFOs,    AXI usable
             both lanes, release queues, in-flight records
@@ -598,11 +622,11 @@ the read is made after the sweep, so it returns the cleared word.
 
 When rst_core_n ends, the sweep writes zeros to all 128 rows of the four
 exchange macros and the three credit copies, one row per cycle, so 128 core
-cycles. STATUS.sweep reads 1 meanwhile. ing{n}_ready and crd_ready stay 0 until
-the sweep ends, so no descriptor or return meets a table that is not yet
-clear. The sweep has its own root gate, and the gates of the units whose macro
-clock pins it drives are opened for its duration. A new rst_core_n restarts
-it.
+cycles. STATUS.sweep reads 1 from a few core cycles after rst_core_n falls
+until the sweep ends. ing{n}_ready and crd_ready stay 0 until the sweep ends, so no
+descriptor or return meets a table that is not yet clear. The sweep has its
+own root gate, and the gates of the units whose macro clock pins it drives are
+opened for its duration. A new rst_core_n restarts it.
 
 3.4 Minimum lengths
 -------------------
@@ -1358,46 +1382,59 @@ every further lost cycle refuses one descriptor. A cycle is lost when the
 oldest frame of every queued row is held by deskew, waiting for a slower
 frame of its row to depart or for the offset difference after it. A queue of
 64 entries absorbs all of them and reaches 25 entries over 100,000 cycles at
-64 rows, so each allowed depth refuses a few descriptors in a long run. The
-figures below are those of the run record Release-queue depth at 64 rows
-(runs H to K of the model and the testbench's 64-row run at seeds 1 to 48).
-Refused is per 10,000 port cycles, and below 2000 counts the windows whose
-rounded figure is below 2000.
+64 rows (run J below), so every allowed depth refuses descriptors over 64
+rows in a long run, and every depth below 20 also over 128 rows.
 
-=============================== ======== ========== ========= =========== =========
-Run                             RQ_DEPTH Figure     Refused   Below 2000  Mean occ.
-=============================== ======== ========== ========= =========== =========
-I, 128 rows, 24 x 10,000        12       1999.53    4.8       8 of 24     8.65
-I, 128 rows, 24 x 10,000        16       2000.00    0         0 of 24     8.45
-K, 128 rows, 4 x 100,000        16       2000.00    0.1                   10.77
-H, 64 rows, 24 x 10,000         16       1998.77    12.3      15 of 24    13.32
-H, 64 rows, 24 x 10,000         18       1999.72    2.8       2 of 24     13.51
-H, 64 rows, 24 x 10,000         20       1999.95    0.5       1 of 24     13.49
-J, 64 rows, 4 x 100,000         16       1998.55    14.6                  14.63
-J, 64 rows, 4 x 100,000         20       1999.92    1.0                   16.78
-RTL rows64, 48 x 10,000         16       1998.55    14.5      35 of 48
-RTL rows64, 48 x 10,000         18       1999.70    3.0       9 of 48
-RTL rows64, 48 x 10,000         20       1999.94    0.6       2 of 48
-=============================== ======== ========== ========= =========== =========
+The reference model's figures are those of the run record Release-queue
+depth at 64 rows (runs H to K). Refused is per 10,000 port cycles, and the
+figure is the mean over the seeds.
 
-The figure is the mean over the seeds. Over 128 rows 16 entries already
-refuse nothing in the testbench's window. The earlier sweep of the run record Release-queue depth, model sweep released a
-stored frame one cycle after its enqueue and reused a freed entry at once,
-so it kept each frame one cycle less than the RTL and gave 1999.5 over 64
-rows where the RTL gives 1998.55.
+=============================== ======== ========== ========= =========
+Run                             RQ_DEPTH Figure     Refused   Mean occ.
+=============================== ======== ========== ========= =========
+I, 128 rows, 24 x 10,000        12       1999.53    4.8       8.65
+I, 128 rows, 24 x 10,000        16       2000.00    0         8.45
+K, 128 rows, 4 x 100,000        16       2000.00    0.1       10.77
+H, 64 rows, 24 x 10,000         16       1998.77    12.3      13.32
+H, 64 rows, 24 x 10,000         18       1999.72    2.8       13.51
+H, 64 rows, 24 x 10,000         20       1999.95    0.5       13.49
+J, 64 rows, 4 x 100,000         16       1998.55    14.6      14.63
+J, 64 rows, 4 x 100,000         20       1999.92    1.0       16.78
+=============================== ======== ========== ========= =========
+
+The RTL's figures come from the testbench's workload runs at many seeds,
+each judged exactly over 20,000 port cycles after the warm-up (target-rate,
+runs W1 to W4 of the run record Sustained rate over many seeds). Windows
+counts the windows that refused at least one descriptor.
+
+======== ======== ========== ========== ========= ============
+RQ_DEPTH Rows     Mean       Lowest     Refused   Windows
+======== ======== ========== ========== ========= ============
+8        128      1986.66    1982.25    133.4     48 of 48
+8        64       1927.12    1912.25    728.8     48 of 48
+12       128      1999.50    1997.55    5.0       46 of 48
+12       64       1990.07    1984.65    99.3      48 of 48
+16       128      1999.99    1999.60    0.09      2 of 48
+16       64       1998.63    1994.20    13.7      48 of 48
+20       128      2000.00    2000.00    0         0 of 120
+20       64       1999.89    1998.00    1.13      55 of 120
+======== ======== ========== ========== ========= ============
+
+The earlier sweep of the run record Release-queue depth, model sweep
+released a stored frame one cycle after its enqueue and reused a freed entry
+at once, so it kept each frame one cycle less than the RTL and gave 1999.5
+over 64 rows where the RTL gives 1998.63 (run W4).
 
 Over 64 rows each row carries twice the traffic. Deskew holds meet more often,
 frames of one row wait behind each other, and the release queue fills, so the
-queue rather than the store sets the rate. The testbench's 64-row run reads
-1998 at 16 entries and 2000 from 17 entries up at its own seed, but only 19
-and 20 entries keep its window at 2000 in all but 2 of 48 seeds. A change of
-the release rules at 16 entries does not close the gap. Granting in the cycle
-of eligibility, an enq_ready that counts the entry freed in its own cycle and
-a limit from the lane's own departures only, all together, still refuse 3.2
-descriptors per window in the model. RQ_DEPTH is therefore 20, the largest
-allowed depth. Against 16 entries it adds about 1,000 flops and 5,000 cells
-to the two lanes (section 8.10), and over 100,000 cycles it still refuses
-about one descriptor in 10,000 port cycles (section 8.8).
+queue rather than the store sets the rate. A change of the release rules at
+16 entries does not close the gap. Granting in the cycle of eligibility, an
+enq_ready that counts the entry freed in its own cycle and a limit from the
+lane's own departures only, all together, still refuse 3.2 descriptors per
+window in the model. RQ_DEPTH is therefore 20, the largest allowed depth.
+Against 16 entries it adds about 1,000 flops and 5,000 cells to the two lanes
+(section 8.10), and over 64 rows it still refuses 1.13 descriptors in 10,000
+port cycles (section 8.8).
 
 8.8 Throughput
 --------------
@@ -1408,16 +1445,20 @@ The block must accept two descriptors per clk_port cycle, one on each lane
 absorb holds. Short holds are taken up by the ingress FIFO without a fall of
 ready.
 
-The figure is ``FIGURE desc_per_kcycle N``, the descriptors accepted by both
-lanes per 1,000 clk_port cycles over at least 10,000 cycles of the sustained
-workload after a warm-up of at least 2,000 cycles. The target is 2000, which
-means that ready never falls on either lane during the measured cycles. It is
-stated for the sustained workload below, over 128 rows, where the testbench's
-workload run gives 2000 on the RTL. The same
-run fails on any decision written more than 13 core cycles after its ingress
-FIFO read without contention and without deskew hold, and on any frame of one
-trunk and VC in one lane that arrives (departure plus offset) before a frame
-read ahead of it. The sustained workload is set as below.
+The target is 2000 descriptors accepted by both lanes per 1,000 clk_port
+cycles, which means that ready never falls on either lane, in every workload
+and over any number of rows. The figure is printed to two decimals
+(``FIGURE desc_per_kcycle R`` over 128 rows, ``desc_per_kcycle_rows64`` over
+64 rows) with the refused cycles of each lane, over the measured window of
+the sustained workload after a warm-up of 2,000 cycles, and the run fails on a
+single refused descriptor. The testbench's workload and 64-row runs measure
+10,000 cycles at one seed each. target-rate runs each workload of the table
+below at 120 seeds over 20,000 cycles each (scripts/bench/rate.py). The
+workload run also fails on any decision written more than 13 core cycles
+after its ingress FIFO read without contention and without deskew hold, and
+on any frame of one trunk and VC in one lane that arrives (departure plus
+offset) before a frame read ahead of it. The sustained workload is set as
+below.
 
 =================== ===========================================================================
 Item                Setting
@@ -1432,6 +1473,9 @@ ingress             one descriptor offered on each lane in every clk_port cycle,
                     until taken, the eight ports of a lane in turn, each port sending every
                     frame from one of its eight open exchanges at random, a quarter of them
                     new
+sequences           in the runs of one exchange (``+sequence_mean=M``), each port keeps the
+                    chosen exchange for a run of frames of geometric length with mean M, and
+                    then chooses the next as above
 ageing              AGE_CTRL at its reset value in the testbench, epoch_len 255 and lifetime
                     15 in the model runs
 credit              32 per member at start, then one credit for every routed decision,
@@ -1439,22 +1483,32 @@ credit              32 per member at start, then one credit for every routed dec
 decision ports      ready always 1
 =================== ===========================================================================
 
-The exchanges of a port are interleaved. Sequences of several frames of one
-exchange sent back to back are not carried at full rate at any allowed depth,
-because on a frame-level row each step to a smaller offset waits for the
-earlier frame's departure and the offset difference, about 40 core cycles
-from 31 to 0. The model gives 1973 at 16 entries for sequences of mean length
-2 (run L of the run record Release-queue depth at 64 rows).
+At the default depth of 20 the target is met over 128 rows and missed over
+64 rows and for runs of one exchange, as the table below gives (run W1 of
+the run record Sustained rate over many seeds, 120 windows of 20,000 port
+cycles each). Refused is per 10,000 port cycles, and Windows counts the
+windows that refused at least one descriptor.
 
-The requirement asks for two descriptors per clk_port cycle without a
-condition on the rows. Over 64 rows deskew holds meet more often and the
-release queue fills (section 8.7). At 20 entries the testbench's 64-row run
-reads 2000, and over seeds 1 to 48 it reads 1999 in 2 seeds and 2000 in the
-others. The model gives 1999.92 over 100,000 cycles, so ready still falls
-about once in 10,000 port cycles of a long run. The 64-row run, the second
-check of DR-7, is barred at 2000 like the workload run, which also catches a
-pending-change store that limits the rate (the 16-slot pending buffer of DR-7
-gives about 1500 there).
+====================================== ========== ========== ========= ========== ========
+Workload                               Mean       Lowest     Refused   Windows    Target
+====================================== ========== ========== ========= ========== ========
+128 rows, interleaved exchanges        2000.00    2000.00    0         0 of 120   met
+64 rows, interleaved exchanges         1999.89    1998.00    1.13      55 of 120  missed
+128 rows, runs of one exchange, mean 2 1991.01    1979.90    89.9      120 of 120 missed
+128 rows, runs of one exchange, mean 3 1944.42    1905.20    555.8     120 of 120 missed
+====================================== ========== ========== ========= ========== ========
+
+Over 64 rows deskew holds meet more often and the release queue fills
+(section 8.7). The testbench's 64-row window at its own seed refuses no
+descriptor, so the miss shows only over many seeds. The 64-row run is also
+the second check of DR-7, since a pending-change store that limits the rate
+fails it (the 16-slot pending buffer of DR-7 gives about 1500 there).
+
+Runs of frames of one exchange are not carried at full rate at any allowed
+depth, because on a frame-level row each step to a smaller offset waits for
+the earlier frame's departure and the offset difference, about 40 core cycles
+from 31 to 0. The reference model gives 1973 at 16 entries for a mean run of
+2 (run L of the run record Release-queue depth at 64 rows).
 
 8.9 Hold budget
 ---------------

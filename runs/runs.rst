@@ -111,4 +111,6 @@ with LVT cells allowed in placement repair; P4 is the RTL of the second
 retiming with the P3 flow, and P5 the netlist of P4 with SLVT cells allowed
 as well. The model sweep that set RQ_DEPTH is the record 'Release-queue
 depth, model sweep', and the record 'Release-queue depth at 64 rows' repeats
-it with the release timing of the RTL.
+it with the release timing of the RTL. The testbench runs W1 to W4, which
+judge the sustained rate over many seeds and depths, are the record
+'Sustained rate over many seeds'.

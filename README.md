@@ -80,8 +80,12 @@ Release 1.5 is commit 627afd0. `make signoff` on it in a clean clone with
 an empty build folder (run P22, record 'Run P22, make signoff from an
 empty build') built every stage from synthesis to the final database, the
 GDS and the hand-off views, and ended SIGNOFF PASS, with 30 checks passed
-in both modes at every corner, and every target script passed, so the
-block is signed off at its targets. Every figure that the sign-off records
+in both modes at every corner, and every target script of that commit
+passed. Its bench reads the rate in one window at one seed, and its
+idle-power ratio was read at TT. Judged exactly over many seeds, the rate
+misses over 64 rows and for runs of frames of one exchange (run W1), and
+the ratio at SS has not been measured on the layout, so the block is not
+signed off at every target, and signoff/pending lists those three items. Every figure that the sign-off records
 equals run P21's, and the rebuilt views equal the committed ones. Commit
 c15e72e adds a last step to the swap stage that reads hold again in shift
 (flow/swap_shift.tcl) and writes nothing to the database. Run P22 ran the
@@ -115,25 +119,30 @@ the tree' and 'Runs P12, P13 and P14, release 1.0'.
 ## Targets
 
 Release 1.5: figures from run P22 at commit 627afd0 unless named. They
-equal run P21's (commit afbb1f9, from stored databases) in every figure.
+equal run P21's (commit afbb1f9, from stored databases) in every figure. The
+throughput figures come from run W1 (target-rate at commit d045647, record
+'Sustained rate over many seeds'). The register files have only a typical
+timing view, so every setup, hold, skew and insertion figure at SS and FF
+that passes through them is an estimate (specification section 2.1), and
+the table marks them so.
 
 | Target (specification) | Measured | Source |
 |---|---|---|
-| clk_core 1.125 GHz, no negative setup slack at SS | +5.4 ps, extracted, after the swap stage took 18 clock gates and 1,313 cells to SLVT (routed: -67.5 ps, TNS -5.00 ns) | signoff slack; swap stage |
-| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | met in every group (setup WNS over the design +5.4 ps) | signoff slack |
-| hold in both modes at every corner | met: worst +1.4 ps at FF and +5.9 ps at TT, in func and in shift | signoff slack |
-| skew 80 ps or less within each domain | clk_core 60.5 ps at SS and 54.5 ps at FF, clk_cfg 42.8 and 31.7, clk_port 53.4 and 37.3, the shift clock 60.5 ps at SS and 57.4 ps at FF (met) | target-clocks, extracted |
-| insertion delay 350 ps or less on every clock | clk_core 341.8 ps at SS on lane 1's xt1a write clock, clk_cfg 337.5 ps and clk_port 338.9 ps (met; run P20: 352.8 ps) | target-clocks, extracted |
+| clk_core 1.125 GHz, no negative setup slack at SS | estimate: +5.4 ps, extracted, after the swap stage took 18 clock gates and 1,313 cells to SLVT (routed: -67.5 ps, TNS -5.00 ns) | signoff slack; swap stage |
+| clk_cfg 562.5 MHz and clk_port 850 MHz, no negative slack at SS | estimate: met in every group (setup WNS over the design +5.4 ps) | signoff slack |
+| hold in both modes at every corner | estimate: met, worst +1.4 ps at FF and +5.9 ps at TT, in func and in shift | signoff slack |
+| skew 80 ps or less within each domain | estimate: clk_core 60.5 ps at SS and 54.5 ps at FF, clk_cfg 42.8 and 31.7, clk_port 53.4 and 37.3, the shift clock 60.5 ps at SS and 57.4 ps at FF (met) | target-clocks, extracted |
+| insertion delay 350 ps or less on every clock | estimate: clk_core 341.8 ps at SS on lane 1's xt1a write clock, clk_cfg 337.5 ps and clk_port 338.9 ps (met; run P20: 352.8 ps) | target-clocks, extracted |
 | clock-pin slew 60 ps at TT (sign-off) | 53.7 ps at worst (met) | signoff clocks |
 | data-pin slew 320 ps | none over at any corner, worst 317.7 ps at SS (met) | signoff electrical |
 | hold-repair cells at most 8% of standard-cell area | 5.66% (1,111.8 um2) | target-hold |
-| idle power at most 15% of the workload's | 7.51% (5.021 mW idle against 66.872 mW, standard cells, TT, extracted) | target-power |
+| idle power at most 15% of the workload's, at SS | not measured at SS on the routed layout (open); at TT 7.51% (5.021 mW idle against 66.872 mW, standard cells, extracted) | target-power |
 | SLVT at most 35% of cells | 6.83% (9,193 of 134,512) | target-slvt |
 | routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
 | static IR drop 2% per rail | 2.00% on VSS (1.9986%, 14.0 mV) and 1.73% on VDD (1.7294%) | signoff ir |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620 um2 die, goal 30,500 to 30,700), aspect 1.000, 72.8% placed | target-outline, signoff goals |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
-| 2 descriptors per clk_port cycle (desc_per_kcycle 2000) | 2000 over the 128-row workload and over 64 rows (RQ_DEPTH 20) | signoff bench |
+| 2 descriptors per clk_port cycle (desc_per_kcycle 2000), RQ_DEPTH 20 | 128 rows: met, 2000.00 in all 120 windows of 20,000 port cycles. 64 rows: missed, 1999.89 on average and 1998.00 at worst, 1.13 refused per 10,000 port cycles in 55 of 120 windows. Runs of frames of one exchange over 128 rows: missed, 1991.01 (worst 1979.90) for a mean run of 2 and 1944.42 (worst 1905.20) for 3. The bench's own windows at seed 1 read 2000.00 over 128 and 64 rows | target-rate (run W1), signoff bench and goals |
 | about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,462 with buffers and ties aside, and 134,512 standard cells on the routed layout | signoff size, target-slvt |
 | mutants: 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff mutants |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff coverage |
@@ -172,9 +181,10 @@ again), and the check must fail on each.
 ## RTL freeze
 
 The RTL of runs P4 to P10 is commit 8876bde. Commit ee441e1 changes one
-parameter, RQ_DEPTH from 16 to 20, because the bench's 64-row run read 1998
-descriptors per 1,000 clk_port cycles at 16 and 2000 at 20 (record
-'Release-queue depth at 64 rows'). The bench, mutants and coverage were run
+parameter, RQ_DEPTH from 16 to 20, the largest allowed depth, because the
+bench's 64-row window read 1998 descriptors per 1,000 clk_port cycles at
+16 and 2000 at 20, rounded (record 'Release-queue depth at 64 rows'); over
+many seeds 20 entries still refuse over 64 rows (run W1). The bench, mutants and coverage were run
 again on it, and a new deskew case (commits ad7ebf8 and dcf6f3b) catches
 the mutant that the deeper queue drew. Run P11 is the first layout of it. No other RTL change was made, and the
 outline is fixed at 172.8 x 172.8 um (flow/settings.tcl).
@@ -210,9 +220,12 @@ The whole sign-off is `make signoff`: the flow to the routed layout and its
 GDS (`make final gds`), the hand-off views (`make views`), `signoff run
 signoff/tacora_trk.toml --record` in both modes at every corner, and beside
 it the project's own target scripts (target-clocks, target-hold,
-target-slvt, target-outline, target-flat, target-power and the scan shift
-simulation scan-sim), then target-ir, which holds the sign-off's static
-drop against the block's 1.5% share. Each fails on a missing input. `make
+target-slvt, target-outline, target-flat, target-power, which judges the
+idle-power ratio at SS, target-rate, which runs the sustained workloads of
+specification section 8.8 at 120 seeds and fails on any refused
+descriptor, and the scan shift simulation scan-sim), then target-ir, which
+holds the sign-off's static drop against the block's 1.5% share. Each fails
+on a missing input. `make
 hold-transition` reads the worst hold at FF in each mode with slower
 transitions at the clock pins, for the integration notes.
 
@@ -262,7 +275,8 @@ Closed (release 1.5 unless named):
 - The full-size RTL of every unit; the self-checking bench (twelve runs,
   BENCH PASS), the four-state check in Icarus, gate-level simulation of the
   final netlist, and mutants and coverage in CI. Two descriptors per
-  clk_port cycle over 64 rows with RQ_DEPTH 20.
+  clk_port cycle over 128 rows with RQ_DEPTH 20, in every window of 120
+  seeds (run W1).
 - Scan: eight chains stitched by location with lockup latches, checked in CI
   and shifted through by tb/scan on the routed netlist.
 - Setup at every corner in both modes on the routed layout (run P21), by the
@@ -323,9 +337,28 @@ Closed (release 1.5 unless named):
   against the requirements, with findings DR-40 to DR-49 in the design
   review.
 
-Open (figures from run P22 unless named). No row is left in
-signoff/pending, since release 1.5's sign-off and every target script
-pass; release 1.6 has no sign-off yet.
+Open (figures from run P22 unless named). signoff/pending holds the first
+three items below; release 1.6 has no sign-off yet.
+
+- Two descriptors per clk_port cycle over 64 rows: missed. target-rate
+  reads 1999.89 on average and 1998.00 at worst, 271 descriptors refused
+  in 2.4 million port cycles (1.13 in 10,000) in 55 of 120 windows (run
+  W1, RQ_DEPTH 20), because deskew holds meet more often over 64 rows and
+  fill the release queue (specification section 8.7). RQ_DEPTH is already
+  the largest allowed depth. The bench's own 64-row window at seed 1
+  refuses none, so the sign-off's goal passes on it (row rows64_rate).
+- Two descriptors per clk_port cycle with runs of frames of one exchange,
+  as Fibre Channel sequences send them: missed, 1991.01 on average
+  (1979.90 at worst) for a mean run of 2 and 1944.42 (1905.20) for 3 (run
+  W1), because on a frame-level row each step to a smaller offset waits for
+  the earlier frame's departure (specification section 8.8, row
+  sequence_rate).
+- Idle power at SS: target-power judges the ratio at SS from this commit
+  on, and it has not run on a routed layout at SS yet; run P22 read 7.51%
+  at TT (row idle_power_ss).
+- Smaller release-queue depths refuse more: at 8 entries 1986.66 over 128
+  rows and 1927.12 over 64 rows on average (runs W2 to W4, specification
+  sections 1.2 and 8.7).
 
 - Release 1.6 is not signed off: no `make signoff` of its flow has run to
   the end. Run P23 reached the grt stage, which did not end (below).
