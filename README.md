@@ -266,7 +266,8 @@ Closed (release 1.5 unless named):
 - Sign-off: SIGNOFF PASS in both modes at every corner on run P22's layout,
   built by `make signoff` of commit 627afd0 from an empty build, with 30
   checks passed, as on runs P21, P20, P18 and P17, and
-  every target script passed.
+  every target script of that commit passed (target-rate and the SS ratio
+  of target-power are not in that commit, and are open below).
 - The Tacora-TRK specification, interface, integration notes and design
   review (DR-1 to DR-15), in doc/.
 - Murphi message and pipeline models (`make model`, outside CI), Python
@@ -323,6 +324,7 @@ Closed (release 1.5 unless named):
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
+  commit 4e10218, with the exact rate checks, in 868 s, and on
   commit 2ee8882, the release 1.6 flow with the moved clusters, in 1261 s,
   its floorplan check reading every unit within 26.1 um of a cluster, and
   on commit 5721b83 in 1307 s beside other runs (on commit 2c08821 its
