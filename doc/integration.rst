@@ -403,8 +403,19 @@ clk_scan  281.3          341.8          60.5       20,112
 8 Open items
 ============
 
-The block is signed off at every target (run P21). The items below stand
-open, and no check of the sign-off or of the target scripts fails on them.
+The sign-off of run P21 passed, and the block meets its targets there but
+for the throughput and idle-power items below, which the project's target
+scripts judge (Tacora-TRK specification, section 8.8, and the idle-power
+check).
+
+* The rate of two descriptors per clk_port cycle holds over 128 rows, but
+  ready falls over 64 rows (1.13 descriptors in 10,000 port cycles) and
+  under runs of frames of one exchange (89.9 in 10,000 for a mean run of 2,
+  555.8 for 3), at RQ_DEPTH 20 (run W1 of the run record Sustained rate over
+  many seeds). The ingress side holds a refused descriptor until ready, as
+  the link protocol requires.
+* The idle-power ratio has been read at TT only (7.51%). The target holds
+  at SS, where it has not been measured on the layout yet.
 
 * The worst data pin at SS reads 317.7 ps of slew against 320 ps, and the
   worst hold slack is +1.4 ps at FF.
