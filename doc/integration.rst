@@ -375,8 +375,8 @@ afbb1f9, in both modes at every corner that the sign-off checks. Run P22,
 them again. The hold
 figure is the area of hold-repair cells as a share of the standard-cell area.
 The power figure is the standard-cell power with the clocks running and no
-traffic, as a share of that under the sustained workload, read at TT. The
-target holds at SS, where the ratio has not been measured on the layout yet.
+traffic, as a share of that under the sustained workload, read at SS (run
+P24, release 1.5's layout rebuilt), with the TT figure beside it.
 Figures that pass through the register files rest on their typical view and
 are estimates.
 
@@ -384,7 +384,7 @@ are estimates.
 Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
 Hold-repair cell area  5.66%                   8%           Tacora-TRK specification, section 8.9
-Idle to workload power 7.51% at TT, SS open    15% at SS    Idle-power check, section 1
+Idle to workload power 11.37% at SS, 7.51% TT  15% at SS    Idle-power check, section 1
 Sign-off verdict       SIGNOFF PASS (P21)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 
@@ -404,9 +404,8 @@ clk_scan  281.3          341.8          60.5       20,112
 ============
 
 The sign-off of run P21 passed, and the block meets its targets there but
-for the throughput and idle-power items below, which the project's target
-scripts judge (Tacora-TRK specification, section 8.8, and the idle-power
-check).
+for the throughput item below, which a target script of the project judges
+(Tacora-TRK specification, section 8.8).
 
 * The rate of two descriptors per clk_port cycle holds over 128 rows, but
   ready falls over 64 rows (1.13 descriptors in 10,000 port cycles) and
@@ -414,8 +413,6 @@ check).
   555.8 for 3), at RQ_DEPTH 20 (run W1 of the run record Sustained rate over
   many seeds). The ingress side holds a refused descriptor until ready, as
   the link protocol requires.
-* The idle-power ratio has been read at TT only (7.51%). The target holds
-  at SS, where it has not been measured on the layout yet.
 
 * The worst data pin at SS reads 317.7 ps of slew against 320 ps, and the
   worst hold slack is +1.4 ps at FF.

@@ -66,8 +66,10 @@ from synthesis to the target scripts (figures of its swap stage and
 sign-off). P23 is ``make`` of the release 1.6 flow (commits 2c08821 and
 9c7beac) from an empty build, which stopped in the grt stage; its row
 gives the hold_shift stage's hold in shift on its global route, and no
-setup figure, since that stage times the shift SDC. The clk_cfg and
-clk_port groups met in every run.
+setup figure, since that stage times the shift SDC. P24 is ``make final``
+of commit 627afd0 from an empty build, for the idle-power ratio at SS, and
+its stages print run P22's figures (figures of its swap stage). The clk_cfg
+and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 Run   RTL        Stage     WNS ps    TNS ns     Hold ps  Ovfl  DRC   Area um2  Record
@@ -103,6 +105,7 @@ P21   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    R
 R3    ee441e1    final     +5.4      0          +1.4     0     --    21,754    Run P21, clock trunks on M6 and M7
 P22   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    Run P22, make signoff from an empty build
 P23   ee441e1    hold_sh.  --        --         +3.7     0     --    --        Run P23, the release 1.6 flow from an empty build
+P24   ee441e1    swap      +5.4      0          +1.4     0     --    21,754    Run P24, idle power at SS
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

@@ -81,11 +81,14 @@ an empty build folder (run P22, record 'Run P22, make signoff from an
 empty build') built every stage from synthesis to the final database, the
 GDS and the hand-off views, and ended SIGNOFF PASS, with 30 checks passed
 in both modes at every corner, and every target script of that commit
-passed. Its bench reads the rate in one window at one seed, and its
-idle-power ratio was read at TT. Judged exactly over many seeds, the rate
-misses over 64 rows and for runs of frames of one exchange (run W1), and
-the ratio at SS has not been measured on the layout, so the block is not
-signed off at every target, and signoff/pending lists those three items. Every figure that the sign-off records
+passed. Its bench reads the rate in one window at one seed. Judged
+exactly over many seeds, the rate misses over 64 rows and for runs of
+frames of one exchange (run W1), so the block is not signed off at every
+target, and signoff/pending lists those two items. The idle-power ratio,
+which run P22 read at TT, is 11.37% at SS on the same layout (run P24,
+record 'Run P24, idle power at SS':
+`make final` of commit 627afd0 from an empty build, whose stages print
+every figure of run P22, and target-power of commit 6652b71). Every figure that the sign-off records
 equals run P21's, and the rebuilt views equal the committed ones. Commit
 c15e72e adds a last step to the swap stage that reads hold again in shift
 (flow/swap_shift.tcl) and writes nothing to the database. Run P22 ran the
@@ -136,7 +139,7 @@ the table marks them so.
 | clock-pin slew 60 ps at TT (sign-off) | 53.7 ps at worst (met) | signoff clocks |
 | data-pin slew 320 ps | none over at any corner, worst 317.7 ps at SS (met) | signoff electrical |
 | hold-repair cells at most 8% of standard-cell area | 5.66% (1,111.8 um2) | target-hold |
-| idle power at most 15% of the workload's, at SS | not measured at SS on the routed layout (open); at TT 7.51% (5.021 mW idle against 66.872 mW, standard cells, extracted) | target-power |
+| idle power at most 15% of the workload's, at SS | 11.37% at SS (6.568 mW idle against 57.746 mW, standard cells, extracted, run P24 on release 1.5's layout rebuilt); 7.51% at TT beside it (5.021 against 66.872 mW, as run P22) | target-power |
 | SLVT at most 35% of cells | 6.83% (9,193 of 134,512) | target-slvt |
 | routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
 | static IR drop 2% per rail | 2.00% on VSS (1.9986%, 14.0 mV) and 1.73% on VDD (1.7294%) | signoff ir |
@@ -266,8 +269,10 @@ Closed (release 1.5 unless named):
 - Sign-off: SIGNOFF PASS in both modes at every corner on run P22's layout,
   built by `make signoff` of commit 627afd0 from an empty build, with 30
   checks passed, as on runs P21, P20, P18 and P17, and
-  every target script of that commit passed (target-rate and the SS ratio
-  of target-power are not in that commit, and are open below).
+  every target script of that commit passed (target-rate is not in that
+  commit, and its misses are open below).
+- Idle power at SS: 11.37% of the workload's against 15% on release 1.5's
+  layout (run P24), with 7.51% at TT beside it.
 - The Tacora-TRK specification, interface, integration notes and design
   review (DR-1 to DR-15), in doc/.
 - Murphi message and pipeline models (`make model`, outside CI), Python
@@ -340,7 +345,7 @@ Closed (release 1.5 unless named):
   review.
 
 Open (figures from run P22 unless named). signoff/pending holds the first
-three items below; release 1.6 has no sign-off yet.
+two items below; release 1.6 has no sign-off yet.
 
 - Two descriptors per clk_port cycle over 64 rows: missed. target-rate
   reads 1999.89 on average and 1998.00 at worst, 271 descriptors refused
@@ -355,9 +360,6 @@ three items below; release 1.6 has no sign-off yet.
   W1), because on a frame-level row each step to a smaller offset waits for
   the earlier frame's departure (specification section 8.8, row
   sequence_rate).
-- Idle power at SS: target-power judges the ratio at SS from this commit
-  on, and it has not run on a routed layout at SS yet; run P22 read 7.51%
-  at TT (row idle_power_ss).
 - Smaller release-queue depths refuse more: at 8 entries 1986.66 over 128
   rows and 1927.12 over 64 rows on average (runs W2 to W4, specification
   sections 1.2 and 8.7).
@@ -394,8 +396,11 @@ three items below; release 1.6 has no sign-off yet.
   run P22's sign-off figure; the grid of commit 9a8f0d7 has not been
   signed off.
 - `make hold-transition` (hold at FF against a slower clock transition)
-  has not run on a final database, so the integration notes give no
-  figure for it yet.
+  ran once, on run P24's final database: its worst hold at FF did not move
+  from the SDC's driving cell to 120 ps at the clock pins in either mode,
+  but its func figure (12.5 ps) does not equal the sign-off's +1.4 ps, so
+  its timing set-up differs from the sign-off's, and the integration notes
+  give no figure from it.
 
 - The cell count is about twice the estimate (109,357 at synthesis) and
   above the 100,000 of the limits file, whose size check allows 1.5 times
