@@ -329,7 +329,8 @@ Closed (release 1.5 unless named):
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit 4e10218, with the exact rate checks, in 868 s, and on
+  commit 863397d in 1360 s and on commit 4e10218, with the exact rate
+  checks, in 868 s, and on
   commit 2ee8882, the release 1.6 flow with the moved clusters, in 1261 s,
   its floorplan check reading every unit within 26.1 um of a cluster, and
   on commit 5721b83 in 1307 s beside other runs (on commit 2c08821 its
