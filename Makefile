@@ -64,21 +64,21 @@ $(eval $(call stage,hold,cts))
 $(eval $(call stage,hold_shift,hold))
 $(eval $(call stage,grt,hold_shift))
 $(BUILD)/hold_shift.odb: constraints/shift.sdc
-$(BUILD)/gpl.odb: flow/spares.tcl
 $(eval $(call stage,route,grt))
 $(eval $(call stage,final,swap))
 
+# The ECO stage starts again, up to ECO_ATTEMPTS times, when its detailed
+# route stops on a pin without an access point (flow/eco.tcl).
 ECO_ATTEMPTS ?= 4
 
-# The ECO and swap stages each read the parasitics of the database before
-# them, extracted in a session of their own. The ECO stage splits the nets
-# over the slew limit and delays the early trees at their roots for the shift
-# skew. Its detailed route can stop on a pin without an access point, and
-# make then starts it again with that net rerouted, up to ECO_ATTEMPTS
-# times (flow/eco.tcl). The threshold swap then mends setup without new
-# wires, and a step of its own judges hold in shift after it
+# The ECO, clock trunk and swap stages each read the parasitics of the
+# database before them, extracted in a session of their own. The ECO stage
+# splits the nets over the slew limit and delays the early trees at their
+# roots for the shift skew; the clock trunk stage routes the clock trunks
+# again on the upper clock layers; the threshold swap then mends setup
+# without new wires, and a step of its own judges hold in shift after it
 # (flow/swap_shift.tcl), whose miss removes the swap database.
-.PHONY: eco swap
+.PHONY: eco clock_trunks swap
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/reroute.tcl $(COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -91,10 +91,22 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/reroute.
 	  grep -q 'FLW-0767' $(BUILD)/logs/eco.log || exit 1; \
 	done; \
 	echo "eco: no routed database after $(ECO_ATTEMPTS) attempts"; exit 1
-swap: $(BUILD)/swap.odb
-$(BUILD)/swap.odb: $(BUILD)/eco.odb flow/extract.tcl flow/swap.tcl flow/swap_shift.tcl constraints/shift.sdc $(COMMON)
+clock_trunks: $(BUILD)/clock_trunks.odb
+$(BUILD)/clock_trunks.odb: $(BUILD)/eco.odb flow/extract.tcl flow/clock_trunks.tcl flow/reroute.tcl $(COMMON)
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	time env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_eco.log
+	time env EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract.log
+	rm -f $(BUILD)/reports/clock_trunks_reroute.txt
+	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  echo "clock_trunks: attempt $$attempt"; \
+	  if time $(OPENROAD) flow/clock_trunks.tcl 2>&1 | tee $(BUILD)/logs/clock_trunks.log; then exit 0; fi; \
+	  cp $(BUILD)/logs/clock_trunks.log $(BUILD)/logs/clock_trunks_attempt_$$attempt.log; \
+	  grep -q 'FLW-0767' $(BUILD)/logs/clock_trunks.log || exit 1; \
+	done; \
+	echo "clock_trunks: no routed database after $(ECO_ATTEMPTS) attempts"; exit 1
+swap: $(BUILD)/swap.odb
+$(BUILD)/swap.odb: $(BUILD)/clock_trunks.odb flow/extract.tcl flow/swap.tcl flow/swap_shift.tcl constraints/shift.sdc $(COMMON)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time env EXTRACT_STAGE=clock_trunks $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_clock_trunks.log
 	time $(OPENROAD) flow/swap.tcl 2>&1 | tee $(BUILD)/logs/swap.log
 	time $(OPENROAD) flow/swap_shift.tcl 2>&1 | tee $(BUILD)/logs/swap_shift.log || { rm -f $@; exit 1; }
 

@@ -28,9 +28,7 @@ if {$chain_count != $scan_chains} {
 }
 
 set flops {}
-# Spare flops (flow/spares.tcl) stay off the chains.
 foreach inst [[block] getInsts] {
-  if {[string match $spare_pattern [$inst getName]]} continue
   if {[string match ${scan_cell}_* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }

@@ -294,7 +294,6 @@ set gates_off {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
-  if {[string match $spare_pattern [$inst getName]]} continue
   if {[string match $gate_master_pattern [$master getName]]} {
     if {![on_scan_enable [[$inst findITerm SE] getNet]]} { lappend gates_off [$inst getName] }
     continue
@@ -347,7 +346,6 @@ proc chain_successors {net} {
 set last_stage {}
 foreach inst [[block] getInsts] {
   if {![string match ${scan_cell}_* [[$inst getMaster] getName]]} continue
-  if {[string match $spare_pattern [$inst getName]]} continue
   set key [group_key [$inst getName]]
   if {$key eq ""} continue
   lassign $key group stage
@@ -412,119 +410,6 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 }
 result [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] scan_chains \
   "$scan_chains chains of [join $lengths {, }] flops, $chained of $scan_flops flops chained[expr {[llength $chain_faults] ? ": [lrange $chain_faults 0 3]" : ""}]"
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-# Every cluster of the grid is complete, fixed, tied low at every input and
-# open at every output, and every cell of each unit lies within the ECO reach
-# of a cluster centre.
-set want_cells [expr {[tcl::mathop::+ {*}[dict values $spare_cluster]] + 1}]
-set clusters {}
-set spare_area 0.0
-set spare_faults {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![string match $spare_pattern $name]} continue
-  if {![regexp "^${spare_prefix}(\\d+)_(\\d+)_" $name -> column row]} {
-    lappend spare_faults "$name is outside the grid's names"
-    continue
-  }
-  dict lappend clusters ${column}_$row $inst
-  set master [$inst getMaster]
-  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    lappend spare_faults "$name is [$inst getPlacementStatus]"
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {[[$inst getMaster] getName] eq $spare_tie_cell} continue
-      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend spare_faults "$name/[[$iterm getMTerm] getName] drives a load"
-      }
-      continue
-    }
-    set tied 0
-    if {$net ne "NULL"} {
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $spare_tie_cell} { set tied 1 }
-      }
-    }
-    if {!$tied} { lappend spare_faults "$name/[[$iterm getMTerm] getName] is not tied low" }
-  }
-}
-lassign $spare_grid columns rows
-set complete 0
-set centres {}
-dict for {key members} $clusters {
-  if {[llength $members] == $want_cells} { incr complete }
-  set x 0.0
-  set y 0.0
-  foreach inst $members {
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  lappend centres [list [um [expr {$x / [llength $members]}]] [um [expr {$y / [llength $members]}]]]
-}
-result [expr {$complete == $columns * $rows && [dict size $clusters] == $columns * $rows}] spare_clusters \
-  [format "%d of %d clusters complete with %d cells each, %d spare cells, %.1f um2" \
-     $complete [expr {$columns * $rows}] $want_cells [expr {[dict size $clusters] ? [tcl::mathop::+ {*}[lmap members [dict values $clusters] {llength $members}]] : 0}] $spare_area]
-result [expr {[llength $spare_faults] == 0}] spare_ties \
-  "[llength $spare_faults] faults[expr {[llength $spare_faults] ? ": [lrange $spare_faults 0 3]" : ""}]"
-
-# Cells are read on a grid of 1 um bins, each bin once.
-set region_bins {}
-foreach inst [[block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} continue
-  set name [string map {\\ ""} [$inst getName]]
-  set region ""
-  dict for {key prefixes} $spare_regions {
-    foreach prefix $prefixes {
-      if {[string first $prefix $name] == 0} { set region $key }
-    }
-  }
-  if {$region eq ""} continue
-  set box [$inst getBBox]
-  set bin [list [expr {int([um [$box xMin]])}] [expr {int([um [$box yMin]])}]]
-  dict set region_bins $region $bin 1
-}
-dict for {region prefixes} $spare_regions {
-  if {![dict exists $region_bins $region]} {
-    result 0 spare_reach "$region has no placed cell"
-    continue
-  }
-  set worst 0.0
-  set xs {}
-  set ys {}
-  foreach bin [dict keys [dict get $region_bins $region]] {
-    lassign $bin bx by
-    lappend xs $bx
-    lappend ys $by
-    set nearest 1e9
-    foreach centre $centres {
-      lassign $centre cx cy
-      set distance [expr {abs($bx + 0.5 - $cx) + abs($by + 0.5 - $cy)}]
-      if {$distance < $nearest} { set nearest $distance }
-    }
-    if {$nearest > $worst} { set worst $nearest }
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [expr {[tcl::mathfunc::max {*}$xs] + 1}]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [expr {[tcl::mathfunc::max {*}$ys] + 1}]
-  set inside 0
-  foreach centre $centres {
-    lassign $centre cx cy
-    if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} { incr inside }
-  }
-  result [expr {$worst <= $spare_reach}] spare_reach \
-    [format "%s: %d clusters inside its box (%d..%d, %d..%d um), farthest cell %.1f um from a cluster (reach %.1f um)" \
-       $region $inside $x0 $x1 $y0 $y1 $worst $spare_reach]
-}
 
 # ----------------------------------------------------------------------------
 # Routing layers

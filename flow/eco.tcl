@@ -235,15 +235,6 @@ dict for {pin slew} $before {
   dict set net_objects [get_full_name $net] $net
 }
 
-# With no pin over the limit, the root delays are the stage's only change,
-# and no wire is touched.
-if {![dict size $net_pins]} {
-  puts "eco: no pin over the slew limit, so no net is split or rerouted"
-  report_design_area
-  write_stage eco
-  exit
-}
-
 # ----------------------------------------------------------------------------
 # Split
 # ----------------------------------------------------------------------------
@@ -385,6 +376,5 @@ check_placement -verbose
 if {![design_is_routed]} {
   utl::error FLW 762 "nets are left unrouted"
 }
-check_trunk_wires [clock_trunk_nets] $reports/eco_trunks.txt
 report_design_area
 write_stage eco

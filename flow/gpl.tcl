@@ -7,9 +7,6 @@ read_stage scan
 read_constraints $func_sdc
 prepare_placement
 
-# Spare-cell clusters, fixed before the placer runs (flow/spares.tcl)
-source flow/spares.tcl
-
 # The target density follows the cells' share of the free core, which scan and
 # the keep-outs raise above the starting utilization.
 set cell_area 0.0

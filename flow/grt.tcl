@@ -29,19 +29,15 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
-# After each repair and legalization the design is routed again whole. An
-# incremental route of the nets that legalization touched ran single-threaded
-# maze routing for over 40 minutes on run P23, where the whole route takes
-# about three.
 # scan_en is freed for the electrical repair, so that the test enables of
 # the cloned gates, which join their original's scan_en branch, are buffered.
 unset_case_analysis [get_ports $scan_enable]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
+global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports/grt_congestion_design.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $cts_repair_tns
@@ -56,9 +52,9 @@ repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $final_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $scan_enable]
 connect_supplies
+global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

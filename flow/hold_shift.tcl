@@ -209,8 +209,9 @@ if {[dict size $cross_pins]} {
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies
+global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
-global_route -congestion_iterations $congestion_iterations
+global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
 puts "hold_shift: with the margin between trees"

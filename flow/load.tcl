@@ -142,16 +142,11 @@ proc check_endpoints {} {
   set failures {}
   set bounded 0
   set constant 0
-  set spare 0
   set section ""
   foreach line [split $text "\n"] {
     if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
     set name [string trim $line]
     if {$name eq ""} continue
-    if {[string match "unclocked register*" $section] && [spare_tied_clock $name]} {
-      incr spare
-      continue
-    }
     if {$section eq "unconstrained endpoints" || $section eq "unconstrained endpoint"} {
       set endpoint [get_pins -quiet $name]
       if {![llength $endpoint]} {
@@ -173,22 +168,7 @@ proc check_endpoints {} {
     puts [join $failures "\n"]
     utl::error FLW 702 "check_setup is not clean ([llength $failures] items)"
   }
-  puts "check: every endpoint constrained ($bounded bounded by path delay only, $constant tied outputs, $spare spare flop clocks tied low)"
-}
-
-# A spare flop's clock pin is unclocked on purpose: it is tied low by its
-# cluster's tie cell (flow/spares.tcl).
-proc spare_tied_clock {pin_name} {
-  global spare_pattern spare_tie_cell
-  if {![regexp {^(.*)/CLK$} $pin_name -> inst_name]} { return 0 }
-  set inst [[block] findInst $inst_name]
-  if {$inst eq "NULL" || ![string match $spare_pattern $inst_name]} { return 0 }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $spare_tie_cell} { return 1 }
-  }
-  return 0
+  puts "check: every endpoint constrained ($bounded bounded by path delay only, $constant tied outputs)"
 }
 
 proc check_macros {} {
@@ -324,79 +304,4 @@ proc group_key {name} {
     return [list $prefix|$suffix $stage]
   }
   return {}
-}
-
-# ----------------------------------------------------------------------------
-# Clock trunks
-# ----------------------------------------------------------------------------
-# The tree stage puts a trunk buffer beside the pin of each trunk clock, so
-# that the port net has that buffer as its one load and the buffer's output
-# net is the trunk (flow/cts.tcl).
-proc clock_trunk_nets {} {
-  global clock_trunk_clocks
-  set nets {}
-  foreach clock $clock_trunk_clocks {
-    set port_net [[[block] findBTerm $clock] getNet]
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set buffer [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match ${clock}_trunk* [$buffer getName]]} {
-      utl::error FLW 778 "$clock: the port net has [llength $loads] loads, and not one trunk buffer alone"
-    }
-    lappend nets [[$buffer findITerm Y] getNet]
-  }
-  return $nets
-}
-
-# Routed wire of a net by layer, in database units
-proc wire_lengths {net} {
-  set lengths {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return $lengths }
-  set itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $itr begin $wire
-  while {[$itr getNextPath $path]} {
-    while {[$itr getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      if {![dict exists $lengths $layer]} { dict set lengths $layer 0 }
-      dict set lengths $layer [expr {[dict get $lengths $layer] + max([$shape getDX], [$shape getDY])}]
-    }
-  }
-  return [lsort -stride 2 -index 0 $lengths]
-}
-
-proc lengths_text {lengths} {
-  set words {}
-  dict for {layer length} $lengths { lappend words [format "%s %.1f um" $layer [um $length]] }
-  return [join $words ", "]
-}
-
-# Each trunk's wire by layer goes to the report, and a trunk without a wire,
-# or with more than the access length on another layer, stops the stage.
-proc check_trunk_wires {trunks report} {
-  global clock_trunk_layer_min clock_trunk_layer_max clock_trunk_access
-  set lines {}
-  set faults {}
-  foreach net $trunks {
-    set lengths [wire_lengths $net]
-    if {![dict size $lengths]} {
-      lappend faults "[$net getName] has no wire"
-    }
-    lappend lines "trunk [$net getName]: wire [lengths_text $lengths]"
-    dict for {layer length} $lengths {
-      if {$layer ni [list $clock_trunk_layer_min $clock_trunk_layer_max] && $length > [dbu $clock_trunk_access]} {
-        lappend faults "[$net getName] has [format %.1f [um $length]] um on $layer"
-      }
-    }
-  }
-  foreach line $lines { puts $line }
-  set file [open $report w]
-  puts $file [join $lines \n]
-  close $file
-  if {[llength $faults]} {
-    utl::error FLW 780 "trunk wires off $clock_trunk_layer_min and $clock_trunk_layer_max: [join $faults {, }]"
-  }
 }

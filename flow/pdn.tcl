@@ -41,18 +41,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
-# The register files have their supply pins on M4. At the core pitch of
-# 5.4 um an 8.36 um macro is crossed by one M5 strap of each net or by two,
-# as it falls, and run P22's worst drop sat at xt0a, which had one. Straps
-# of the macro grid's own at a pitch of 2.16 um give every macro four of
-# each net, each joined to every M6 strap and, by the same stacks as in the
-# core, to every M8 strap above it.
+# The register files have their supply pins on M4, reached by the M5 straps
+# that cross them.
 define_pdn_grid -name macros -macro -cells $macro_master -orient $macro_orientations \
   -halo [lrepeat 4 $macro_halo] -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 
 pdngen
 check_supplies

@@ -1,7 +1,7 @@
 # ============================================================================
 # reroute.tcl : route a set of nets again on a routed layout
 # ============================================================================
-# Sourced at the top level of the ECO stage once the nets
+# Sourced at the top level of the ECO and clock trunk stages once the nets
 # in the dict changed have lost their wires, with reports, reroute_file and
 # route_tag set. It runs in the caller's global scope and sets variables of
 # its own there (lines, windows, detached and others), so a caller keeps
@@ -78,14 +78,6 @@ proc near {box windows} {
   return 0
 }
 
-# A clock trunk is routed on its own layers by the route stage alone, and a
-# reroute here would take it over every clock layer without its rule.
-proc refuse_trunk {net} {
-  if {$net in [clock_trunk_nets]} {
-    utl::error FLW 785 "the router asks to reroute the clock trunk [$net getName], which only the route stage routes"
-  }
-}
-
 guide_rerouted_nets
 set windows [lmap net [dict keys $changed] {window_of $net}]
 set detached {}
@@ -146,7 +138,6 @@ if {$failed} {
   if {[dict exists $detached $net]} {
     utl::error FLW 768 "DRT-1231 on $pin_name, whose net was detached"
   }
-  refuse_trunk $net
   set file [open $reroute_file a]
   puts $file [$net getName]
   close $file
@@ -184,7 +175,6 @@ foreach line $lines {
       utl::error FLW 773 "router report names a net that the design does not have: $name"
     }
     if {[$net isSpecial] || [dict exists $changed $net]} continue
-    refuse_trunk $net
     dict set drc_nets $name 1
   }
 }

@@ -143,65 +143,9 @@ foreach strip $strips {
   odb::dbBlockage_destroy $strip
 }
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Global route, trunks first
-# ----------------------------------------------------------------------------
-# The trunks of clk_core and clk_port take M6 and M7 and the tree's spacing
-# rule, and every other clock net M4 to M7. The global router has one layer
-# range for all clock nets, so the trunks are routed alone first, with every
-# other net held as special, and are then held themselves while the rest is
-# routed. The detailed router builds every net once from these guides.
-set trunks [clock_trunk_nets]
-set trunk_rule NULL
-foreach net [[block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    set trunk_rule [$net getNonDefaultRule]
-    break
-  }
-}
-if {$trunk_rule eq "NULL"} {
-  utl::error FLW 784 "no clock net of the tree has a non-default rule to give the trunks"
-}
-foreach net $trunks {
-  $net setNonDefaultRule $trunk_rule
-  puts "route: [$net getName] takes [$trunk_rule getName] on $clock_trunk_layer_min to $clock_trunk_layer_max"
-}
-
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $routing_adjustment
-set held {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial] || $net in $trunks} continue
-  $net setSpecial
-  lappend held $net
-}
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layer_min-$clock_trunk_layer_max
-global_route -congestion_iterations $congestion_iterations
-foreach net $held {
-  $net clearSpecial
-}
-set trunk_guides {}
-foreach net $trunks {
-  dict set trunk_guides $net [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getViaLayer] [$guide getBox]}]
-  $net setSpecial
-}
-
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $reports/route_congestion.rpt
-foreach net $trunks {
-  $net clearSpecial
-  set guides [dict get $trunk_guides $net]
-  if {[llength [$net getGuides]] != [llength $guides]} {
-    $net clearGuides
-    foreach guide $guides {
-      lassign $guide layer via_layer box
-      odb::dbGuide_create $net $layer $via_layer $box 0
-    }
-  }
-  set layers [lsort -unique [lmap guide [$net getGuides] {[$guide getLayer] getName}]]
-  puts "route: [$net getName] guides on [join $layers {, }]"
-}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -214,10 +158,7 @@ detailed_route \
   -verbose 1
 
 check_antennas -report_file $reports/route_antennas.rpt
-
 write_db $build_dir/route_unfilled.odb
-
-check_trunk_wires $trunks $reports/route_trunks.txt
 
 # ----------------------------------------------------------------------------
 # Fill

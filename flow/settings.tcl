@@ -94,55 +94,6 @@ set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-# Clusters for metal-only ECOs (specification section 6.5). A spare x1 gate
-# at SS drives 6.4 kohm into 0.173 fF/um and 32.3 ohm/um of wire, so 67 um
-# of wire adds a tenth of the 888.8 ps period; the ECO wire runs to the
-# spare and back, so a spare serves a point within 33 um, Manhattan. An 8 by
-# 8 grid on the 172.8 um core has a pitch of 21.6 um, which puts every point
-# within 21.6 um of a grid point and leaves room for clusters moved off
-# macros and hold zones. The kit has no MUX2: an AO22 with an inverter on
-# one select makes one. Cell and count per cluster, and one tie-low cell.
-set spare_prefix    spare_
-set spare_pattern   spare_*
-set spare_grid      {8 8}
-set spare_reach     33.0
-set spare_clearance 2.0
-set spare_tie_cell  TIELOx1_ASAP7_75t_R
-set spare_cluster {
-  SDFHx1_ASAP7_75t_R  2
-  INVx1_ASAP7_75t_R   4
-  NAND2x1_ASAP7_75t_R 3
-  NOR2x1_ASAP7_75t_R  3
-  BUFx2_ASAP7_75t_R   2
-  AOI21x1_ASAP7_75t_R 2
-  OAI21x1_ASAP7_75t_R 2
-  AO22x1_ASAP7_75t_R  2
-}
-
-# Grid points moved off their place (um). The clusters at (6, 6) and (7, 6)
-# stood in the band east of ct0's south corner, where lane 0's release queue
-# routes at capacity, and with them there the global route after the grt
-# stage's repair ran for over half an hour; without them it took 5.4 minutes
-# (record 'Run P23'). Half a pitch south they still leave every cell of the
-# corner within reach of the clusters at (6, 7) and (7, 7).
-set spare_moves {
-  6_6 {0.0 -10.8}
-  7_6 {0.0 -10.8}
-}
-
-# Units whose regions must each have spares within the reach, by the
-# prefixes of their cells' names (backslashes removed)
-set spare_regions {
-  lane0  {g_lane[0].}
-  lane1  {g_lane[1].}
-  credit {u_credit.}
-  config {u_config.}
-  fifos  {g_ingress[ u_crd_fifo. g_decision[}
-}
-
-# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 set signal_layer_min M2
@@ -158,19 +109,14 @@ set clock_layer_max  M7
 # M8 pairs. At 21.6 um one pair crossed the north row and none the top 17 um
 # of the core, where run P7 had its worst static drop. The M5 to M8 stacks,
 # held to eight cuts in pdn.tcl, keep the cut count of the coarser grid.
-# The M5 and M9 straps are centred on the core, 2.7 and 9.1 um in from each
-# side. From 0.3 and 3.0 um they ended 4.8 and 15.2 um short of the east
-# edge, and the cells there had the worst drop once the macros had straps
-# of their own (record 'Run P23', section 4).
 set pdn_rails  {M1 M2}
 set pdn_straps {
-  M5 0.12  0.072  5.40  2.700
+  M5 0.12  0.072  5.40  0.300
   M6 0.288 0.096  5.40  0.513
   M8 1.20  1.00  10.80  1.850
-  M9 1.20  1.00  21.60  9.100
+  M9 1.20  1.00  21.60  3.000
 }
 set pdn_pin_layer M9
-set macro_strap_pitch 2.16
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -220,11 +166,8 @@ set repair_cap_margin  10
 
 # Slew margin of the electrical repair after timing repair at the
 # global-route stage. Routed wires of the nets with the most loads read 13
-# to 20% more slew than their global-route estimate on run P13's layout,
-# and one net of run P15 read 49% more (227.8 ps estimated, 339.9 ps
-# routed), which the ECO stage then had to split and reroute. At 35% an
-# estimate of 208 ps or less stays under the 320 ps limit at that ratio.
-set final_slew_margin 35
+# to 20% more slew than their global-route estimate on run P13's layout.
+set final_slew_margin 25
 
 # Test-enable nets: most loads on one net, the span of a group of loads
 # (um) and the buffer of each group

@@ -2,13 +2,13 @@
 # swap.tcl : threshold swap on the routed layout
 # ============================================================================
 # The last setup misses, and what it can of the slew misses, are mended here
-# on the ECO stage's routed layout without new wires. RVT, LVT and
+# on the clock trunk stage's routed layout without new wires. RVT, LVT and
 # SLVT cells share their footprint and pins, so a cell takes its SLVT twin in
 # place and every wire stays as routed. Extracted parasitics are used
 # throughout.
 
 source flow/load.tcl
-read_stage eco
+read_stage clock_trunks
 set ::clock_tree_built 1
 read_constraints $func_sdc
 prepare_placement
@@ -24,7 +24,7 @@ file mkdir $reports
 # router's patches from the database that this stage writes, and run P12's
 # GDS then missed 29 M2 patches of the database.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/clock_trunks.spef
 }
 
 # Hold is judged with scan_en free, so that the flop-to-SI paths count too.

@@ -4,11 +4,10 @@
 # The swap stage judges hold with the func SDC and scan_en free, which
 # counts the flop-to-SI paths but not the paths between the three trees,
 # since in func their clocks have no hold check between them. In shift one
-# clock drives every tree, and the routed trunks, the ECO stage's root delays
-# and the swap move clk_core's tree against clk_cfg's and clk_port's after
-# the shift hold repair of the hold_shift stage, which reads global-route
-# estimates. This step reads the swap stage's database with the shift SDC
-# and the ECO stage's parasitics (the swap changes
+# clock drives every tree, and the clock trunk stage and the swap move
+# clk_core's tree against clk_cfg's and clk_port's after the shift hold
+# repair of the hold_shift stage. This step reads the swap stage's database
+# with the shift SDC and the clock trunk stage's parasitics (the swap changes
 # no wire), with scan_en free as in the hold_shift stage, and stops the
 # chain when hold in shift is negative at SS or FF, overall or between
 # trees. It writes nothing to the database.
@@ -20,7 +19,7 @@ read_constraints $shift_sdc
 prepare_placement
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/clock_trunks.spef
 }
 
 set reports $build_dir/reports

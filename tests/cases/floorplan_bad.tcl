@@ -30,7 +30,6 @@ odb::dbInst_create [block] [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] plain
 
 # One scan flop taken off its chain
 foreach inst [[block] getInsts] {
-  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm SI] disconnect
     break

@@ -1,33 +1,43 @@
 # ============================================================================
-# trunk_guard.tcl : the trunk wire check on a bad input
+# trunk_guard.tcl : the clock trunk stage on a bad input
 # ============================================================================
-# Reads a routed database, replaces the wire of clk_core's trunk by a
-# straight 20 um wire on M4 from its driver, and runs the route stage's
-# trunk check on it, which must stop with FLW-0780. Run it from the
-# project's root, with FLOW_BUILD set to a folder that holds the route
-# stage's database (or a link to it), as
+# Runs flow/clock_trunks.tcl unchanged on the ECO stage's database, with one
+# step of it taken away, so that the stage must stop on its own guard. Run
+# it from the project's root, with FLOW_BUILD set to a scratch folder that
+# holds links to a build's eco.odb and eco.spef, as
 #
-#   FLOW_BUILD=DIR openroad -exit tests/cases/trunk_guard.tcl
+#   TRUNK_GUARD_CASE=offlayer FLOW_BUILD=DIR openroad -exit tests/cases/trunk_guard.tcl
+#
+#   offlayer  the trunks keep the ECO stage's wires, mostly on M5, and the
+#             route step is left out: the stage must stop with FLW-0780
+#   unrouted  the trunks lose their wires and the route step is left out:
+#             the stage must stop with FLW-0781
+#
+# The route step is the file flow/reroute.tcl, which the stage sources at
+# global scope; this script answers that one source with nothing.
 
-source flow/load.tcl
-read_db $build_dir/route.odb
-
-set trunks [clock_trunk_nets]
-set net [lindex $trunks 0]
-set driver ""
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} { set driver $iterm }
+set guard_case $::env(TRUNK_GUARD_CASE)
+if {$guard_case ni {offlayer unrouted}} {
+  puts "trunk_guard: unknown case $guard_case"
+  exit 2
 }
-lassign [$driver getAvgXY] found x y
-odb::dbWire_destroy [$net getWire]
-set wire [odb::dbWire_create $net]
-set encoder [odb::dbWireEncoder]
-$encoder begin $wire
-$encoder newPath [[[ord::get_db] getTech] findLayer M4] ROUTED
-$encoder addPoint $x $y
-$encoder addPoint [expr {$x + [dbu 20.0]}] $y
-$encoder end
-puts "trunk_guard: [$net getName] given a 20 um wire on M4"
 
-check_trunk_wires $trunks [file join [pwd] build/trunk_guard.txt]
-puts "trunk_guard: the check did not stop"
+rename source trunk_guard_source
+proc source {args} {
+  if {[lindex $args end] eq "flow/reroute.tcl"} {
+    puts "trunk_guard: $::guard_case: route step left out"
+    return
+  }
+  uplevel 1 [list trunk_guard_source {*}$args]
+}
+
+if {$guard_case eq "offlayer"} {
+  rename odb::dbWire_destroy trunk_guard_wire_destroy
+  proc odb::dbWire_destroy {wire} {
+    puts "trunk_guard: offlayer: wire of [[$wire getNet] getName] kept"
+  }
+}
+
+trunk_guard_source flow/clock_trunks.tcl
+puts "trunk_guard: $guard_case: the stage ended without stopping on its guard"
+exit 3
