@@ -522,34 +522,25 @@ DR-49 low      The 35% margin leaves 10 ps at the worst The ECO stage keeps its 
                                                         scan_en free.
 ===== ======== ======================================== ========================================== ==================================
 
-The status of each finding is as follows. Run P23, the development run of
-the changed flow, reached the grt stage only, so no finding that needs a
-routed layout is closed.
+The status of each finding is as follows. The flow that these findings
+review is not the project's flow: run P23 stopped in its grt stage, and
+with the spare clusters moved its hold_shift stage ended in congestion
+(GRT-0116), so the project's stage scripts are those of release 1.5, with
+the clock trunk stage, no spare cells, no macro grid and no slew margin for
+the ECO stage.
 
-* DR-40: the ECO stage's refusal (FLW-0785) and its trunk check are in the
-  flow; no ECO stage has run with them.
-* DR-41: the pdn database of run P23 has four M5 straps and 12 stacks of
-  each net on every macro. OpenROAD's drop analysis of the hold database
-  moved the worst node off xt0a, and the centred M5 and M9 straps of
-  commit 9a8f0d7 took it 34% below release 1.5's grid there. The sign-off
-  figure against 1.5% is not measured, so the finding stays open.
-* DR-42: the guides are put back and a trunk without a wire fails, in
-  code; OpenROAD kept the trunks' first-pass guides through the second
-  pass in a trial on run P23's tree database (37 and 23 guides on M1 to
-  M7), and a trunk held out of the second pass got no estimated wire
-  there. Not yet run in the route stage.
-* DR-43: open, as the fix column says.
-* DR-44: open; target-clocks and sign-off's clock check will read the
-  trunks' loads on the routed layout.
-* DR-45: closed by the kit's Liberty, which gives TIELOx1 no limit.
-* DR-46: the early sign-off on run P23's gpl database passed 'constrained'
-  (19 of 19 items), and the floorplan check passed every chain with the
-  spare flops left out. Closed for those checks; scan-sim has not run on a
-  netlist with spares.
-* DR-47: as stated; the spares are counted apart by the floorplan check.
-* DR-48: closed; the check reads placed cells and fails a unit that has
-  none.
-* DR-49: open until the ECO stage reads a routed layout of the new flow.
+* DR-40, DR-42, DR-43, DR-46, DR-47, DR-48 and DR-49 concern the spare
+  cells, the trunks routed in the route stage and the ECO stage's slew
+  margin, which the flow does not have. They stay open for a flow that
+  brings those back; what was run of them is in the record of run P23.
+* DR-41: open. target-ir holds sign-off's drop against the block's 1.5%
+  share, and run P22's layout reads 1.9986% on VSS, at xt0a. The macro
+  grid that the finding reviewed is not in the flow.
+* DR-44: open. The clock trunk stage routes the trunks on M6 and M7, and
+  sign-off's clock check reads 53.7 ps at most at TT (run P22); no figure
+  at SS is set for the trunks.
+* DR-45: closed by the kit's Liberty, which gives TIELOx1 no limit; the
+  flow has no spare tie cells.
 
 
 2 Budgets

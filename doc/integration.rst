@@ -262,11 +262,10 @@ register file at full activity (Tacora-TRK specification, section 7). The
 block's own drop from its M9 pins to the cell rails is 1.73% on VDD
 and 2.00% (1.9986%) on VSS in run P21, with ideal supplies at the M9 pins.
 The drop of the chip grid down to the M9 pins adds to these figures, and
-release 1.5 leaves it nothing on VSS. From release 1.6 on, the 2% is
-shared: the chip grid may drop 0.5% (3.5 mV at TT) from the bumps to the
-block's M9 pins, and the block keeps 1.5% from its pins to the cell rails
-(Tacora-TRK specification, section 7). Release 1.6 also gives each
-register file M5 straps of its own, and its figures will replace these.
+the block leaves it nothing on VSS. The specification shares the 2%: the
+chip grid may drop 0.5% (3.5 mV at TT) from the bumps to the block's M9
+pins, and the block keeps 1.5% from its pins to the cell rails (Tacora-TRK
+specification, section 7). The block misses its share on both rails.
 
 6 Views
 =======
@@ -404,8 +403,9 @@ clk_scan  281.3          341.8          60.5       20,112
 ============
 
 The sign-off of run P21 passed, and the block meets its targets there but
-for the throughput item below, which a target script of the project judges
-(Tacora-TRK specification, section 8.8).
+for the throughput item and the block's share of the static drop below,
+which target scripts of the project judge (Tacora-TRK specification,
+sections 8.8 and 7).
 
 * The rate of two descriptors per clk_port cycle holds over 128 rows, but
   ready falls over 64 rows (1.13 descriptors in 10,000 port cycles) and
@@ -417,8 +417,10 @@ for the throughput item below, which a target script of the project judges
 * The worst data pin at SS reads 317.7 ps of slew against 320 ps, and the
   worst hold slack is +1.4 ps at FF.
 * The static drop on VSS is 1.9986%, within 0.002 points of the 2% limit,
-  with ideal supplies at the M9 pins. The chip grid adds to it.
+  with ideal supplies at the M9 pins, and above the block's 1.5% share of
+  it. The chip grid adds to it.
 * The block's hold figures hold for the SDC's driving cell (BUFx4) at the
   clock pins. Hold at FF with the slower transition that a top-level tree
-  may deliver has not been measured yet; ``make hold-transition`` reads it
-  on the final database of release 1.6.
+  may deliver is not given here: ``make hold-transition`` reads it, but on
+  run P24's database its func figure did not equal the sign-off's, so its
+  timing set-up is not yet the sign-off's.

@@ -775,19 +775,15 @@ own skew and its port budgets, which count from its mean register arrival,
 as they were, and moves only the paths between trees: clk_cfg to clk_core
 setup, and hold from clk_core to clk_cfg and between the trees in shift.
 
-The trunk nets of clk_core and clk_port, from each BUFx16f beside its pin
-to the root gates and the ungated buffer, are routed on M6 and M7 with the
-tree's spacing rule, and every other clock net on M4 to M7. The tree
-builder does not build the trunks, so they carry no rule of their own, and
-routed like any clock net clk_core's trunk ran 108 um of its 138 um on M5
-(run P17), whose wire resistance is about 19 ohm/um where M6 and M7 have 12
-(the platform's layer values). Lane 0's root gate then read 34.9 ps of wire
-from the trunk buffer, and 22.5 ps once the trunk was on M6 and M7 (run
-P21). The global router takes one layer range for all clock nets, so the
-route stage routes the two trunks alone first, on M6 and M7, with every
-other net held, and then routes the rest with the trunks held. The
-detailed router builds every net once from those guides, and the stage
-stops if a trunk has more than 5 um of wire on any other layer.
+The clock trunk stage (section 8.12) then routes the trunk nets of clk_core
+and clk_port again on M6 and M7 alone. The tree builder does not build
+those nets, so they carry no rule of their own and the route stage took
+them like any clock net over M4 to M7: on the ECO database of run P17,
+clk_core's trunk ran 108 um of its 138 um on M5, whose wire resistance is
+about 19 ohm/um where M6 and M7 have 12 (the platform's layer values), and
+lane 0's root gate read 34.9 ps of wire from the trunk buffer, which every
+register behind it inherits. Every other wire stays as routed, and the
+stage stops if a trunk keeps more than 5 um on any other layer once routed.
 
 The swap stage (section 8.11) then takes the clock gates on the late
 branches of clk_core to SLVT. Every gate on the clock path of a sink (a
@@ -1053,61 +1049,6 @@ Every input except the three clocks enters through a BUFx2 placed beside its
 pin, inserted before the electrical repair of the placement stage. Clock
 ports drive the root buffer of their tree.
 
-6.5 Spare cells
----------------
-
-A later change to the block is made as a metal-only ECO, so the layout
-carries clusters of spare cells that such a change can wire up. Each
-cluster holds the cells below, 20 spare cells and one TIELOx1. The kit has
-no MUX2, and an AO22 with one INVx1 on a select makes a 2:1 multiplexer.
-
-=================== ===== ===================================================
-Cell (RVT)          Count Use
-=================== ===== ===================================================
-SDFHx1              2     a register, with scan like every other flop
-INVx1               4     inversion, and the select of a multiplexer
-NAND2x1, NOR2x1     3, 3  gating and decoding
-BUFx2               2     a delay or a repeated signal
-AOI21x1, OAI21x1    2, 2  an enable or a set on an existing term
-AO22x1              2     a 2:1 multiplexer with one INVx1
-TIELOx1             1     holds every input of the cluster low
-=================== ===== ===================================================
-
-Every input, the flops' clock pins too, is tied low by the cluster's own
-TIELOx1, and every output is left open. The flops are not on a scan chain,
-their SE pin is tied low, and an ECO that uses one joins it to scan_en and
-to a chain. The gates and the tie net are marked dont_touch, so that repair
-neither sizes nor removes them. The flops are not, because the tree builder
-stops on a dont_touch register.
-
-The spread follows from how far an ECO wire can reach at 1.125 GHz. A spare
-x1 gate at SS drives about 6.4 kohm into the wire (INVx1, NAND2x1 and
-NOR2x1 alike), and the platform's signal wire has 32.3 ohm/um and
-0.173 fF/um, so 67 um of wire adds 89 ps, a tenth of the 888.8 ps period.
-An ECO wire runs from the changed net to the spare and back, so a spare
-serves a point within 33 um, Manhattan. The clusters stand on an 8 by 8
-grid with a pitch of 21.6 um, so every point of the core lies within
-21.6 um of a grid point. A cluster sits in two rows at the nearest spot to
-its grid point that is clear of the macros, their halos and 2 um beyond, the
-hold zones and the taps, and is fixed before global placement. The 64
-clusters hold 1,344 cells and 150.2 um2, about 1% of the routed block's
-cells and 0.5% of the core. All are found by the name pattern spare_*.
-
-The floorplan check counts the clusters and their cells, checks their ties
-and open outputs, and for each unit (lane 0, lane 1, the credit unit with
-its pending-change store, the configuration unit, and the ingress,
-credit-return and decision FIFOs) reads the distance from every cell of the
-unit to the nearest cluster, which must be within the 33 um reach.
-
-The band east of ct0's south corner, where lane 0's release queue and
-decision FIFO route at capacity, is kept free of clusters. With the
-clusters at grid points (6, 6) and (7, 6) standing in it, the global route
-after the global-route stage's repair ran for over half an hour, and
-without those two it took 5.4 minutes (record 'Run P23'). They stand half
-a pitch south of their grid points, at y = 130.4 um, and the corner's
-cells stay within reach of the clusters at (6, 7) and (7, 7). No routed
-run has yet shown that the move is enough.
-
 7 Power grid
 ============
 
@@ -1119,43 +1060,36 @@ Layer  Use
 ====== ================================================================
 M1, M2 VDD and VSS rails along every row
 M4     macro supply pins, joined to M5 by the macro grid
-M5, M6 straps at a pitch of 5.4 um, and M5 over each macro at 2.16 um
+M5, M6 straps at a pitch of 5.4 um
 M7     signals only, crossed by the stacked vias from M5 to M8
 M8     power straps 1.2 um wide at a pitch of 10.8 um
 M9     power straps 1.2 um wide at a pitch of 21.6 um, fed on M9
 ====== ================================================================
 
-Signals use M2 to M7. Each M8 strap pair sits in the gap between two M6
-strap pairs, so its stacked vias reach M5. M8 runs at half the M9 pitch, so
-every macro row is crossed by three M8 pairs and no band of the core is left
-without one. The via arrays from M5 to M8 use a cut pitch of 0.078 um and at
-most eight rows of cuts, because their M6 pad is as tall as the array and M6
-may be at most 0.64 um tall. Those from M8 to M9 use 0.114 um. Both pitches
-meet the kit's spacing rules. M8 and M9 get a layer resistance in the flow's
-drop analysis, which otherwise stops on them.
+Signals use M2 to M7. Each M8 strap pair
+sits in the gap between two M6 strap pairs, so its stacked vias reach M5. M8
+runs at half the M9 pitch, so every macro row is crossed by three M8 pairs
+and no band of the core is left without one. The via arrays from M5 to M8 use
+a cut pitch of 0.078 um and at most eight rows of cuts, because their M6 pad
+is as tall as the array and M6 may be at most 0.64 um tall. Those from M8 to
+M9 use 0.114 um. Both pitches meet the kit's spacing rules. M8 and M9 get a layer resistance in
+the flow's drop analysis, which otherwise stops on them.
 
-Each macro has a grid of its own over it: M5 straps 0.12 um wide at a pitch
-of 2.16 um, so four straps of each net cross its 8.36 um width, each joined
-to every M4 supply stripe of the macro below it and, by the same M5 to M8
-stacks as in the core, to every M8 strap above it. At the core's 5.4 um
-pitch a macro was crossed by one strap of each net or by two, as it fell.
-xt0a, xt1a and ctu had one, and the worst drop of run P10 and of every
-sign-off since sat at xt0a (1.77% on VSS in run P10, 1.9986% in run P22),
-whose 6.9 mW of the workload entered the grid through that one strap and
-its three stacks. The macro grid gives each macro 12 stacks of each net.
-
-The M5 and M9 straps are centred on the core, 2.7 um and 9.1 um in from
-its west and east edges. At offsets of 0.3 um and 3.0 um they ended 4.8 um
-and 15.2 um short of the east edge, and with the macro grid in place the
-cells along that edge had the worst drop (record 'Run P23', section 4).
+Sign-off's drop analysis of run P10 reads 1.77% on VSS and 1.70% on VDD, both
+at the xt0a macro, whose 6.9 mW (the workload's activity) enters the grid at
+one node. The standard cells stay within 9.4 mV (1.34%), and the drop
+gathers in the two macro rows and around ctu (record Run P10, bracket-free
+input nets and a judged grid).
 
 The static drop may be 2% of the supply on each rail, counted from the
-bumps to the cell rails. The block's M9 pins are fed by the chip grid, whose
-drop adds to the block's own, so the chip grid down to the M9 pins is given
-0.5% and the block 1.5%, from its M9 pins to the rails, with 3 mW for each
-macro at full activity. Sign-off measures the drop against the 2% of the
-whole path, and a target script (target-ir) holds its figure against the
-block's 1.5%.
+bumps to the cell rails, with 3 mW for each macro at full activity. The
+block's M9 pins are fed by the chip grid, whose drop adds to the block's
+own, so the chip grid down to the M9 pins is given 0.5% and the block 1.5%,
+from its M9 pins to the rails. Sign-off measures the drop against the 2% of
+the whole path, and a target script (target-ir) holds its figure against
+the block's 1.5%. The grid above misses that share: sign-off reads 1.9986%
+on VSS and 1.7294% on VDD on run P22's layout, at xt0a, which one M5
+strap of each net and its three stacks feed.
 
 8 Sizes and margins
 ===================
@@ -1568,9 +1502,9 @@ branches of clk_core to SLVT (section 4.1), so that the setup swap sees the
 new clock arrivals. On run P17's ECO database it took 60 gates and moved
 clk_core's latest sink from 367.9 to 352.8 ps at SS, with 1,305 cells then
 taken to SLVT for setup, from -67.5 to +5.4 ps (record Run P18, clock gates
-on the late branches). With the trunks rerouted on M6 and M7 it took 18
-gates, from 352.2 to 341.8 ps, and 1,313 cells for setup, from -67.5 to
-+5.4 ps, with hold at +1.4 ps (record Run P21, clock trunks on M6 and M7).
+on the late branches). After the clock trunk stage it took 18 gates, from
+352.2 to 341.8 ps, and 1,313 cells for setup, from -67.5 to +5.4 ps, with
+hold at +1.4 ps (record Run P21, clock trunks on M6 and M7).
 
 The same stage then takes the driver of every net with a pin over the slew
 limit to SLVT, where that lowers the net's worst pin by at least 1 ps, and
@@ -1580,10 +1514,10 @@ no pin was left over the limit.
 
 The stage judges hold with the func SDC, in which the three trees have no
 hold check between them, while in shift one clock drives them all and the
-routed trunks, the root delays and the gate swap move the trees against
-each other after the shift hold repair of the hold_shift stage, which
-reads a global route. A last step of the stage therefore reads its
-database again with the shift SDC and the ECO stage's parasitics, with scan_en free as in the hold_shift stage, and stops the
+clock trunk stage and the gate swap move clk_core's tree after the shift
+hold repair of the hold_shift stage. A last step of the stage therefore
+reads its database again with the shift SDC and the clock trunk stage's
+parasitics, with scan_en free as in the hold_shift stage, and stops the
 chain with FLW-0783, removing the swap database, when hold is negative at
 SS or FF, overall or on a path between two clock pins. It changes nothing
 and repairs nothing. With scan_en free it also counts the D paths between
@@ -1595,7 +1529,7 @@ clk_core, on a pointer synchronizer's first stage).
 -----------------------------
 
 The ECO stage reads the routed layout with its extracted parasitics, between
-the route and swap stages, and changes it in two steps.
+the route and clock trunk stages, and changes it in two steps.
 
 * Root delay for the shift skew, as section 4.1 gives it. No wire changes.
 * Slew. Routed wires of the nets with the most loads read more slew than
@@ -1606,18 +1540,7 @@ the route and swap stages, and changes it in two steps.
   limit than to the driver (every load where the driver's own pin is over)
   go behind a new BUFx4f at their centre. The new buffers are legalized with
   every other cell locked, the split nets lose their wires, and a global
-  route gives guides to those nets alone. With no pin over the limit the
-  step changes nothing and no route is run.
-
-The slew step is the only one that reroutes, and its route is where the
-stage had to start again: run P22's ECO stage took three attempts and 75
-minutes. The cause lies before it. The global-route stage's last
-electrical repair left a slew margin of 25%, and the routed wire of a net
-with many loads read up to 49% more slew than its global-route estimate,
-so a few such nets came out over the limit. That repair now keeps a margin
-of 35%, which holds an estimate of 208 ps or less under the 320 ps limit at
-that ratio, so that the routed layout should reach the ECO stage with no
-pin to split.
+  route gives guides to those nets alone.
 
 The detailed router loads the wires of every net in each region's worker,
 and with all wires in place its first pass passed 39 GB at 30% on this
@@ -1636,6 +1559,16 @@ shape by shape against the detached nets whose pins and guides come within
 10 um of it, and an overlap stops the stage. The root step refuses a step
 that takes the worst hold slack, with scan_en free, below zero or below its
 value before the stage. The record is Run P17, ECO on the routed layout.
+
+The clock trunk stage follows the ECO stage and reroutes the trunk nets of
+section 4.1 with the same route step, which both stages share: the two
+trunks lose their wires, the global router, which in such a session routes
+only the nets without wires, gives them the clock layers M6 and M7, and
+the detailed route, the detached wires, the reroute list and the overlap
+check are as above. A net that an earlier attempt put on the reroute list
+is routed with the same layer ranges, so the stage stops when the list
+names a net of signal type CLOCK, which the global router counts as a
+clock net. The stage changes no cell.
 
 9 Protocol models
 =================

@@ -195,3 +195,15 @@ hold_shift were not measured, and none of them is claimed here. The
 centred M5 and M9 straps, the hold_shift stage's whole route (commit
 9a8f0d7) and the moved clusters (commit dfce3d7) came after the run's
 pdn, gpl and hold_shift stages and have not run in a flow.
+
+6 Outcome
+=========
+
+A ``make signoff`` of commit f7d3f91 from a clean checkout, at eight
+threads, with the moved clusters of commit dfce3d7 in place, stopped in the
+hold_shift stage: the global route after its hold repair ended in
+congestion (GRT-0116), so no routed layout and no sign-off were made.
+Commit 6d7a8f0 takes the flow of this run out of the project's flow, whose
+stage scripts are release 1.5's again, and the spare cells, the macro grid,
+the trunks in the route stage and the ECO stage's slew margin are open
+items of the README.

@@ -26,53 +26,31 @@ keep a hierarchical name after synthesis, so the others take the unit of
 most of their net neighbours, and those that no step reached are drawn as
 other.
 
-## Release 1.6, in progress
+## Flow on main
 
-Release 1.5 (below) stays the signed-off release until a `make signoff` of
-the release 1.6 flow passes from a clean checkout with an empty build. The
-flow of release 1.6 (commits 2c08821, 15f83a7, 9c7beac, 9a8f0d7 and
-dfce3d7) changes the layout and the flow, not the RTL:
+The layout flow on main is release 1.5's. Commit 6d7a8f0 takes the stage
+scripts, the Makefile's stage rules and the floorplan cases back to those
+of commit 830d5f9: release 1.5's (commit 627afd0) with the swap stage's
+hold check in shift (flow/swap_shift.tcl) added after it. A `make signoff`
+of commit f7d3f91, whose flow was release 1.6's with two spare clusters
+moved (commit dfce3d7), stopped in the hold_shift stage: the global route
+after its hold repair ended in congestion (GRT-0116), and no sign-off was
+made. No run of the release 1.6 flow got past its grt stage (record 'Run
+P23, the release 1.6 flow from an empty build'). Release 1.5's flow took
+an empty build to SIGNOFF PASS in run P22 and to the same layout in run
+P24, both at eight threads. No `make signoff` of commit 6d7a8f0 or later
+has run to its end yet.
 
-- 64 clusters of spare cells for metal-only ECOs, each with two SDFHx1, 18
-  gates and a tie cell (1,344 cells and 150.2 um2), on an 8 by 8 grid whose
-  21.6 um pitch keeps every unit within the 33 um that an ECO wire can
-  reach at 1.125 GHz (specification section 6.5). They are fixed before
-  global placement, tied low at every input and open at every output, and
-  the floorplan check in CI counts them and measures each unit's farthest
-  cell from a cluster.
-- The clock trunks of clk_core and clk_port are routed on M6 and M7 with the
-  tree's spacing rule in the route stage's own global and detailed route,
-  and the clock_trunks stage is gone (specification section 4.1).
-- The last electrical repair of the grt stage keeps a 35% slew margin so
-  that the ECO stage should find no net to split, and the ECO stage then
-  routes nothing (section 8.12). The grt and hold_shift stages route the
-  design again whole after each repair instead of incrementally.
-- Each macro has M5 supply straps of its own, the core's M5 and M9 straps
-  are centred, and the 2% drop is shared between the chip grid (0.5%) and
-  the block (1.5%), which target-ir holds (section 7).
-- `make signoff` runs the target scripts beside the sign-off run, and `make
-  hold-transition` reads hold at FF against the clock pins' transition.
-
-Run P23 (record 'Run P23, the release 1.6 flow from an empty build') is the
-development run of this flow, from an empty build at eight threads. It
-placed and checked the spare clusters, passed the early sign-off's
-'constrained' check with them, and ran to the hold_shift stage. Its grt
-stage did not end: the global route after the electrical repair and
-legalization ran for over 40 minutes incrementally and for 86 minutes as
-a whole route, where the first route of the stage takes under four.
-Copies of those steps routed it again in 5.6 minutes with the spare
-clusters removed, in 7 with only the four north-east ones removed, and in
-over 30 with all of them, and in 5.4 with only the two at the south edge
-of ct0's band removed: that band, where lane 0's release queue and
-decision FIFO route east of ct0, is close to its routing capacity, and the
-two clusters in it take the room that legalization needs for the repair
-buffers. Commit dfce3d7 moves them half a pitch south, which no run has
-placed and routed yet. The
-drop analysis of OpenROAD on the run's hold database put the worst node
-of the new macro grid at the east core edge, beyond the last M5 and M9
-straps, and commit 9a8f0d7 centres those straps. The routed layout, the
-ECO stage in one attempt, the sign-off of the spare cells and the stage
-times after hold_shift are not measured.
+What left the flow with release 1.6, and is open: 64 spare-cell clusters
+for metal-only ECOs with their floorplan checks, each macro's own M5
+straps and centred M5 and M9 straps, the clock trunks routed in the route
+stage in place of the clock trunk stage, a 35% slew margin in the grt
+stage's last repair for an ECO stage of one attempt, and whole global
+routes after each repair in the grt and hold_shift stages. What stays, as
+none of it changes the layout: `make signoff` runs the target scripts
+beside the sign-off and then target-ir, which holds the sign-off's static
+drop against the block's 1.5% share (specification section 7), and `make
+hold-transition`.
 
 ## Release 1.5
 
@@ -93,8 +71,9 @@ equals run P21's, and the rebuilt views equal the committed ones. Commit
 c15e72e adds a last step to the swap stage that reads hold again in shift
 (flow/swap_shift.tcl) and writes nothing to the database. Run P22 ran the
 commit before it, so the step was run by hand on run P22's swap database,
-where it passed. Commits up to 830d5f9 add only figures and documents,
-and commits from 2c08821 on change the flow for release 1.6.
+where it passed. Commits up to 830d5f9 add only figures and documents.
+Commits 2c08821 to dfce3d7 changed the flow for release 1.6, and commit
+6d7a8f0 takes those changes out again.
 
 Run P21 (record 'Run P21, clock trunks on M6 and M7') adds the clock trunk
 stage between the eco and swap stages. The trunk nets of clk_core and
@@ -143,6 +122,7 @@ the table marks them so.
 | SLVT at most 35% of cells | 6.83% (9,193 of 134,512) | target-slvt |
 | routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
 | static IR drop 2% per rail | 2.00% on VSS (1.9986%, 14.0 mV) and 1.73% on VDD (1.7294%) | signoff ir |
+| the block's 1.5% share of the drop (specification section 7) | missed: 1.9986% on VSS and 1.7294% on VDD, sign-off's figures above | target-ir reads the sign-off's figure |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620 um2 die, goal 30,500 to 30,700), aspect 1.000, 72.8% placed | target-outline, signoff goals |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
 | 2 descriptors per clk_port cycle (desc_per_kcycle 2000), RQ_DEPTH 20 | 128 rows: met, 2000.00 in all 120 windows of 20,000 port cycles. 64 rows: missed, 1999.89 on average and 1998.00 at worst, 1.13 refused per 10,000 port cycles in 55 of 120 windows. Runs of frames of one exchange over 128 rows: missed, 1991.01 (worst 1979.90) for a mean run of 2 and 1944.42 (worst 1905.20) for 3. The bench's own windows at seed 1 read 2000.00 over 128 and 64 rows | target-rate (run W1), signoff bench and goals |
@@ -211,8 +191,7 @@ an illegal macro or an unconnected supply. `signoff run
 signoff/tacora_trk.toml --only lock,design,bench,mutants,coverage` runs
 beside the flow. Once the flow has passed, `signoff run --early` on the
 stitched database, the floorplan and scan check on that database (`make
-check-floorplan`, which also follows every chain from scan_in to scan_out
-and counts the spare clusters by unit)
+check-floorplan`, which also follows every chain from scan_in to scan_out)
 and a run of the check that must fail on a damaged copy run together. The
 output of each step is printed whole when the step ends, and the run ends
 with a line `N passed, M failed`. The flow takes NUM_CORES threads (8), the
@@ -234,30 +213,28 @@ transitions at the clock pins, for the integration notes.
 
 Stages, each writing build/flow/STAGE.odb: `synth`, `floorplan`, `pdn`,
 `scan`, `gpl`, `chains`, `place`, `cts`, `hold`, `hold_shift`, `grt`,
-`route`, `eco`, `swap`, `final`. The gpl stage first places 64 clusters of
-spare cells for metal-only ECOs on an 8 by 8 grid and fixes them
-(flow/spares.tcl, specification section 6.5). The chains are stitched on
-the legalized global placement, so that the repair of the `place` stage
+`route`, `eco`, `clock_trunks`, `swap`, `final`. The chains are stitched
+on the legalized global placement, so that the repair of the `place` stage
 covers the chain nets. The hold_shift stage moves lockup latches off upper
 tree nets, splits the scan_en nets to 24 loads and repairs hold in shift on
 a global route, with 25 ps more margin on paths between trees (record 'Runs
-P15 and P16, scan fixes after the tree'). The route stage routes the clock
-trunks of clk_core and clk_port alone on M6 and M7 with the tree's spacing
-rule, then every other net, and stops if a trunk has more than 5 um on
-another layer. The eco stage reads the routed layout with its extracted
-parasitics, delays the clk_cfg and clk_port trees at their root chains by
-threshold voltage until the shift clock's skew is within 76 ps at SS, and
-puts the far loads of each net over the slew limit behind a new buffer,
-rerouting only the split nets with the wires of distant nets detached for
-its detailed route (record 'Run P17, ECO on the routed layout'); with no
-pin over the limit it routes nothing. The swap stage first takes the clock
-gates on clk_core's late branches to SLVT (record 'Run P18, clock gates on
-the late branches'), then the cells of every setup path with less than
-5 ps of extracted slack to their SLVT twins, which share footprint and
-pins, so no wire changes (record 'Trial T10S, threshold swap on the routed
-T10 layout'), and then the drivers of nets over the slew limit where that
-helps, and its last step stops the chain where hold in shift, read again
-with the shift SDC, is negative (flow/swap_shift.tcl).
+P15 and P16, scan fixes after the tree'). The eco stage reads the routed
+layout with its extracted parasitics, delays the clk_cfg and clk_port
+trees at their root chains by threshold voltage until the shift clock's
+skew is within 76 ps at SS, puts the far loads of each net over the slew
+limit behind a new buffer, and reroutes only the split nets, with the
+wires of distant nets detached for its detailed route (record 'Run P17,
+ECO on the routed layout'). The clock_trunks stage after it routes the
+trunk nets of clk_core and clk_port again on M6 and M7 alone, through the
+same route step (flow/reroute.tcl) (record 'Run P21, clock trunks on M6
+and M7'). The swap stage first takes the clock gates on clk_core's late
+branches to SLVT (record 'Run P18, clock gates on the late branches'),
+then the cells of every setup path with less than 5 ps of extracted slack
+to their SLVT twins, which share footprint and pins, so no wire changes
+(record 'Trial T10S, threshold swap on the routed T10 layout'), and then
+the drivers of nets over the slew limit where that helps, and its last
+step stops the chain where hold in shift, read again with the shift SDC,
+is negative (flow/swap_shift.tcl).
 Other targets: `make model` (Murphi
 models), `make refmodel`, `make bench`, `make mutants`, `make xcheck`, `make
 report`, `make picture`, `make tree-picture` and `make ir-picture`.
@@ -301,18 +278,16 @@ Closed (release 1.5 unless named):
   run P11 (393.4 ps), the balanced tree of trial T10 (367.1 to 367.9 ps),
   SLVT gates on the late branches (run P18, 352.8 ps), and the trunks on
   M6 and M7 with those gates (run P21).
-- The release 1.5 clock trunk stage's guards FLW-0780 (a trunk off M6 and
-  M7) and FLW-0781 (an unrouted net), and the swap stage's shift hold step
-  (FLW-0783), each stopped on a bad input (shift_hold_guard.tcl and the
-  earlier version of trunk_guard.tcl, record 'Run P22, make signoff from an
-  empty build'). The trunk check now runs in the route and ECO stages, and
-  the rewritten tests/cases/trunk_guard.tcl, which needs a routed
-  database, has not been run yet.
+- The clock trunk stage's guards FLW-0780 (a trunk off M6 and M7) and
+  FLW-0781 (an unrouted net), and the swap stage's shift hold step
+  (FLW-0783), each stopped on a bad input (tests/cases/trunk_guard.tcl and
+  shift_hold_guard.tcl, record 'Run P22, make signoff from an empty
+  build').
 - ECO on the routed layout: the eco stage is in the chain, its detailed
   route of the split nets fits in 33 GB (record 'Run P17'), and `make`
   runs its restarts unattended to the same database (run R1); the
-  release 1.5 clock_trunks stage peaked at 25.9 GB and gave the same
-  database by hand and by `make` (run P21).
+  clock_trunks stage peaks at 25.9 GB and gives the same database by hand
+  and by `make` (run P21).
 - Reproduction: `make signoff` of commit 627afd0 from an empty build (run
   P22, 392 minutes at eight threads) gives every figure of run P21, and its
   stage logs read as those of runs P15, R1, R3 and P21. `make grt` from an
@@ -336,17 +311,11 @@ Closed (release 1.5 unless named):
   on commit 5721b83 in 1307 s beside other runs (on commit 2c08821 its
   floorplan refusal step failed on a spare flop, which commit 15f83a7
   mends; on release 1.5's commit 065dc58: 1062 s).
-- Release 1.6, spare cells: placed, fixed, tied and counted by unit on run
-  P23's stitched database (64 of 64 clusters, every unit's farthest cell
-  within 23.9 um of one, against a reach of 33 um), and the check fails on
-  tests/cases/spares_bad.tcl. The early sign-off passes 'constrained' with
-  the spare flops' clocks tied low.
-- Release 1.6, review: the changed floorplan and clock plan were reviewed
-  against the requirements, with findings DR-40 to DR-49 in the design
-  review.
+- Review of the release 1.6 plan: findings DR-40 to DR-49 in the design
+  review, open with that flow.
 
 Open (figures from run P22 unless named). signoff/pending holds the first
-two items below; release 1.6 has no sign-off yet.
+two items below and the block's share of the drop.
 
 - Two descriptors per clk_port cycle over 64 rows: missed. target-rate
   reads 1999.89 on average and 1998.00 at worst, 271 descriptors refused
@@ -365,37 +334,29 @@ two items below; release 1.6 has no sign-off yet.
   rows and 1927.12 over 64 rows on average (runs W2 to W4, specification
   sections 1.2 and 8.7).
 
-- Release 1.6 is not signed off: no `make signoff` of its flow has run to
-  the end. Run P23 reached the grt stage, which did not end (below).
-- The grt stage's global route after its electrical repair and
-  legalization is slow with the spare clusters in: over 40 minutes
-  incrementally and 86 minutes whole without ending in run P23, and over
-  30 minutes in a copy of those steps, against 5.6 minutes with the
-  clusters removed and 7 with only the four north-east clusters removed
-  (record 'Run P23', section 2), and 5.4 with only the two at the south
-  edge of ct0's band removed. Commit dfce3d7 moves those two clusters half
-  a pitch south, out of the band, keeping the corner within reach. A copy
-  that put them there in the already placed database, over its cells, did
-  not route faster (over 21 minutes), which does not settle the question,
-  since it is not a fresh placement; no run has placed and routed the
-  moved clusters yet. Untying the two in place did not help either (over
-  19 minutes), so the route's time swings with small changes in a corner
-  at its routing capacity, and that capacity is the next thing to fix.
-- `make signoff` in four hours: not met. Run P22 took 392 minutes. Run
-  P23 found single-threaded steps that take much of it: the grt stage's
-  global routes after repair (above), the hold_shift stage's hold repair
-  on global-route parasitics (about 30 minutes) with an incremental route
-  after it (now a whole route of about 3 minutes, commit 9a8f0d7), and the
-  router's pin access, run again in the hold_shift, grt and route stages
-  (9 to 11 minutes each at eight threads). The clock trunk stage and the
-  ECO stage's extra attempts (96 minutes in run P22) are gone from the
-  flow, and the target scripts run beside the sign-off, but no full run has
-  measured the gain.
-- The block's 1.5% share of the drop is not shown met. OpenROAD's drop
-  analysis (record 'Run P23', section 4) puts centred M5 and M9 straps with
-  the macro grid 34% below release 1.5's grid, about 1.33% if applied to
-  run P22's sign-off figure; the grid of commit 9a8f0d7 has not been
-  signed off.
+- The block's 1.5% share of the static drop (specification section 7):
+  missed. Sign-off reads 1.9986% on VSS and 1.7294% on VDD on run P22's
+  layout, at xt0a, which one M5 strap of each net feeds, and target-ir
+  fails on that figure (row ir_share). OpenROAD's drop analysis put a grid
+  with each macro's own M5 straps and centred M5 and M9 straps 34% below
+  this grid at its worst node (record 'Run P23', section 4); that grid left
+  the flow with release 1.6 and has not been signed off.
+- Release 1.6 is not in the flow (above). Its grt stage did not end in run
+  P23: the global route after the electrical repair and legalization ran
+  86 minutes without ending, against 5.6 minutes in a copy of those steps
+  with the spare clusters removed and 5.4 with only the two at the south
+  edge of ct0's band removed, where lane 0's release queue and decision
+  FIFO route east of ct0 close to the band's routing capacity (record
+  'Run P23', section 2). With those two clusters moved half a pitch south
+  (commit dfce3d7), the hold_shift stage's global route after its hold
+  repair ended in congestion. A spare-cell plan has to leave that band its
+  routing room, and none has been placed and routed yet.
+- `make signoff` in four hours: not met. Run P22 took 392 minutes at eight
+  threads. Much of it is single-threaded: the hold_shift stage's hold
+  repair on global-route parasitics (about 30 minutes), the router's pin
+  access in the hold_shift, grt and route stages (9 to 11 minutes each),
+  and the ECO stage's three attempts with the clock trunk stage (96
+  minutes in run P22) (record 'Run P23').
 - `make hold-transition` (hold at FF against a slower clock transition)
   ran once, on run P24's final database: its worst hold at FF did not move
   from the SDC's driving cell to 120 ps at the clock pins in either mode,
@@ -419,9 +380,9 @@ two items below; release 1.6 has no sign-off yet.
   bench.
 - Design review findings DR-16 to DR-49 on the trees, the ECO, the clock
   trunk stage and release 1.6 are open or partly addressed, each with its
-  status in the Tacora-TRK design review. DR-32 (the trunks' layers given
-  after the routed layout) is addressed by the route stage of release 1.6,
-  which has not yet routed a layout.
+  status in the Tacora-TRK design review. Among them, the trunks take their
+  layers in an ECO stage after the routed layout and its hold repair
+  rather than in the global route of the route stage (DR-32).
 - The worst data pin at SS reads 317.7 ps, 2.3 ps inside the slew limit,
   the worst hold slack is +1.4 ps at FF, and the static drop on VSS is
   1.9986%, 0.0014 points inside its limit, so a later change to the layout
