@@ -304,13 +304,10 @@ Closed (release 1.5 unless named):
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit 863397d in 1360 s and on commit 4e10218, with the exact rate
-  checks, in 868 s, and on
-  commit 2ee8882, the release 1.6 flow with the moved clusters, in 1261 s,
-  its floorplan check reading every unit within 26.1 um of a cluster, and
-  on commit 5721b83 in 1307 s beside other runs (on commit 2c08821 its
-  floorplan refusal step failed on a spare flop, which commit 15f83a7
-  mends; on release 1.5's commit 065dc58: 1062 s).
+  commit 6d7a8f0, the flow of release 1.5 again, in 1236 s beside run
+  P25's flow (mutants 29 of 30 and 18 of 20, the same three survivors), on
+  commit 863397d in 1360 s and on commit 4e10218 in 868 s (release 1.5's
+  commit 065dc58: 1062 s).
 - Review of the release 1.6 plan: findings DR-40 to DR-49 in the design
   review, open with that flow.
 
