@@ -68,7 +68,11 @@ sign-off). P23 is ``make`` of the release 1.6 flow (commits 2c08821 and
 gives the hold_shift stage's hold in shift on its global route, and no
 setup figure, since that stage times the shift SDC. P24 is ``make final``
 of commit 627afd0 from an empty build, for the idle-power ratio at SS, and
-its stages print run P22's figures (figures of its swap stage). The clk_cfg
+its stages print run P22's figures (figures of its swap stage). P25 is
+``make final`` of commit 830d5f9, whose stage scripts are those of commit
+6d7a8f0, from an empty build; its stages to the route stage print run
+P22's figures, and it had not passed the ECO stage when its record was
+written (design area of its route stage). The clk_cfg
 and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
@@ -106,6 +110,7 @@ R3    ee441e1    final     +5.4      0          +1.4     0     --    21,754    R
 P22   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    Run P22, make signoff from an empty build
 P23   ee441e1    hold_sh.  --        --         +3.7     0     --    --        Run P23, the release 1.6 flow from an empty build
 P24   ee441e1    swap      +5.4      0          +1.4     0     --    21,754    Run P24, idle power at SS
+P25   ee441e1    route     --        --         --       --    --    21,753    Run P25, release 1.5's flow on main
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not

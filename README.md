@@ -38,8 +38,14 @@ after its hold repair ended in congestion (GRT-0116), and no sign-off was
 made. No run of the release 1.6 flow got past its grt stage (record 'Run
 P23, the release 1.6 flow from an empty build'). Release 1.5's flow took
 an empty build to SIGNOFF PASS in run P22 and to the same layout in run
-P24, both at eight threads. No `make signoff` of commit 6d7a8f0 or later
-has run to its end yet.
+P24, both at eight threads. Run P25 (record 'Run P25, release 1.5's flow
+on main') is `make final` of commit 830d5f9, whose stage scripts,
+constraints and RTL are main's byte for byte, from an empty build at eight
+threads: every stage to the route stage, and the ECO stage's first
+attempt, printed run P22's figures. Its later stages and a `make signoff`
+of commit 6d7a8f0 or later have not run to their end, so the sign-off of
+the flow on main rests on runs P22 and P24, which ran the same stage
+scripts, and the figures below are run P22's.
 
 What left the flow with release 1.6, and is open: 64 spare-cell clusters
 for metal-only ECOs with their floorplan checks, each macro's own M5
@@ -350,7 +356,8 @@ two items below and the block's share of the drop.
   repair ended in congestion. A spare-cell plan has to leave that band its
   routing room, and none has been placed and routed yet.
 - `make signoff` in four hours: not met. Run P22 took 392 minutes at eight
-  threads. Much of it is single-threaded: the hold_shift stage's hold
+  threads, and run P25's route stage alone took 138 minutes against run
+  P22's 99. Much of it is single-threaded: the hold_shift stage's hold
   repair on global-route parasitics (about 30 minutes), the router's pin
   access in the hold_shift, grt and route stages (9 to 11 minutes each),
   and the ECO stage's three attempts with the clock trunk stage (96
