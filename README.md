@@ -340,8 +340,9 @@ two items below and the block's share of the drop.
 - The block's 1.5% share of the static drop (specification section 7):
   missed. Sign-off reads 1.9986% on VSS and 1.7294% on VDD on run P22's
   layout, at xt0a, which one M5 strap of each net feeds, above the 1.5%
-  that target-ir holds it to (row ir_share; target-ir has not yet run in
-  a `make signoff`). OpenROAD's drop analysis put a grid
+  that target-ir holds it to (row ir_share). target-ir has not yet run
+  in a `make signoff`, so its reading of the sign-off's report is
+  untested. OpenROAD's drop analysis put a grid
   with each macro's own M5 straps and centred M5 and M9 straps 34% below
   this grid at its worst node (record 'Run P23', section 4); that grid left
   the flow with release 1.6 and has not been signed off.
