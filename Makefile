@@ -43,6 +43,13 @@ $(BUILD)/synth.odb: $(RTL_FILES) flow/config.mk flow/synth.tcl constraints/func.
 # Each stage reads the previous database and writes build/flow/STAGE.odb.
 OPENROAD := FLOW_BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
             openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# The stages whose detailed route takes most of the run's time (route, eco
+# and clock_trunks) run at ROUTE_CORES threads. Their detailed route keeps
+# about ROUTE_CORES threads busy; at twelve threads the route stage's peak
+# stays within the machine's memory with nothing else running beside it.
+ROUTE_CORES    := 12
+OPENROAD_ROUTE := FLOW_BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+                  openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 COMMON   := flow/settings.tcl flow/load.tcl constraints/func.sdc
 
 define stage
@@ -64,7 +71,12 @@ $(eval $(call stage,hold,cts))
 $(eval $(call stage,hold_shift,hold))
 $(eval $(call stage,grt,hold_shift))
 $(BUILD)/hold_shift.odb: constraints/shift.sdc
-$(eval $(call stage,route,grt))
+
+.PHONY: route
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/grt.odb flow/route.tcl $(COMMON)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time $(OPENROAD_ROUTE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 $(eval $(call stage,final,swap))
 
 # The ECO stage starts again, up to ECO_ATTEMPTS times, when its detailed
@@ -86,7 +98,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb flow/extract.tcl flow/eco.tcl flow/reroute.
 	rm -f $(BUILD)/reports/eco_reroute.txt
 	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  echo "eco: attempt $$attempt"; \
-	  if time $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; then exit 0; fi; \
+	  if time $(OPENROAD_ROUTE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; then exit 0; fi; \
 	  cp $(BUILD)/logs/eco.log $(BUILD)/logs/eco_attempt_$$attempt.log; \
 	  grep -q 'FLW-0767' $(BUILD)/logs/eco.log || exit 1; \
 	done; \
@@ -98,7 +110,7 @@ $(BUILD)/clock_trunks.odb: $(BUILD)/eco.odb flow/extract.tcl flow/clock_trunks.t
 	rm -f $(BUILD)/reports/clock_trunks_reroute.txt
 	@for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  echo "clock_trunks: attempt $$attempt"; \
-	  if time $(OPENROAD) flow/clock_trunks.tcl 2>&1 | tee $(BUILD)/logs/clock_trunks.log; then exit 0; fi; \
+	  if time $(OPENROAD_ROUTE) flow/clock_trunks.tcl 2>&1 | tee $(BUILD)/logs/clock_trunks.log; then exit 0; fi; \
 	  cp $(BUILD)/logs/clock_trunks.log $(BUILD)/logs/clock_trunks_attempt_$$attempt.log; \
 	  grep -q 'FLW-0767' $(BUILD)/logs/clock_trunks.log || exit 1; \
 	done; \
