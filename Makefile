@@ -222,19 +222,23 @@ ci:
 	bash scripts/ci.sh
 
 # The integration views, then the whole sign-off on the routed layout in both
-# modes at every corner, with the targets that the command does not measure
-# beside it, two at a time, and last the drop target, which reads the
-# sign-off's figure. The figures go to runs/signoff.csv.
+# modes at every corner, with target-rate beside it, then the layout targets,
+# and last the drop target, which reads the sign-off's figure. The sign-off
+# runs its own steps side by side up to 80% of the machine's memory, counting
+# none of another program's, so only target-rate, whose RTL simulations take
+# little memory, runs beside it, and the layout targets, which each load the
+# final database, run after it. The figures go to runs/signoff.csv.
 .PHONY: signoff
 signoff: $(BUILD)/final.odb $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) views BUILD=$(BUILD); views=$$?; \
-	  $(MAKE) -k -j 2 targets-layout target-rate BUILD=$(BUILD) NUM_CORES=4 RATE_JOBS=4 > $(BUILD)/logs/targets.log 2>&1 & \
-	  targets_pid=$$!; \
+	  $(MAKE) target-rate RATE_JOBS=4 > $(BUILD)/logs/target_rate.log 2>&1 & \
+	  rate_pid=$$!; \
 	  signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -j $(NUM_CORES) --record; verdict=$$?; \
-	  wait $$targets_pid; targets=$$?; cat $(BUILD)/logs/targets.log; \
+	  $(MAKE) -k -j 2 targets-layout BUILD=$(BUILD) NUM_CORES=4 2>&1 | tee $(BUILD)/logs/targets.log; layout=$$?; \
+	  wait $$rate_pid; rate=$$?; cat $(BUILD)/logs/target_rate.log; \
 	  $(MAKE) target-ir BUILD=$(BUILD); drop=$$?; \
-	  exit $$((views || verdict || targets || drop))
+	  exit $$((views || verdict || layout || rate || drop))
 
 .PHONY: clean-flow
 clean-flow:
