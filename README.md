@@ -206,14 +206,19 @@ function sign-off 6 jobs (CI_FUNCTION_JOBS) and the early sign-off 8
 
 The whole sign-off is `make signoff`: the flow to the routed layout and its
 GDS (`make final gds`), the hand-off views (`make views`), `signoff run
-signoff/tacora_trk.toml --record` in both modes at every corner, and beside
-it the project's own target scripts (target-clocks, target-hold,
-target-slvt, target-outline, target-flat, target-power, which judges the
-idle-power ratio at SS, target-rate, which runs the sustained workloads of
-specification section 8.8 at 120 seeds and fails on any refused
-descriptor, and the scan shift simulation scan-sim), then target-ir, which
-holds the sign-off's static drop against the block's 1.5% share. Each fails
-on a missing input. `make
+signoff/tacora_trk.toml --record` in both modes at every corner with
+target-rate beside it (the sustained workloads of specification section
+8.8 at 120 seeds, failing on any refused descriptor), then the layout
+targets two at a time (target-clocks, target-hold, target-slvt,
+target-outline, target-flat, target-power, which judges the idle-power
+ratio at SS, and the scan shift simulation scan-sim), and last target-ir,
+which holds the sign-off's static drop against the block's 1.5% share.
+The layout targets each load the final database, so they run after the
+sign-off, which fills up to 80% of the machine's memory with its own
+steps. Each target fails on a missing input. make exits non-zero when the
+sign-off or any target fails. The stages take NUM_CORES threads (8), but
+route, eco and clock_trunks, whose detailed routes take most of the time,
+take ROUTE_CORES (12). `make
 hold-transition` reads the worst hold at FF in each mode with slower
 transitions at the clock pins, for the integration notes.
 
@@ -244,6 +249,13 @@ is negative (flow/swap_shift.tcl).
 Other targets: `make model` (Murphi
 models), `make refmodel`, `make bench`, `make mutants`, `make xcheck`, `make
 report`, `make picture`, `make tree-picture` and `make ir-picture`.
+
+One script stays in the tree outside the build and CI, as the layout no
+longer needs it: scripts/salvage/plain_names.tcl took stray name escapes
+out of run P11's routed database at commit 6545f13 (`SALVAGE_DB=FILE
+FLOW_HOME=/opt/orfs/flow openroad -exit scripts/salvage/plain_names.tcl`). Since commit f378656
+the flow names inserted cells without escapes, and every stage refuses
+such a name (FLW 709).
 
 ## Closed and open
 
@@ -310,8 +322,9 @@ Closed (release 1.5 unless named):
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
-  commit 6d7a8f0, the flow of release 1.5 again, in 1236 s beside run
-  P25's flow (mutants 29 of 30 and 18 of 20, the same three survivors), on
+  commit d6ffe23 in 1159 s beside the first stages of run P26 (mutants 29
+  of 30 and 18 of 20, the same three survivors), on commit 6d7a8f0, the
+  flow of release 1.5 again, in 1236 s beside run P25's flow, on
   commit 863397d in 1360 s and on commit 4e10218 in 868 s (release 1.5's
   commit 065dc58: 1062 s).
 - Review of the release 1.6 plan: findings DR-40 to DR-49 in the design
