@@ -72,7 +72,10 @@ its stages print run P22's figures (figures of its swap stage). P25 is
 ``make final`` of commit 830d5f9, whose stage scripts are those of commit
 6d7a8f0, from an empty build; its stages to the route stage print run
 P22's figures, and it had not passed the ECO stage when its record was
-written (design area of its route stage). The clk_cfg
+written (design area of its route stage). P26 is ``make signoff`` of
+commit d6ffe23 from an empty build, with the detailed-route stages at
+twelve threads, whose stages to the route stage write run P25's layout
+(record 'Run P26, make signoff of main from an empty build'). The clk_cfg
 and clk_port groups met in every run.
 
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
@@ -111,6 +114,7 @@ P22   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    R
 P23   ee441e1    hold_sh.  --        --         +3.7     0     --    --        Run P23, the release 1.6 flow from an empty build
 P24   ee441e1    swap      +5.4      0          +1.4     0     --    21,754    Run P24, idle power at SS
 P25   ee441e1    route     --        --         --       --    --    21,753    Run P25, release 1.5's flow on main
+P26   ee441e1    route     --        --         --       --    --    21,753    Run P26, make signoff of main from an empty build
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
