@@ -41,6 +41,10 @@ hold             9.5       7.9       5.7
 hold_shift       49.8      43.5      43.6      1,657 endpoints, 3,787 hold buffers
 grt              29.6      30.6      27.3
 route            81.9      138.3     98.7      twelve threads, zero violations
+eco              68.7      --        75.0      twelve threads, three attempts: 16.7, 26.6 and 22.6 min
+clock_trunks     16.2      --        20.8      with the extraction before it
+swap             10.6      --        7.7       with the extraction before it and swap_shift
+final            3.2       --        3.4
 ================ ========= ========= ========= =====================================
 
 The databases from synth to hold are equal to run P25's byte for byte.
@@ -62,16 +66,29 @@ detailed route took 71 minutes (run P25: 120), with a peak of 43.4 GB
     [INFO DRT-0267] cpu time = 12:21:00, elapsed time = 01:10:56, memory = 37180.88 (MB), peak = 43360.31 (MB)
     Design area 21753 um^2 73% utilization.
 
-The ECO stage's first attempt stopped on the pin where runs P22 and P25
-stopped:
+The ECO stage's three attempts stopped where those of runs P22 and P25
+stopped, and its database gives the DEF of run P25's ECO database. The
+clock trunk stage routed the trunks as in run P22, and the swap stage and
+its shift hold step printed run P22's figures.
 
 ::
 
     [ERROR FLW-0767] DRT-1231 on g_lane\[1\].u_lane.u_release_queue.entry_word\[5\]\[42\]$_DFFE_PP_/SE: net scan_enable_split_454_net is added to the reroute file for the next attempt
+    [ERROR FLW-0767] violations on u_credit.ctu_rdata\[11\], u_credit.ctu_rdata\[12\], net22989: added to the reroute file for the next attempt
+    clock_trunks: clk_core_trunk_net29701 after: wire M3 0.6 um, M4 0.6 um, M5 1.3 um, M6 30.0 um, M7 107.7 um
+    clock_trunks: clk_port_trunk_net29703 after: wire M3 0.2 um, M4 0.2 um, M5 0.4 um, M6 8.8 um, M7 93.4 um
+    swap before: setup WNS -67.5 ps TNS -4996.3 ps, hold WNS 3.8 ps
+    swap: 1313 cells taken to SLVT, and 18 clock gates
+    swap after: setup WNS 5.4 ps TNS 0.0 ps, hold WNS 1.4 ps
+    swap_shift: fast: worst hold in shift 1.4 ps
+    swap_shift: fast: worst hold between trees 34.1 ps (clk_port>clk_core at g_decision[0].u_fifo.u_rd_gray_sync.stage1[1]$_DFF_P_/D)
+
+`make picture` on run P26's final database drew a picture equal byte for
+byte to the committed one (runs/layout.png, run P17's cells).
 
 3 What was not run
 ==================
 
-When this record was written the ECO stage was in its second attempt, so
-the later stages, the views, the sign-off and the target scripts had not
-run, and none of their figures is claimed here.
+When this record was written the sign-off was running, so its verdict and
+the target scripts' had not been read, and none of their figures is
+claimed here.
