@@ -114,7 +114,7 @@ P22   ee441e1    swap      +5.4      0          +1.4     0     0     21,754    R
 P23   ee441e1    hold_sh.  --        --         +3.7     0     --    --        Run P23, the release 1.6 flow from an empty build
 P24   ee441e1    swap      +5.4      0          +1.4     0     --    21,754    Run P24, idle power at SS
 P25   ee441e1    route     --        --         --       --    --    21,753    Run P25, release 1.5's flow on main
-P26   ee441e1    swap      +5.4      0          +1.4     0     --    21,753    Run P26, make signoff of main from an empty build
+P26   ee441e1    swap      +5.4      0          +1.4     0     --    21,754    Run P26, make signoff of main from an empty build
 ===== ========== ========= ========= ========== ======== ===== ===== ========= ===========================================
 
 A dash marks a figure that the run did not produce (P2 and P3 were not
