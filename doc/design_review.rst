@@ -534,10 +534,11 @@ the ECO stage.
   margin, which the flow does not have. They stay open for a flow that
   brings those back; what was run of them is in the record of run P23.
 * DR-41: open. target-ir holds sign-off's drop against the block's 1.5%
-  share, and run P22's layout reads 1.9986% on VSS, at xt0a. The macro
-  grid that the finding reviewed is not in the flow.
+  share, and in run P26 it read 1.9986% on VSS, at ct0's read clock
+  buffer (1.7294% on VDD, at xt0a), from the sign-off's report and failed.
+  The macro grid that the finding reviewed is not in the flow.
 * DR-44: open. The clock trunk stage routes the trunks on M6 and M7, and
-  sign-off's clock check reads 53.7 ps at most at TT (run P22); no figure
+  sign-off's clock check reads 53.7 ps at most at TT (runs P22 and P26); no figure
   at SS is set for the trunks.
 * DR-45: closed by the kit's Liberty, which gives TIELOx1 no limit; the
   flow has no spare tie cells.

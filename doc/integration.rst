@@ -46,7 +46,8 @@ it is handled inside the block (section 2.2).
 The three functional trees are built to one mean register latency
 (Tacora-TRK specification, section 4.1). The insertion delay seen at the top
 level, taken as the mean clock arrival over the registers of each clock, is
-listed below for run P21. The mean arrivals are read in sessions of one
+listed below for run P26, ``make signoff`` of commit d6ffe23 from an empty
+build (run P21 read the same). The mean arrivals are read in sessions of one
 corner each, by ``make views``, and are the ones that the stand-alone SDCs
 are written from. The limits are 350 ps of insertion delay and
 80 ps of skew within each clock at SS (Tacora-TRK specification, section
@@ -194,7 +195,7 @@ budgets are given in section 2.
 Item            Value
 =============== =================================================================
 Chains          8, from scan_in[n] to scan_out[n]
-Scan flops      20,096 SDFHx1, 2,512 in each chain (run P21)
+Scan flops      20,096 SDFHx1, 2,512 in each chain (run P26)
 Port buffers    BUFx4_ASAP7_75t_R at every scan_in and scan_out pin
 Lockup latches  DLLx1_ASAP7_75t_R where a chain passes from one clock tree to
                 another
@@ -260,7 +261,8 @@ M9     power straps, block supply pins      1.20     1.00       21.60    3.000
 The static drop limit is 2% of the supply on each rail, with 3 mW for each
 register file at full activity (Tacora-TRK specification, section 7). The
 block's own drop from its M9 pins to the cell rails is 1.73% on VDD
-and 2.00% (1.9986%) on VSS in run P21, with ideal supplies at the M9 pins.
+and 2.00% (1.9986%) on VSS in run P26 (as in run P21), with ideal supplies
+at the M9 pins.
 The drop of the chip grid down to the M9 pins adds to these figures, and
 the block leaves it nothing on VSS. The specification shares the 2%: the
 chip grid may drop 0.5% (3.5 mV at TT) from the bumps to the block's M9
@@ -368,14 +370,13 @@ ctu      credit copy for returns     centre R0
 7 Measured figures
 ==================
 
-The figures below were measured on the routed layout of run P21 at commit
-afbb1f9, in both modes at every corner that the sign-off checks. Run P22,
-``make signoff`` of commit 627afd0 from an empty build, read every one of
-them again. The hold
+The figures below were measured on the routed layout of run P26, ``make
+signoff`` of commit d6ffe23 from an empty build, in both modes at every
+corner that the sign-off checks. Runs P21 and P22 read the same figures. The hold
 figure is the area of hold-repair cells as a share of the standard-cell area.
 The power figure is the standard-cell power with the clocks running and no
 traffic, as a share of that under the sustained workload, read at SS (run
-P24, release 1.5's layout rebuilt), with the TT figure beside it.
+P26, as run P24), with the TT figure beside it.
 Figures that pass through the register files rest on their typical view and
 are estimates.
 
@@ -384,7 +385,7 @@ Figure                 Measured                Limit        Limit from
 ====================== ======================= ============ =====================================
 Hold-repair cell area  5.66%                   8%           Tacora-TRK specification, section 8.9
 Idle to workload power 11.37% at SS, 7.51% TT  15% at SS    Idle-power check, section 1
-Sign-off verdict       SIGNOFF PASS (P21)      SIGNOFF PASS
+Sign-off verdict       SIGNOFF PASS (P26)      SIGNOFF PASS
 ====================== ======================= ============ =====================================
 
 The clock trees measure as below at SS with extracted parasitics
@@ -402,7 +403,7 @@ clk_scan  281.3          341.8          60.5       20,112
 8 Open items
 ============
 
-The sign-off of run P21 passed, and the block meets its targets there but
+The sign-off of run P26 passed, and the block meets its targets there but
 for the throughput item and the block's share of the static drop below,
 which target scripts of the project judge (Tacora-TRK specification,
 sections 8.8 and 7).

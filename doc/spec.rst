@@ -1088,8 +1088,9 @@ own, so the chip grid down to the M9 pins is given 0.5% and the block 1.5%,
 from its M9 pins to the rails. Sign-off measures the drop against the 2% of
 the whole path, and a target script (target-ir) holds its figure against
 the block's 1.5%. The grid above misses that share: sign-off reads 1.9986%
-on VSS and 1.7294% on VDD on run P22's layout, at xt0a, which one M5
-strap of each net and its three stacks feed.
+on VSS, at ct0's read clock buffer, and 1.7294% on VDD, at xt0a, on run
+P26's layout, by lane 0's macros on the north edge; xt0a is fed by one M5
+strap of each net and its three stacks.
 
 8 Sizes and margins
 ===================

@@ -26,8 +26,9 @@ commit 830d5f9, as in run P25. Two changes to the Makefile come before it:
 2 Stages
 ========
 
-The table gives each stage's minutes from make's log, against runs P25
-and P22 (both at eight threads throughout). CI (``.ci/run``, 1,159 s) ran
+The table gives each stage's minutes from make's log, and for the later
+steps from the times of their files, against runs P25 and P22 (both at
+eight threads throughout; run P22 on an earlier machine). CI (``.ci/run``, 1,159 s) ran
 beside the synth to place stages; the later stages ran alone.
 
 ================ ========= ========= ========= =====================================
@@ -41,10 +42,14 @@ hold             9.5       7.9       5.7
 hold_shift       49.8      43.5      43.6      1,657 endpoints, 3,787 hold buffers
 grt              29.6      30.6      27.3
 route            81.9      138.3     98.7      twelve threads, zero violations
-eco              68.7      --        75.0      twelve threads, three attempts: 16.7, 26.6 and 22.6 min
+eco              67.6      --        75.0      twelve threads, three attempts: 16.7, 26.6 and 22.6 min
 clock_trunks     16.2      --        20.8      with the extraction before it
 swap             10.6      --        7.7       with the extraction before it and swap_shift
 final            3.2       --        3.4
+gds, views       6.5       --        --
+sign-off         43.5      --        --        target-rate beside it
+layout targets   25.2      --        --        with target-ir
+whole run        389.3     --        392.2     23,355 s
 ================ ========= ========= ========= =====================================
 
 The databases from synth to hold are equal to run P25's byte for byte.
@@ -86,9 +91,91 @@ its shift hold step printed run P22's figures.
 `make picture` on run P26's final database drew a picture equal byte for
 byte to the committed one (runs/layout.png, run P17's cells).
 
-3 What was not run
+3 Views and sign-off
+====================
+
+``make views`` rebuilt the abstract, netlist, parasitics, SDCs and the six
+timing models in about three minutes, and the mean register arrivals that
+its SDCs are written from equal run P21's at every corner (integration
+notes, section 1.1). The sign-off then passed in both modes at every
+corner in 43 minutes, with target-rate beside it, and its rebuilt check
+found the views equal to the committed ones.
+
+::
+
+    PASS  rebuilt      7 of 7 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 932 s
+    PASS  ir           2 of 2 items passed, 1981 s
+    PASS  drc          3 of 3 items passed, 2191 s
+    PASS  gatesim      24 of 24 items passed, 2328 s
+    PASS  routing      5 of 5 items passed, 2465 s
+    PASS  mutants      2 of 2 items passed, 2564 s
+    SIGNOFF PASS tacora_trk: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its ``--record`` wrote runs/signoff.csv with the layout figures that the
+file had not held since run P22's commit: setup +5.4 ps and hold +1.4 ps
+(FF, both modes), power 90.42 mW at TT, a die of 30,620.4 um2 and 924,324
+um of wire, each equal to run P22's. From its report: hold +5.9 ps at TT,
+static drop 1.9986% (14.0 mV) on VSS at ct0's read clock buffer and
+1.7294% (12.1 mV) on VDD at xt0a, clock-pin slew 53.7 ps, zero router
+violations and zero DRC markers outside the 15 rules that stock blocks
+break too (36,350 markers there, in 65 of 324 windows).
+
+4 Target scripts
+================
+
+target-rate, beside the sign-off, read the table of run W1 in 760 s and
+failed on the three sets that signoff/pending lists (rows rows64_rate and
+sequence_rate):
+
+::
+
+    set        runs  port cycles  refused  lane 0  lane 1 windows  per 10k   lowest  highest  verdict
+    rows128     120      2400000        0       0       0       0     0.00  2000.00  2000.00  met
+    rows64      120      2400000      271     156     115      55     1.13  1998.00  2000.00  missed
+    sequence2   120      2400000    21566   10616   10950     120    89.86  1979.90  1997.30  missed
+    sequence3   120      2400000   133385   66984   66401     120   555.77  1905.20  1970.75  missed
+
+The layout targets, after the sign-off, two at a time, passed, and
+target-clocks read run P22's table:
+
+::
+
+    target-hold: hold-repair cells 1111.8 um2, 5.66% of standard-cell area (limit 8%, all modes and corners)
+    target-slvt: SLVT 9,193 of 134,512 cells, 6.83% by count (limit 35%), 7.33% by area
+    target-outline: core aspect 1.000 (limits 1.0 to 1.3)
+    flat: one level, flat timing is the sign-off timing
+    func   slow   clk_core   15,335   281.3   341.8   303.7   60.5  2,565   309.7   6-11  133.7 ok
+    func   slow   clk_cfg     2,310   294.7   337.5   321.3   42.8    400   303.9   9-11   90.8 ok
+    func   slow   clk_port    2,467   285.5   338.9   317.8   53.4    357   304.7   6-10  135.1 ok
+    shift  slow   clk_scan   20,112   281.3   341.8   307.4   60.5  3,322   309.7   6-11  135.1 ok
+    SCAN PASS
+    SS ratio                             11.37 %  (judged)
+    TT ratio                              7.51 %  (not judged)
+
+target-power read 6.568 mW idle against 57.746 mW under the workload at SS
+and 5.021 against 66.872 mW at TT, run P24's figures, in 1,464 s.
+
+target-ir, last, read the sign-off's figure from its report and failed on
+the block's share, as signoff/pending lists (row ir_share):
+
+::
+
+    ir_share: static drop 1.9986% of the supply, block share 1.5%
+    FAIL
+
+make exited with status 2 after 389 minutes (23,355 s), with a peak of
+43.4 GB in the route stage; it exits non-zero for target-rate's and
+target-ir's misses alone.
+
+5 What was not run
 ==================
 
-When this record was written the sign-off was running, so its verdict and
-the target scripts' had not been read, and none of their figures is
-claimed here.
+The worst hold between the trees in shift, which the integration notes
+give for run P21 (40.6 ps at FF), was not read again on run P26's final
+database; the swap stage's shift hold step read 34.1 ps between trees at
+FF on its swap database, as in run P22. The databases from the clock trunk
+stage on were compared with no earlier run's, since run P25's did not
+reach them and run P22's are not on this machine; they were compared by
+the figures that the stages, the sign-off and the target scripts print.
+`make hold-transition` was not run.

@@ -16,7 +16,8 @@ clk_cfg, clk_port) plus a scan shift mode.
 The picture is the routed database of run P17, whose cells runs P18 to
 P21 keep (their swap stage changes only threshold voltages, and run P21's
 clock trunk stage only the wires of two clock nets), drawn by `make
-picture` (`flow/unit_boxes.tcl` and `flow/unit_picture.py`). Standard cells
+picture` (`flow/unit_boxes.tcl` and `flow/unit_picture.py`); drawn from
+run P26's final database, it is equal byte for byte. Standard cells
 are coloured by unit, the seven register-file macros are outlined and named
 by their floorplan role, and the M8 and M9 supply straps are drawn faintly.
 Lane 0's macros (xt0a, xt0b, ct0) touch the north edge and lane 1's the
@@ -28,35 +29,36 @@ other.
 
 ## Flow on main
 
-The layout flow on main is release 1.5's. Commit 6d7a8f0 takes the stage
-scripts, the Makefile's stage rules and the floorplan cases back to those
-of commit 830d5f9: release 1.5's (commit 627afd0) with the swap stage's
-hold check in shift (flow/swap_shift.tcl) added after it. A `make signoff`
-of commit f7d3f91, whose flow was release 1.6's with two spare clusters
-moved (commit dfce3d7), stopped in the hold_shift stage: the global route
-after its hold repair ended in congestion (GRT-0116), and no sign-off was
-made. No run of the release 1.6 flow got past its grt stage (record 'Run
-P23, the release 1.6 flow from an empty build'). Release 1.5's flow took
-an empty build to SIGNOFF PASS in run P22 and to the same layout in run
-P24, both at eight threads. Run P25 (record 'Run P25, release 1.5's flow
-on main') is `make final` of commit 830d5f9, whose stage scripts,
-constraints and RTL are main's byte for byte, from an empty build at eight
-threads: every stage to the route stage, and the ECO stage's first
-attempt, printed run P22's figures. Its later stages and a `make signoff`
-of commit 6d7a8f0 or later have not run to their end, so the sign-off of
-the flow on main rests on runs P22 and P24, which ran the same stage
-scripts, and the figures below are run P22's.
+The layout flow on main is release 1.5's (commit 627afd0) with the swap
+stage's hold check in shift (flow/swap_shift.tcl) after it. Commit 6d7a8f0
+took the stage scripts, the Makefile's stage rules and the floorplan cases
+back to those of commit 830d5f9, after a `make signoff` of the release 1.6
+flow (commit f7d3f91) had stopped in its hold_shift stage with congestion
+(GRT-0116) and made no sign-off (record 'Run P23, the release 1.6 flow from
+an empty build'). Commit 900dc68 runs the route, eco and clock_trunks
+stages at twelve threads, and commit d6ffe23 runs the layout targets after
+the sign-off rather than beside it (section 'Test command').
+
+Run P26 (record 'Run P26, make signoff of main from an empty build') is
+`make signoff` of commit d6ffe23 in a clean clone with an empty build
+folder, to its end, in 389 minutes. It ended SIGNOFF PASS, with 30 checks
+passed in both modes at every corner, and every layout target passed.
+make exited non-zero (2) for the three misses that signoff/pending lists
+and no other: target-rate's over 64 rows and for runs of frames of one
+exchange (rows rows64_rate and sequence_rate) and target-ir's on the
+block's share of the drop (row ir_share). Its stages wrote run P25's
+databases byte for byte to the hold stage and the same layout, by DEF,
+after the hold_shift, route and eco stages, so the route at twelve threads
+is the route at eight; the swap stage printed run P22's figures. The
+figures below are run P26's unless named. Commits after d6ffe23 change only
+documents, runs/ and the reasons in signoff/pending.
 
 What left the flow with release 1.6, and is open: 64 spare-cell clusters
 for metal-only ECOs with their floorplan checks, each macro's own M5
 straps and centred M5 and M9 straps, the clock trunks routed in the route
 stage in place of the clock trunk stage, a 35% slew margin in the grt
 stage's last repair for an ECO stage of one attempt, and whole global
-routes after each repair in the grt and hold_shift stages. What stays, as
-none of it changes the layout: `make signoff` runs the target scripts
-beside the sign-off and then target-ir, which holds the sign-off's static
-drop against the block's 1.5% share (specification section 7), and `make
-hold-transition`.
+routes after each repair in the grt and hold_shift stages.
 
 ## Release 1.5
 
@@ -106,10 +108,11 @@ the tree' and 'Runs P12, P13 and P14, release 1.0'.
 
 ## Targets
 
-Release 1.5: figures from run P22 at commit 627afd0 unless named. They
-equal run P21's (commit afbb1f9, from stored databases) in every figure. The
-throughput figures come from run W1 (target-rate at commit d045647, record
-'Sustained rate over many seeds'). The register files have only a typical
+Figures from run P26 (`make signoff` of commit d6ffe23 from an empty
+build) unless named. They equal run P22's (release 1.5, commit 627afd0)
+and run P21's in every figure that those runs read. The throughput
+figures are target-rate's in run P26, equal to run W1's (record 'Sustained
+rate over many seeds'). The register files have only a typical
 timing view, so every setup, hold, skew and insertion figure at SS and FF
 that passes through them is an estimate (specification section 2.1), and
 the table marks them so.
@@ -124,18 +127,18 @@ the table marks them so.
 | clock-pin slew 60 ps at TT (sign-off) | 53.7 ps at worst (met) | signoff clocks |
 | data-pin slew 320 ps | none over at any corner, worst 317.7 ps at SS (met) | signoff electrical |
 | hold-repair cells at most 8% of standard-cell area | 5.66% (1,111.8 um2) | target-hold |
-| idle power at most 15% of the workload's, at SS | 11.37% at SS (6.568 mW idle against 57.746 mW, standard cells, extracted, run P24 on release 1.5's layout rebuilt); 7.51% at TT beside it (5.021 against 66.872 mW, as run P22) | target-power |
+| idle power at most 15% of the workload's, at SS | 11.37% at SS (6.568 mW idle against 57.746 mW, standard cells, extracted, as run P24); 7.51% at TT beside it (5.021 against 66.872 mW) | target-power |
 | SLVT at most 35% of cells | 6.83% (9,193 of 134,512) | target-slvt |
 | routing, DRC and LVS | zero router violations, no open or short, LVS clean, no DRC marker outside the rules that stock blocks break too | signoff routing, lvs, drc |
-| static IR drop 2% per rail | 2.00% on VSS (1.9986%, 14.0 mV) and 1.73% on VDD (1.7294%) | signoff ir |
-| the block's 1.5% share of the drop (specification section 7) | missed: 1.9986% on VSS and 1.7294% on VDD, sign-off's figures above | target-ir reads the sign-off's figure |
+| static IR drop 2% per rail | 2.00% on VSS (1.9986%, 14.0 mV, at ct0's read clock buffer) and 1.73% on VDD (1.7294%, at xt0a) | signoff ir |
+| the block's 1.5% share of the drop (specification section 7) | missed: 1.9986% on VSS and 1.7294% on VDD, sign-off's figures above | target-ir reads the sign-off's figure and fails |
 | outline near-square, 53% starting utilization | 172.8 x 172.8 um core (30,620 um2 die, goal 30,500 to 30,700), aspect 1.000, 72.8% placed | target-outline, signoff goals |
 | latency at most 13 core cycles | 11 cycles by design; the bench's port-level bound reads at most 12 | bench, commit dcf6f3b |
-| 2 descriptors per clk_port cycle (desc_per_kcycle 2000), RQ_DEPTH 20 | 128 rows: met, 2000.00 in all 120 windows of 20,000 port cycles. 64 rows: missed, 1999.89 on average and 1998.00 at worst, 1.13 refused per 10,000 port cycles in 55 of 120 windows. Runs of frames of one exchange over 128 rows: missed, 1991.01 (worst 1979.90) for a mean run of 2 and 1944.42 (worst 1905.20) for 3. The bench's own windows at seed 1 read 2000.00 over 128 and 64 rows | target-rate (run W1), signoff bench and goals |
+| 2 descriptors per clk_port cycle (desc_per_kcycle 2000), RQ_DEPTH 20 | 128 rows: met, 2000.00 in all 120 windows of 20,000 port cycles. 64 rows: missed, 1999.89 on average and 1998.00 at worst, 1.13 refused per 10,000 port cycles in 55 of 120 windows. Runs of frames of one exchange over 128 rows: missed, 1991.01 (worst 1979.90) for a mean run of 2 and 1944.42 (worst 1905.20) for 3. The bench's own windows at seed 1 read 2000.00 over 128 and 64 rows | target-rate (run P26, as run W1), signoff bench and goals |
 | about 50,000 cells | 109,357 at synthesis with ABC's buffers (as in run P11), 100,462 with buffers and ties aside, and 134,512 standard cells on the routed layout | signoff size, target-slvt |
 | mutants: 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff mutants |
 | coverage 90% of lines and branches | 99.3% of lines, 98.5% of branches | signoff coverage |
-| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist (run P22) | scan-sim |
+| scan chains, every flop on one of eight | 20,096 flops on eight chains of 2,512, with lockup latches; the shift simulation passes every chain of the routed netlist | scan-sim |
 | flat timing | the design is one level, so flat timing is the sign-off timing (target-flat checks that the netlist has no hierarchy) | target-flat |
 | hand-off views agree and equal the committed ones | all views agree, every port with a budget has an arc in its mode's models, the committed abstract and six models equal the rebuilt ones, and each of five damaged copies fails | make views, signoff rebuilt and faults |
 
@@ -259,15 +262,15 @@ such a name (FLW 709).
 
 ## Closed and open
 
-Closed (release 1.5 unless named):
+Closed (run P26 on main, and release 1.5, unless named):
 
-- Sign-off: SIGNOFF PASS in both modes at every corner on run P22's layout,
-  built by `make signoff` of commit 627afd0 from an empty build, with 30
-  checks passed, as on runs P21, P20, P18 and P17, and
-  every target script of that commit passed (target-rate is not in that
-  commit, and its misses are open below).
-- Idle power at SS: 11.37% of the workload's against 15% on release 1.5's
-  layout (run P24), with 7.51% at TT beside it.
+- Sign-off: SIGNOFF PASS in both modes at every corner on run P26's
+  layout, built by `make signoff` of commit d6ffe23 from an empty build,
+  with 30 checks passed, as on runs P22, P21, P20, P18 and P17.
+  Every layout target passed; target-rate and target-ir fail on the
+  misses that signoff/pending lists, below.
+- Idle power at SS: 11.37% of the workload's against 15% (runs P26 and
+  P24), with 7.51% at TT beside it.
 - The Tacora-TRK specification, interface, integration notes and design
   review (DR-1 to DR-15), in doc/.
 - Murphi message and pipeline models (`make model`, outside CI), Python
@@ -306,8 +309,12 @@ Closed (release 1.5 unless named):
   runs its restarts unattended to the same database (run R1); the
   clock_trunks stage peaks at 25.9 GB and gives the same database by hand
   and by `make` (run P21).
-- Reproduction: `make signoff` of commit 627afd0 from an empty build (run
-  P22, 392 minutes at eight threads) gives every figure of run P21, and its
+- Reproduction: `make signoff` of commit d6ffe23 from an empty build (run
+  P26, 389 minutes, the detailed-route stages at twelve threads) writes
+  run P25's layout, by DEF, after the hold_shift, route and eco stages,
+  and gives every figure of run P22. `make signoff` of commit 627afd0 from
+  an empty build (run P22, 392 minutes at eight threads) gives every
+  figure of run P21, and its
   stage logs read as those of runs P15, R1, R3 and P21. `make grt` from an
   empty build gives run P15's databases
   (run R2), and `make` of commit 736fd1a from run P15's routed database
@@ -330,7 +337,7 @@ Closed (release 1.5 unless named):
 - Review of the release 1.6 plan: findings DR-40 to DR-49 in the design
   review, open with that flow.
 
-Open (figures from run P22 unless named). signoff/pending holds the first
+Open (figures from run P26 unless named). signoff/pending holds the first
 two items below and the block's share of the drop.
 
 - Two descriptors per clk_port cycle over 64 rows: missed. target-rate
@@ -351,11 +358,11 @@ two items below and the block's share of the drop.
   sections 1.2 and 8.7).
 
 - The block's 1.5% share of the static drop (specification section 7):
-  missed. Sign-off reads 1.9986% on VSS and 1.7294% on VDD on run P22's
-  layout, at xt0a, which one M5 strap of each net feeds, above the 1.5%
-  that target-ir holds it to (row ir_share). target-ir has not yet run
-  in a `make signoff`, so its reading of the sign-off's report is
-  untested. OpenROAD's drop analysis put a grid
+  missed. Sign-off reads 1.9986% on VSS, at ct0's read clock buffer, and
+  1.7294% on VDD, at xt0a, on run P26's layout, above the 1.5% that
+  target-ir holds it to (row ir_share); in run P26 target-ir read the
+  figure from the sign-off's report and failed on it. OpenROAD's drop
+  analysis put a grid
   with each macro's own M5 straps and centred M5 and M9 straps 34% below
   this grid at its worst node (record 'Run P23', section 4); that grid left
   the flow with release 1.6 and has not been signed off.
@@ -369,13 +376,14 @@ two items below and the block's share of the drop.
   (commit dfce3d7), the hold_shift stage's global route after its hold
   repair ended in congestion. A spare-cell plan has to leave that band its
   routing room, and none has been placed and routed yet.
-- `make signoff` in four hours: not met. Run P22 took 392 minutes at eight
-  threads, and run P25's route stage alone took 138 minutes against run
-  P22's 99. Much of it is single-threaded: the hold_shift stage's hold
-  repair on global-route parasitics (about 30 minutes), the router's pin
-  access in the hold_shift, grt and route stages (9 to 11 minutes each),
-  and the ECO stage's three attempts with the clock trunk stage (96
-  minutes in run P22) (record 'Run P23').
+- `make signoff` in four hours: not met. Run P26 took 389 minutes on
+  this machine with the detailed-route stages at twelve threads (route
+  82 minutes, against 138 at eight in run P25), and run P22 392 minutes at
+  eight threads on an earlier machine. Much of it is single-threaded: the
+  hold_shift stage (50 minutes in run P26) with its hold repair on
+  global-route parasitics, the grt stage (30 minutes), and the ECO stage's
+  three attempts (69 minutes), two of which stop on a pin or net that the
+  next attempt reroutes (records 'Run P23' and 'Run P26').
 - `make hold-transition` (hold at FF against a slower clock transition)
   ran once, on run P24's final database: its worst hold at FF did not move
   from the SDC's driving cell to 120 ps at the clock pins in either mode,
@@ -406,9 +414,12 @@ two items below and the block's share of the drop.
   the worst hold slack is +1.4 ps at FF, and the static drop on VSS is
   1.9986%, 0.0014 points inside its limit, so a later change to the layout
   has little room on any of them.
-- The bytes in which run R2's hold_shift and grt databases differ from run
-  P15's were not traced (their DEF and guides are equal), and those
-  databases are no longer on the machine, so run P22's were compared with
-  none byte for byte, only by their figures.
+- The hold_shift, grt and route databases of a run differ in their bytes
+  from those of an earlier run of the same inputs while their DEF is
+  equal (runs R2 and P15; runs P26 and P25, whose ECO databases differ so
+  too). Those bytes were not traced. Run P26's grt database was compared
+  only by its log, and its later databases from the clock trunk stage on
+  only by the figures that the stages print, since run P25's did not
+  reach them.
 - Power at TT reads 90.42 mW; run P11's 77.24 mW equalled run P10's, which
   was not explained.
