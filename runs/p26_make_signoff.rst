@@ -179,3 +179,11 @@ stage on were compared with no earlier run's, since run P25's did not
 reach them and run P22's are not on this machine; they were compared by
 the figures that the stages, the sign-off and the target scripts print.
 `make hold-transition` was not run.
+
+No stage, view step, sign-off step or target script stopped or failed to
+read its input in run P26, so no mend followed it. The two Makefile
+changes before it were made on a stage-time estimate and on the memory
+that the sign-off and the layout targets would take side by side; neither
+cause can be shown without a whole run, so no case in tests/cases covers
+them, and the layout targets were not run beside the sign-off to see
+whether the machine's memory holds.
