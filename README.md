@@ -329,6 +329,7 @@ Closed (run P26 on main, and release 1.5, unless named):
 - The floorplan puts the macros' M4 pins on the routing tracks; every stage
   refuses a name that the SPEF reader would stop on (FLW 709).
 - CI: `.ci/run` on a clean clone with an empty HOME passed 7 of 7 steps on
+  commit f77da5a, the documents of run P26, in 1263 s, and on
   commit d6ffe23 in 1159 s beside the first stages of run P26 (mutants 29
   of 30 and 18 of 20, the same three survivors), on commit 6d7a8f0, the
   flow of release 1.5 again, in 1236 s beside run P25's flow, on
